@@ -49,7 +49,8 @@ $(PORT)/2_floorplan.odb: $(PORT)/2_floorplan.stamp
 	SDC_FILE=$(PORT_SDC) $(OPENROAD) flow/tcc_port/floorplan.tcl 2>&1 | tee $(PORT)/2_floorplan.log
 
 $(PORT)/3_place.stamp: $(PORT)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_OPENROAD) flow/tcc_port/setup.tcl flow/tcc_port/place.tcl $(OPENROAD_VERSION)
+	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_OPENROAD) flow/lib/region.tcl flow/tcc_port/setup.tcl flow/tcc_port/place.tcl \
+	  $(OPENROAD_VERSION)
 $(PORT)/3_place.odb: $(PORT)/3_place.stamp
 	SDC_FILE=$(PORT_SDC) $(OPENROAD) flow/tcc_port/place.tcl 2>&1 | tee $(PORT)/3_place.log
 
@@ -58,13 +59,18 @@ $(PORT)/3_place_ir.stamp: $(PORT)/3_place.odb FORCE
 $(PORT)/3_place.ir: $(PORT)/3_place_ir.stamp
 	SDC_FILE=$(PORT_SDC) $(OPENROAD) flow/tcc_port/ir.tcl 2>&1 | tee $(PORT)/3_place_ir.log
 
-$(PORT)/abstract.stamp: $(PORT)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_OPENROAD) flow/tcc_port/setup.tcl flow/tcc_port/abstract.tcl $(OPENROAD_VERSION)
+# The top is built on the routed partition's views. CI, which stops at
+# placement, sets PORT_VIEW_STAGE=3_place.
+PORT_VIEW_STAGE ?= 3_place
+PORT_VIEW_FILES := $(PORT)/$(PORT_VIEW_STAGE).odb $(if $(filter 7_final,$(PORT_VIEW_STAGE)),$(PORT)/7_final.spef)
+$(PORT)/abstract.stamp: $(PORT_VIEW_FILES) FORCE
+	@$(STAMP) $@ $(PORT_VIEW_FILES) $(PORT_SDC) $(LIB_OPENROAD) flow/tcc_port/setup.tcl flow/tcc_port/abstract.tcl \
+	  $(OPENROAD_VERSION)
 $(PARTITION_VIEWS) &: $(PORT)/abstract.stamp
-	SDC_FILE=$(PORT_SDC) VIEW=lef $(OPENROAD) flow/tcc_port/abstract.tcl 2>&1 | tee $(PORT)/abstract_lef.log
-	SDC_FILE=$(PORT_SDC) VIEW=slow $(OPENROAD) flow/tcc_port/abstract.tcl 2>&1 | tee $(PORT)/abstract_slow.log
-	SDC_FILE=$(PORT_SDC) VIEW=typical $(OPENROAD) flow/tcc_port/abstract.tcl 2>&1 | tee $(PORT)/abstract_typical.log
-	SDC_FILE=$(PORT_SDC) VIEW=fast $(OPENROAD) flow/tcc_port/abstract.tcl 2>&1 | tee $(PORT)/abstract_fast.log
+	SDC_FILE=$(PORT_SDC) VIEW=lef VIEW_STAGE=$(PORT_VIEW_STAGE) $(OPENROAD) flow/tcc_port/abstract.tcl 2>&1 | tee $(PORT)/abstract_lef.log
+	SDC_FILE=$(PORT_SDC) VIEW=slow VIEW_STAGE=$(PORT_VIEW_STAGE) $(OPENROAD) flow/tcc_port/abstract.tcl 2>&1 | tee $(PORT)/abstract_slow.log
+	SDC_FILE=$(PORT_SDC) VIEW=typical VIEW_STAGE=$(PORT_VIEW_STAGE) $(OPENROAD) flow/tcc_port/abstract.tcl 2>&1 | tee $(PORT)/abstract_typical.log
+	SDC_FILE=$(PORT_SDC) VIEW=fast VIEW_STAGE=$(PORT_VIEW_STAGE) $(OPENROAD) flow/tcc_port/abstract.tcl 2>&1 | tee $(PORT)/abstract_fast.log
 
 # TOP
 $(TOP)/1_synth.stamp: FORCE
@@ -91,6 +97,11 @@ $(TOP)/3_place.ir: $(TOP)/3_place_ir.stamp
 # LATER STAGES
 include flow/scan.mk
 include flow/back.mk
+include flow/top_back.mk
+
+# OWN CHECKS
+include flow/checks_sim.mk
+include flow/checks_sta.mk
 
 # MODEL CHECKING
 include model/murphi/model.mk
@@ -115,7 +126,8 @@ ci-mutants: ci-function
 	$(SIGNOFF_RUN) signoff/tcc_port.toml --only mutants -j $(CI_CORES) --out $(CI)/port_mutants
 	$(SIGNOFF_RUN) signoff/tcc_top.toml --only mutants -j $(CI_CORES) --out $(CI)/top_mutants
 
-ci-flow: $(PORT)/3_place.odb $(PARTITION_VIEWS) $(TOP)/1_synth.v
+ci-flow:
+	$(MAKE) PORT_VIEW_STAGE=3_place $(PORT)/3_place.odb $(PARTITION_VIEWS) $(TOP)/1_synth.v
 
 ci-early: ci-flow
 	$(SIGNOFF_RUN) signoff/tcc_port.toml --early $(PORT)/3_place.odb -j $(CI_CORES) --out $(CI)/port_early

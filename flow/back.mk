@@ -1,7 +1,7 @@
 KLAYOUT := /usr/bin/time -f 'elapsed %e s' klayout -zz
 ASAP7 := /opt/orfs/flow/platforms/asap7
 ORFS_UTILS := /opt/orfs/flow/util
-LIB_BACK := $(LIB_OPENROAD) flow/lib/route.tcl
+LIB_BACK := $(LIB_OPENROAD) flow/lib/route.tcl flow/lib/region.tcl
 
 PORT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7)/lef/fakeregfile_128x64.lef

@@ -6,7 +6,7 @@
 scan: $(PORT)/4_scan.odb
 
 $(PORT)/4_scan.stamp: $(PORT)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_OPENROAD) flow/lib/scan.tcl flow/tcc_port/setup.tcl flow/tcc_port/scan.tcl \
+	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_OPENROAD) flow/lib/scan.tcl flow/lib/region.tcl flow/tcc_port/setup.tcl flow/tcc_port/scan.tcl \
 	  $(OPENROAD_VERSION)
 $(PORT)/4_scan.odb $(PORT)/scan_chains.txt $(PORT)/4_scan.rpt &: $(PORT)/4_scan.stamp
 	SDC_FILE=$(PORT_SDC) $(OPENROAD) flow/tcc_port/scan.tcl 2>&1 | tee $(PORT)/4_scan.log

@@ -3,8 +3,8 @@ design = "designs/tcc_port.json"
 
 [files]
 synth = "build/tcc_port/1_synth.v"
-odb = "build/tcc_port/6_final.odb"
-gds = "build/tcc_port/6_final.gds"
+odb = "build/tcc_port/7_final.odb"
+gds = "build/tcc_port/7_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

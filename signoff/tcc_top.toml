@@ -3,8 +3,8 @@ design = "designs/tcc_top.json"
 
 [files]
 synth = "build/tcc_top/1_synth.v"
-odb = "build/tcc_top/6_final.odb"
-gds = "build/tcc_top/6_final.gds"
+odb = "build/tcc_top/7_final.odb"
+gds = "build/tcc_top/7_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -17,7 +17,7 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "tcc_port"
 lef = "build/tcc_port/tcc_port.lef"
-gds = "build/tcc_port/6_final.gds"
+gds = "build/tcc_port/7_final.gds"
 lib = { slow = "build/tcc_port/tcc_port_slow.lib", typical = "build/tcc_port/tcc_port_typical.lib", fast = "build/tcc_port/tcc_port_fast.lib" }
 
 [[mode]]

@@ -8,6 +8,7 @@
 source flow/tcc_port/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/route.tcl
+source flow/lib/region.tcl
 set_thread_count 4
 
 read_views $macros
@@ -31,6 +32,7 @@ estimate_parasitics -placement
 # their nets get buffer trees, and the SDC below holds them again.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+adopt_region_cells update_loop
 detailed_placement
 estimate_parasitics -placement
 
@@ -49,6 +51,7 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 5
 
 # DETAILED PLACEMENT
+adopt_region_cells update_loop
 detailed_placement
 optimize_mirroring
 check_placement -verbose

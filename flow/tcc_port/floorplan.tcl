@@ -25,7 +25,7 @@ set macro_height [ord::dbu_to_microns [[$macro getMaster] getHeight]]
 set pair_width [expr {2 * $macro_width + $pair_channel}]
 set array_width [expr {3 * $pair_width}]
 set array_height [expr {2 * $macro_height}]
-set array_x [snap [expr {$core_margin + ($core_width - $array_width) / 2}] $site_width]
+set array_x [snap [expr {$core_margin + $array_west}] $site_width]
 set array_y [snap [expr {$core_margin + ($core_height - $array_height) / 2}] $row_height]
 
 foreach inst [find_macros fakeregfile_128x64] {

@@ -1,6 +1,7 @@
 source flow/tcc_port/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/route.tcl
+source flow/lib/region.tcl
 set_thread_count 8
 
 read_views $macros
@@ -21,6 +22,7 @@ report_stage_timing global $report
 # REPAIR ON GLOBAL ROUTES
 repair_design
 global_route -start_incremental
+adopt_region_cells update_loop
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/6_congestion_design.rpt
 estimate_parasitics -global_routing
@@ -29,6 +31,7 @@ set before_repair [instance_names]
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
+adopt_region_cells update_loop
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/6_congestion_timing.rpt
 estimate_parasitics -global_routing

@@ -1,6 +1,7 @@
 source flow/tcc_port/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/scan.tcl
+source flow/lib/region.tcl
 set_thread_count 4
 
 read_views $macros
@@ -52,6 +53,7 @@ foreach chain $chains {
 }
 
 # LEGALIZE
+adopt_region_cells update_loop
 detailed_placement
 optimize_mirroring
 check_placement -verbose

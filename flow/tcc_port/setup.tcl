@@ -22,6 +22,11 @@ set core_height 79.38
 set core_margin 1.08
 set macro_halo 1.0
 set pair_channel 8.0
+# The input stage west of the array needs about 600 um2, while the update
+# loop, queue and output stage east of it need about 2,000 um2. Centred, the
+# array left 42 um on each side, and the loop spilled across it, so the array
+# stands 24 um from the core's west edge instead.
+set array_west 24.0
 set tap_distance 25
 
 # PINS
@@ -30,6 +35,13 @@ set pin_layer_south M5
 
 # PLACEMENT
 set place_density 0.60
+# The update loop's registers and the cells between them stay in a region
+# east of the array, about as wide as it is tall
+set loop_registers {s2_* s3_state_q* s3_rules_q* w1_state_q*}
+set loop_endpoints {s2_stored_q* s3_state_q* s3_rules_q*}
+set loop_channel 4.0
+set loop_width 40.0
+set loop_utilization 0.50
 
 # POWER ESTIMATE
 # 80 mW in all, the top of the estimate, of which the 12 register files take
