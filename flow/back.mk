@@ -17,10 +17,15 @@ $(PORT)/5_cts.odb: $(PORT)/5_cts.stamp
 	SDC_FILE=$(PORT_SDC) $(OPENROAD) flow/tcc_port/clock.tcl 2>&1 | tee $(PORT)/5_cts.log
 
 # PARTITION ROUTING
-$(PORT)/6_route.stamp: $(PORT)/5_cts.odb FORCE
-	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_BACK) flow/tcc_port/setup.tcl flow/tcc_port/route.tcl $(OPENROAD_VERSION)
+$(PORT)/6_global.stamp: $(PORT)/5_cts.odb FORCE
+	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_BACK) flow/tcc_port/setup.tcl flow/tcc_port/groute.tcl $(OPENROAD_VERSION)
+$(PORT)/6_global.odb: $(PORT)/6_global.stamp
+	SDC_FILE=$(PORT_SDC) $(OPENROAD) flow/tcc_port/groute.tcl 2>&1 | tee $(PORT)/6_global.log
+
+$(PORT)/6_route.stamp: $(PORT)/6_global.odb FORCE
+	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_BACK) flow/tcc_port/setup.tcl flow/tcc_port/droute.tcl $(OPENROAD_VERSION)
 $(PORT)/6_route.odb: $(PORT)/6_route.stamp
-	SDC_FILE=$(PORT_SDC) $(OPENROAD) flow/tcc_port/route.tcl 2>&1 | tee $(PORT)/6_route.log
+	SDC_FILE=$(PORT_SDC) $(OPENROAD) flow/tcc_port/droute.tcl 2>&1 | tee $(PORT)/6_route.log
 
 # PARTITION FILL, VIEWS AND PARASITICS
 $(PORT)/7_final.stamp: $(PORT)/6_route.odb FORCE

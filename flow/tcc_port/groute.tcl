@@ -6,7 +6,7 @@ set_thread_count 8
 
 read_views $macros
 open_built_stage $stage_dir/5_cts.odb $sdc_file -placement
-set report $stage_dir/6_route.rpt
+set report $stage_dir/6_global.rpt
 file delete $report
 
 # GLOBAL ROUTE
@@ -15,7 +15,7 @@ file delete $report
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 pin_access
-tee -file $report -append {global_route -congestion_iterations 50 -congestion_report_file $stage_dir/6_congestion.rpt -verbose}
+tee -file $report -append "global_route -congestion_iterations 50 -congestion_report_file $stage_dir/6_congestion.rpt -verbose"
 estimate_parasitics -global_routing
 report_stage_timing global $report
 
@@ -45,32 +45,4 @@ report_hold_buffers $report
 # the check is run to show that it finds nothing rather than to repair.
 check_antennas -report_file $stage_dir/6_antenna.rpt
 write_db $stage_dir/6_global.odb
-
-# DECAPS
-# Decaps carry M1 shapes, so they are placed while the router can still see
-# them. Fillers follow after routing.
-set decaps {}
-foreach {vt suffix} $vt_flavours {
-  foreach size {10 6 4 2 1} {
-    lappend decaps DECAPx${size}_ASAP7_75t_$suffix
-  }
-}
-filler_placement -prefix DECAP_ $decaps
-check_placement -verbose
-global_connect
-
-# DETAILED ROUTE
-detailed_route -output_drc $stage_dir/6_route_drc.rpt -output_maze $stage_dir/6_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M6 -droute_end_iter 64 -verbose 1
-set markers [detailed_route_num_drvs]
-append_report $report "router violations $markers"
-if {$markers != 0} {
-  write_db $stage_dir/6_route_failed.odb
-  error "detailed routing left $markers violations"
-}
-
-# REPORTS
-check_antennas -report_file $stage_dir/6_antenna_routed.rpt
-append_report $report "antenna violations [ant::antenna_violation_count]"
 report_runtime $report
-write_db $stage_dir/6_route.odb
