@@ -49,10 +49,39 @@ of 30 and 19 of 20 in 503 s at 6 cores. Three survivors remain:
    * - 16
      - ``tcc_clock_gate.sv:9``
      - clock inverted at the write gate of bank 2 in ``u_port2``
-     - writes then land half a cycle early; no run reads a row in the cycle
-       it is written (reasoning, not proved)
+     - writes then land half a cycle early; see the third run below
    * - 104
      - ``tcc_port_mbist.sv:105``
      - ``!start_take`` stuck at 1 in ``u_port1``
      - shows only for a restart on the cycle of a failing read, which the
        TAP cannot place
+
+Third run
+---------
+
+The benches gained a round-robin case in ``test=log`` (one port's context,
+then a violation on all four ports in one cycle, so that the log order must
+start with the next port) and MBIST restarts in both ``test=mbist_fault``
+runs, placed through the TAP on the cycle of a failing read of the partition
+macros and of the log macros and stopped before the new run's first read.
+The restart test found a fault in the log engine: a start taken in the cycle
+of one of its old run's reads still compared that read, so a restart left
+both log macros marked failing at row 40. ``tcc_log_bist`` now drops that
+compare. The restart test fails on the old RTL (both ``mbist_fault`` runs,
+"MBIST_STATUS after a restart 337 cycles into a run ... is not clear") and
+passes on the new.
+
+``signoff run signoff/tcc_top.toml --only mutants`` then caught 29 of 30 and
+20 of 20 in 515 s at 6 cores (before the log engine fix). Mutants 3 and 104
+are caught. Mutant 16 survives, and simulation supports that no input shows
+it. With the write clock inverted, writes land half a cycle early with the
+same address, data and enable, so only a read in the same cycle as a write
+of the same row sees the new word. Bank and row together are the whole
+connection number, so that read belongs to the descriptor three behind the
+writer, and S1 then takes its state from W1 or S3, never from the memory
+word. MBIST never reads and writes in one cycle. A scratch copy with only
+that clock inverted gave the same hash of every top output at every clock
+edge as the RTL in all 11 top runs, while 448 reads in that bank saw a row
+written earlier in the same cycle. The reason given in the second run ("no
+run reads a row in the cycle it is written") was wrong: the runs do that
+often, and forwarding hides it.

@@ -1293,10 +1293,11 @@ class tcc_port_bench;
     drain();
   endtask
 
-  // COUNTEREXAMPLES
+  // DESCRIPTOR CASES
   // each case from a freshly reset partition, back to back and then four cycles apart
   string case_files [$] = '{
     "tests/cases/closing_reopen.hex",
+    "tests/cases/fin_orders.hex",
     "tests/cases/rst_crossing.hex",
     "tests/cases/rst_window_zero.hex",
     "tests/cases/synack_window_scale.hex"
@@ -1327,7 +1328,7 @@ class tcc_port_bench;
       replayed++;
     end
     if (replayed == 0)
-      fail("no counterexample case to replay");
+      fail("no case file replayed");
   endtask
 
   // RANDOM

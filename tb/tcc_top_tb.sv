@@ -171,6 +171,10 @@ module tcc_top_tb;
     end
   end
 
+  // A run may hold tck low for longer, once, to place a TAP update on a
+  // chosen core cycle.
+  real tck_hold_ns = 0.0;
+
   initial begin
     #5.370;
     forever begin
@@ -178,6 +182,10 @@ module tcc_top_tb;
       #10.0;
       tck = 1'b0;
       #10.0;
+      if (tck_hold_ns > 0.0) begin
+        #(tck_hold_ns);
+        tck_hold_ns = 0.0;
+      end
     end
   end
 
@@ -219,6 +227,7 @@ module tcc_top_tb;
     end
     foreach (reset_sample[n])
       reset_sample[n] = 1'b0;
+    reset_lag = 2;
     gen_strict = 1'b0;
     gen_lifecycle = 1'b0;
     gen_wild = 1'b0;

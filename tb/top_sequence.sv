@@ -186,6 +186,8 @@ class tcc_top_sequence;
   task tap_step(bit tms, bit tdi, output bit tdo);
     @(negedge tck);
     tap_fall_cycle = cycle;
+    tap_fall_ns = $realtime;
+    tap_fall_edge_ns = core_edge_ns;
     tap_tms_next = tms;
     tap_tdi_next = tdi;
     @(posedge tck);
@@ -224,6 +226,46 @@ class tcc_top_sequence;
       captured[n] = tdo;
     end
     tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // an IR scan that pauses after bit pause_at
+  task tap_ir_paused(logic [3:0] code, int pause_at);
+    bit tdo;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int n = 0; n < 4; n++) begin
+      tap_step(n == pause_at - 1 || n == 3, code[n], tdo);
+      if (n == pause_at - 1 && n != 3) begin
+        tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // a DR scan that pauses after bit pause_at and again after the last bit,
+  // leaving Pause-DR once for Shift-DR and once for Update-DR
+  task tap_dr_paused(int length, int pause_at, logic [511:0] data_in, output logic [511:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int n = 0; n < length; n++) begin
+      tap_step(n == pause_at - 1 || n == length - 1, data_in[n], tdo);
+      data_out[n] = tdo;
+      if (n == pause_at - 1 || n == length - 1) begin
+        tap_move(1'b0);
+        tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(n == length - 1);
+      end
+    end
     tap_move(1'b0);
   endtask
 
@@ -680,13 +722,18 @@ class tcc_top_sequence;
     for (int port = 0; port < PORTS; port++)
       cfg_write(port, PORT_CFG_RESET);
 
-    // every rule on every port, unmasked
+    // every rule on every port, unmasked, and the largest window scale
     for (int rule = 0; rule < RULES; rule++)
       for (int port = 0; port < PORTS; port++) begin
         script.delete();
         rule_script(port, pool_conn(rule * 4 + port), rule, script);
         push_script(port, script, rule % 3);
       end
+    for (int port = 0; port < PORTS; port++) begin
+      script.delete();
+      wscale_script(port, 8 * port + 14, script);
+      push_script(port, script, port % 2);
+    end
     drain();
     summary_check();
 
@@ -816,6 +863,7 @@ class tcc_top_sequence;
     if (count != 0 || full || bist)
       fail($sformatf("LOG_STATUS COUNT %0d FULL %0d BIST %0d after a clear", count, full, bist));
     summary_check();
+    log_round_robin();
 
     // a violation every second descriptor is more than four beats a context can
     // carry: queues overflow, and every context is either in the log or counted
@@ -842,6 +890,59 @@ class tcc_top_sequence;
         fail("the burst dropped no context, so LOST was not exercised");
       $display("burst above the partitions' rate: %0d contexts dropped and counted", dropped);
     end
+  endtask
+
+  // ROUND ROBIN
+  // A violation on an idle partition completes its context at the log a fixed
+  // time after its descriptor, so violations presented on several ports in one
+  // cycle complete in one cycle. The writer must then start with the port
+  // after the one it wrote last. Each round writes one context of port last
+  // alone, then one of every port at once.
+  task log_round_robin();
+    int          first;
+    int          count;
+    bit          full;
+    bit          bist;
+    int          expected [$];
+    logic [31:0] word;
+
+    drain();
+    log_status(first, full, bist);
+    for (int last = 0; last < PORTS; last++) begin
+      expected.push_back(last);
+      for (int step = 1; step <= PORTS; step++)
+        expected.push_back((last + step) % PORTS);
+    end
+    if (first + expected.size() > LOG_ENTRIES)
+      fail($sformatf("bench: the log holds %0d entries, no room for the round-robin check", first));
+
+    for (int last = 0; last < PORTS; last++) begin
+      push_violation(last);
+      wait_cycles(40);
+      for (int port = 0; port < PORTS; port++)
+        push_violation(port);
+      wait_cycles(40);
+    end
+    drain();
+
+    log_status(count, full, bist);
+    if (count != first + expected.size())
+      fail($sformatf("log: COUNT went from %0d to %0d for %0d contexts", first, count, expected.size()));
+    foreach (expected[n]) begin
+      read_ok(addr_log(first + n, 15), word);
+      if (int'(word[15:14]) != expected[n])
+        fail($sformatf("log entry %0d holds port %0d, round robin gives port %0d (round %0d)", first + n,
+                       word[15:14], expected[n], n / (PORTS + 1)));
+    end
+  endtask
+
+  // a violation of rule 12 on a connection that is never opened, in the next free cycle
+  task push_violation(int port);
+    stimulus_t one;
+    one.valid = 1'b1;
+    one.data = segment(idle_conn(gen_random[port]), 1'b0, gen_random[port].next(), gen_random[port].next(),
+                       16'd1000, FLAG_ACK | FLAG_PSH, 16'd10, gen_random[port]);
+    stimulus[port].push_back(one);
   endtask
 
   // RUN: CORE RESET
@@ -931,6 +1032,36 @@ class tcc_top_sequence;
     end
     drain();
     log_check(1'b0, 0, "after resets during transfers");
+    summary_check();
+
+    // test_mode bypasses the synchronizer: the core leaves reset at the edge
+    // that samples rst_core_n high, and a violation on every port in that
+    // cycle is accepted with timestamp 3
+    test_mode = 1'b1;
+    reset_lag = 0;
+    wait_cycles(4);
+    #0.37;
+    rst_core_n = 1'b0;
+    core_reset_check("in test_mode");
+    wait_cycles(20);
+    #0.2;
+
+    // These descriptors are presented before the edge that sees the reset
+    // end, so the state clear is counted for them here.
+    force_cycle = cycle + 1;
+    epoch++;
+    @(posedge clk_core);
+    #0.43;
+    rst_core_n = 1'b1;
+    wait_cycles(40);
+    drain();
+    test_mode = 1'b0;
+    wait_cycles(4);
+    reset_lag = 2;
+    for (int port = 0; port < PORTS; port++)
+      if (log_model.find(port, 3) < 0)
+        fail($sformatf("port %0d made no context with timestamp 3 after a reset in test_mode", port));
+    log_check(1'b0, 0, "after a core reset in test_mode");
     summary_check();
   endtask
 
@@ -1097,6 +1228,35 @@ class tcc_top_sequence;
     tap_reset_trst();
     tap_idcode_check("after trst_n in Shift-IR");
 
+    // scans through Pause-IR and Pause-DR lose no bit
+    tap_ir_paused(IR_BYPASS, 2);
+    tap_dr_paused(17, 9, 512'h1_B38D, out);
+    if (out[16:0] !== {16'hB38D, 1'b0})
+      fail($sformatf("TAP: BYPASS through Pause-DR shifts %b out of %b", out[16:0], 17'h1_B38D));
+    tap_ir_paused(IR_IDCODE, 3);
+    tap_dr_paused(32, 13, '0, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("TAP: IDCODE through Pause-DR reads %08h", out[31:0]));
+
+    // scans with no Shift state: Update-IR takes the captured 0101, an unused
+    // code, and Update-DR of IDCODE changes nothing
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_idcode_check("after a DR scan with no Shift-DR");
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_dr(17, 512'h1_B38D, out, update);
+    if (out[16:0] !== {16'hB38D, 1'b0})
+      fail($sformatf("TAP: after an IR scan with no Shift-IR, %b shifts out of %b, expected BYPASS", out[16:0],
+                     17'h1_B38D));
+
     // TAP reset in mid-March: MBIST mode ends, the log clears, traffic resumes
     gen_lifecycle = 1'b1;
     traffic_on(4, 0);
@@ -1181,6 +1341,7 @@ class tcc_top_sequence;
     string            fault_part;
     string            kind;
     tcc_macro_fault_t base;
+    tcc_macro_fault_t fault [MACROS];
     longint           start;
     longint           seen;
     bit               fail_bit [MACROS];
@@ -1213,7 +1374,6 @@ class tcc_top_sequence;
     for (int m = 0; m < MACROS; m++) begin
       string            name;
       int               rows;
-      tcc_macro_fault_t fault;
       if (m < 48) begin
         name = $sformatf("tcc_top_tb.dut.u_port%0d.u_state_mem", m / 12);
         rows = PORT_MBIST_ROWS;
@@ -1221,16 +1381,16 @@ class tcc_top_sequence;
         name = m == 48 ? "tcc_top_tb.dut.u_log.u_log_a" : "tcc_top_tb.dut.u_log.u_log_b";
         rows = LOG_MBIST_ROWS;
       end
-      fault = base;
-      fault.stuck = name_has(name, stuck_part);
-      fault.aliased = name_has(name, fault_part) && kind == "alias";
-      fault.disturb = name_has(name, fault_part) && kind == "disturb";
-      if (fault.stuck || fault.aliased || fault.disturb)
+      fault[m] = base;
+      fault[m].stuck = name_has(name, stuck_part);
+      fault[m].aliased = name_has(name, fault_part) && kind == "alias";
+      fault[m].disturb = name_has(name, fault_part) && kind == "disturb";
+      if (fault[m].stuck || fault[m].aliased || fault[m].disturb)
         matched++;
-      fault.stuck_row %= rows;
-      fault.aggressor %= rows;
-      fault.victim %= rows;
-      march_result(rows, fault, fail_bit[m], row[m]);
+      fault[m].stuck_row %= rows;
+      fault[m].aggressor %= rows;
+      fault[m].victim %= rows;
+      march_result(rows, fault[m], fail_bit[m], row[m]);
     end
     if (matched == 0)
       fatal($sformatf("bench: '%s' and '%s' name no partition and no log macro", stuck_part, fault_part));
@@ -1243,6 +1403,176 @@ class tcc_top_sequence;
     epoch++;
     mbist_ctrl(1'b0, 1'b0, start);
     wait_bist(1'b0, "after MBIST mode was left");
+    mbist_restarts(fault);
+  endtask
+
+  // MARCH C- FAILING READS
+  // Operation numbers, from 0 at the first write, of every read that fails in
+  // a run on a macro with these faults. Operations follow the order of
+  // march_result, one a cycle.
+  function automatic void march_failing_reads(int rows, tcc_macro_fault_t fault, ref int operation[$]);
+    logic [255:0] memory [256];
+    logic [255:0] word;
+    int           read_value [6];
+    int           write_value [6];
+    int           number;
+    read_value = '{-1, 0, 1, 0, 1, 0};
+    write_value = '{0, 1, 0, 1, 0, -1};
+    number = 0;
+    for (int element = 0; element < 6; element++)
+      for (int step = 0; step < rows; step++) begin
+        int row;
+        row = (element == 3 || element == 4) ? rows - 1 - step : step;
+        if (read_value[element] >= 0) begin
+          word = memory[row];
+          if (fault.stuck && row == fault.stuck_row)
+            word[fault.stuck_bit] = fault.stuck_value;
+          if (word != {256{read_value[element] == 1}})
+            operation.push_back(number);
+          number++;
+        end
+        if (write_value[element] >= 0) begin
+          logic [255:0] victim;
+          word = {256{write_value[element] == 1}};
+          if (fault.stuck && row == fault.stuck_row)
+            word[fault.stuck_bit] = fault.stuck_value;
+          if ((fault.aliased || fault.disturb) && row == fault.aggressor) begin
+            victim = memory[fault.victim];
+            if (fault.aliased)
+              victim = {256{write_value[element] == 1}};
+            else
+              victim[fault.fault_bit] = !victim[fault.fault_bit];
+            if (fault.stuck && fault.victim == fault.stuck_row)
+              victim[fault.stuck_bit] = fault.stuck_value;
+            memory[fault.victim] = victim;
+          end
+          memory[row] = word;
+          number++;
+        end
+      end
+  endfunction
+
+  // RESTART ON A FAILING READ
+  // A start taken in mid-run gives the result of the new run alone. Each try
+  // starts a run, restarts it on the cycle of a failing read of the partition
+  // macros, and stops the new run six tck cycles later, before its first read,
+  // so every fail bit must then read 0. The start and the restart cross into
+  // the core domain by the same path, so the core cycles at which they are
+  // taken lie as far apart as their Update-DR edges. The first operation
+  // follows the start by a delay that the specification leaves open, so the
+  // tries cover the first few delays. Tries land on the read that fails on
+  // the most partition macros and on the first failing (or the last) read of
+  // the log macros.
+  localparam int RESTART_DELAYS = 3;
+
+  task mbist_restarts(tcc_macro_fault_t fault [MACROS]);
+    int           port_reads[$];
+    int           log_reads[$];
+    int           target;
+    int           targets[$];
+    int           tries;
+    bit           clean_fail [MACROS];
+    int           clean_row [MACROS];
+    logic [MBIST_STATUS_BITS-1:0] expected;
+
+    // the read that fails on the most partition macros
+    for (int m = 0; m < 48; m++)
+      march_failing_reads(PORT_MBIST_ROWS, fault[m], port_reads);
+    for (int m = 48; m < MACROS; m++)
+      march_failing_reads(LOG_MBIST_ROWS, fault[m], log_reads);
+    log_reads.push_back(10 * LOG_MBIST_ROWS - 1);
+    if (port_reads.size() == 0) begin
+      $display("MBIST restarts: no partition macro fails, nothing to land on");
+      return;
+    end
+    port_reads.sort();
+    target = port_reads[0];
+    begin
+      int best;
+      int run;
+      best = 0;
+      run = 0;
+      foreach (port_reads[n]) begin
+        run = (n > 0 && port_reads[n] == port_reads[n - 1]) ? run + 1 : 1;
+        if (run > best) begin
+          best = run;
+          target = port_reads[n];
+        end
+      end
+    end
+    foreach (clean_fail[m]) begin
+      clean_fail[m] = 1'b0;
+      clean_row[m] = 0;
+    end
+    expected = mbist_status(1'b0, clean_fail, clean_row);
+
+    log_reads.sort();
+    targets.push_back(target);
+    targets.push_back(log_reads[0]);
+    tries = 0;
+    foreach (targets[t]) begin
+      for (int delay = 0; delay < RESTART_DELAYS; delay++) begin
+        longint       start;
+        longint       restart;
+        longint       stop;
+        real          hold;
+        bit           tdo;
+        logic [511:0] out;
+        longint       update;
+
+        target = targets[t];
+
+        // a run, then Run-Test/Idle until the restart can be placed
+        mbist_ctrl(1'b1, 1'b1, start);
+        forever begin
+          longint edges;
+          tap_move(1'b0);
+          edges = start + target + delay - tap_fall_cycle;
+          hold = tap_fall_edge_ns + (real'(edges) + 0.5) * core_period_ns - tap_fall_ns - 140.0;
+          if (hold < 20.0)
+            break;
+        end
+        if (hold < 0.0) begin
+          fail($sformatf("bench: a restart %0d cycles after the start cannot be placed", target + delay));
+          continue;
+        end
+        tck_hold_ns = hold;
+
+        // restart, then stop from Update-DR
+        tap_move(1'b1);
+        tap_move(1'b0);
+        tap_move(1'b0);
+        tap_step(1'b0, 1'b1, tdo);
+        tap_step(1'b1, 1'b1, tdo);
+        tap_move(1'b1);
+        tap_move(1'b1);
+        restart = tap_fall_cycle;
+        tap_move(1'b0);
+        tap_move(1'b0);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_move(1'b1);
+        tap_move(1'b0);
+        stop = tap_fall_cycle;
+        epoch++;
+        if (restart - start != target + delay)
+          fail($sformatf("bench: restart placed %0d cycles after the start, %0d wanted", restart - start,
+                         target + delay));
+
+        tap_ir_check(IR_MBIST_STATUS);
+        tap_dr(MBIST_STATUS_BITS, '0, out, update);
+        if (out[MBIST_STATUS_BITS-1:0] !== expected) begin
+          fail($sformatf("MBIST_STATUS after a restart %0d cycles into a run and a stop %0d cycles later is not clear",
+                         restart - start, stop - restart));
+          for (int bit_index = 0; bit_index < MBIST_STATUS_BITS; bit_index++)
+            if (out[bit_index] !== expected[bit_index])
+              $display("  bit %0d reads %b", bit_index, out[bit_index]);
+        end
+        tries++;
+      end
+    end
+    $display("MBIST restarts: %0d tries around operations %0d (partition macros) and %0d (log macros)", tries,
+             targets[0], targets[1]);
   endtask
 
   // RUN: RANDOM

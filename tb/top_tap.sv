@@ -58,4 +58,6 @@ always @(negedge tck)
 
 // STEPS
 longint tap_fall_cycle;                       // core cycle of the last falling edge a step waited for
+real    tap_fall_ns;                          // its time, and that of the core edge before it
+real    tap_fall_edge_ns;
 

@@ -39,8 +39,10 @@ tcc_port_model  check_model[PORTS];
 tcc_cfg_history cfg[PORTS];
 
 longint cycle;                                // current core cycle
+real    core_edge_ns;                         // time of the last core clock edge
 longint ts0;                                  // cycle in which ts_value is 0
 bit     reset_sample[16];                     // rst_core_n at the last 16 edges
+int     reset_lag;                            // cycles from rst_core_n to the core logic
 bit     armed;                                // outputs are judged once the reset has acted
 int     reset_cycles;
 
@@ -433,9 +435,37 @@ function automatic void rule_script(int port, int conn, int rule, ref logic [127
     fail($sformatf("generator: script for rule %0d ends with rules %04h", rule, step.rules));
 endfunction
 
+// A connection whose sides both offer window scale 15, which counts as 14.
+// Side 1's window of 2 then spans 32768 bytes, so data from side 0 40000
+// bytes beyond its left edge is out of the window.
+function automatic void wscale_script(int port, int conn, ref logic [127:0] script[$]);
+  tcc_port_model model;
+  tcc_random     random;
+  logic [31:0]   first;
+  logic [31:0]   other;
+  tcc_step_t     step;
+
+  model = gen_model[port];
+  random = gen_random[port];
+  first = random.next();
+  other = random.next();
+  script.push_back(tcc_make_desc(conn, 1'b0, first, 32'd0, 16'd1000, FLAG_SYN, 16'd0, 4'd15, 1'b1));
+  script.push_back(tcc_make_desc(conn, 1'b1, other, first + 32'd1, 16'd1000, FLAG_SYN | FLAG_ACK, 16'd0, 4'd15,
+                                 1'b1));
+  script.push_back(segment(conn, 1'b0, first + 32'd1, other + 32'd1, 16'd4, FLAG_ACK, 16'd0, random));
+  script.push_back(segment(conn, 1'b1, other + 32'd1, first + 32'd1, 16'd2, FLAG_ACK, 16'd0, random));
+  script.push_back(segment(conn, 1'b0, first + 32'd40001, other + 32'd1, 16'd4, FLAG_ACK | FLAG_PSH, 16'd10, random));
+  script.push_back(segment(conn, 1'b0, first + 32'd1, other + 32'd1, 16'd4, FLAG_ACK | FLAG_PSH, 16'd10, random));
+  foreach (script[n]) begin
+    step = model.step(script[n]);
+    if (step.rules != ((n == 4) ? 16'h0001 : 16'h0000))
+      fail($sformatf("generator: window-scale script on port %0d has rules %04h at segment %0d", port, step.rules, n));
+  end
+endfunction
+
 // PRESENTATION AND VERDICT CHECK
 function automatic bit synced_high(longint c);
-  return reset_sample[(c - 2) & 15];
+  return reset_sample[(c - reset_lag) & 15];
 endfunction
 
 function automatic void judge(int port, longint n);
@@ -569,7 +599,7 @@ always @(posedge clk_core) begin
   // core reset as the core logic sees it
   reset_sample[cycle & 15] = rst_core_n === 1'b1;
   if (reset_sample[cycle & 15] && !reset_sample[(cycle - 1) & 15] && cycle > 0) begin
-    ts0 = cycle + 2;
+    ts0 = cycle + reset_lag;
     epoch++;
   end
   if (!synced_high(cycle)) begin
@@ -605,4 +635,5 @@ always @(posedge clk_core) begin
     end
   end
   cycle++;
+  core_edge_ns = $realtime;
 end

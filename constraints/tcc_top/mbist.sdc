@@ -19,7 +19,11 @@ set_case_analysis 1 [get_ports trst_n]
 # muxes stay with the engines. Its flop has only an inverted output, which
 # synthesis follows with an inverter, so QN is held at 0.
 set_case_analysis 0 [get_pins {bist_mode$*/QN}]
-if {[sta::pin_sim_logic_value [get_pins u_port0/bist_mode]] != 1} {
+# The value is read at the driver of the partitions' pin, since in flat
+# timing the partition pin is hierarchical and carries no value.
+set bist_mode_driver [get_pins -of_objects [get_nets -of_objects [get_pins u_port0/bist_mode]] \
+  -filter "direction == output"]
+if {[llength $bist_mode_driver] != 1 || [sta::pin_sim_logic_value $bist_mode_driver] != 1} {
   error "the partitions do not see bist_mode held at 1"
 }
 

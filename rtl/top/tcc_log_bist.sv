@@ -85,7 +85,7 @@ module tcc_log_bist (
     if (!rst_n) begin
       compare_q <= 1'b0;
     end else begin
-      compare_q <= running_q & read_op;
+      compare_q <= running_q & read_op & !start;
     end
   end
 
