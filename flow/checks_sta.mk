@@ -1,0 +1,122 @@
+# FLAT TIMING
+# Included after the root Makefile has set PORT, TOP and the tool commands.
+# Every mode of the top at both corners, one sta session each, at most
+# FLAT_JOBS at a time.
+STA := /usr/bin/time -f "elapsed %e s" sta -no_init -no_splash -exit
+CHECKS_STA := build/checks_sta
+
+FLAT_TOP_NETLIST ?= $(TOP)/7_final.v
+FLAT_PORT_NETLIST ?= $(PORT)/7_final.v
+FLAT_TOP_SPEF ?= $(TOP)/7_final.spef
+FLAT_PORT_SPEF ?= $(PORT)/7_final.spef
+FLAT_SDC_DIR ?= constraints/tcc_top
+FLAT_CLOCKS ?= propagated
+FLAT_OUT ?= $(CHECKS_STA)/flat
+FLAT_MODES ?= func shift capture mbist jtag
+FLAT_CORNERS ?= slow fast
+FLAT_JOBS ?= 2
+
+.PHONY: check_flat check_flat_dev check_flat_fault
+
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) FLAT_CLOCKS=$(FLAT_CLOCKS)
+
+# The inputs are checked, not built, so a missing one fails the check. A
+# session that stops leaves no report, which the summary fails too.
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_PORT_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PORT_SPEF) \
+  $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_DIR)/$(mode).sdc)
+
+check_flat:
+	rm -rf $(FLAT_OUT)
+	mkdir -p $(FLAT_OUT)
+	@for file in $(FLAT_INPUTS); do \
+	  test -r $$file || { echo "FLAT TIMING FAILED: $$file is missing" | tee $(FLAT_OUT)/summary.txt; exit 1; }; \
+	done
+	printf '%s\n' $(FLAT_SESSIONS) | xargs -P $(FLAT_JOBS) -I SESSION sh -c \
+	  'session=SESSION; mode=$${session%_*}; $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$${session#*_} \
+	  FLAT_SDC=$(FLAT_SDC_DIR)/$$mode.sdc FLAT_REPORT=$(FLAT_OUT)/$$session.rpt \
+	  $(STA) scripts/check/flat_sta.tcl > $(FLAT_OUT)/$$session.log 2>&1' || true
+	tclsh scripts/check/flat_summary.tcl $(FLAT_OUT) "$(FLAT_MODES)" "$(FLAT_CORNERS)"
+
+# FLAT TIMING BEFORE ROUTING
+# The same check on the scanned partition and the placed top, with placement
+# estimates for parasitics and ideal clocks, while the final files are
+# missing. The netlists are written afresh from the databases named, which
+# are not rebuilt.
+FLAT_DEV_PORT_DB ?= $(PORT)/4_scan.odb
+FLAT_DEV_TOP_DB ?= $(TOP)/3_place.odb
+FLAT_DEV_PORT := $(CHECKS_STA)/tcc_port_$(basename $(notdir $(FLAT_DEV_PORT_DB)))
+FLAT_DEV_TOP := $(CHECKS_STA)/tcc_top_$(basename $(notdir $(FLAT_DEV_TOP_DB)))
+FLAT_DEV = FLAT_TOP_NETLIST=$(FLAT_DEV_TOP).v FLAT_PORT_NETLIST=$(FLAT_DEV_PORT).v FLAT_TOP_SPEF=$(FLAT_DEV_TOP).spef \
+  FLAT_CLOCKS=ideal
+
+.PHONY: flat_dev_inputs
+flat_dev_inputs:
+	mkdir -p $(CHECKS_STA)
+	FLAT_LEVEL=tcc_port FLAT_DB=$(FLAT_DEV_PORT_DB) FLAT_NETLIST=$(FLAT_DEV_PORT).v FLAT_SPEF=$(FLAT_DEV_PORT).spef \
+	  $(OPENROAD) scripts/check/flat_netlist.tcl > $(FLAT_DEV_PORT).log 2>&1
+	FLAT_LEVEL=tcc_top FLAT_DB=$(FLAT_DEV_TOP_DB) FLAT_NETLIST=$(FLAT_DEV_TOP).v FLAT_SPEF=$(FLAT_DEV_TOP).spef \
+	  $(OPENROAD) scripts/check/flat_netlist.tcl > $(FLAT_DEV_TOP).log 2>&1
+
+check_flat_dev: flat_dev_inputs
+	$(MAKE) --no-print-directory check_flat $(FLAT_DEV) FLAT_PORT_SPEF=$(FLAT_DEV_PORT).spef
+
+# FLAT TIMING ON BAD INPUTS
+# func at the slow corner must fail once with one net left out of the
+# partition's SPEF, and once with the core period cut to 1000 ps, each for its
+# own reason
+FLAT_FAULT := $(CHECKS_STA)/fault/flat
+FLAT_FAULT_RUN = $(MAKE) --no-print-directory check_flat FLAT_MODES=func FLAT_CORNERS=slow $(FLAT_DEV)
+
+check_flat_fault: flat_dev_inputs
+	rm -rf $(FLAT_FAULT)
+	mkdir -p $(FLAT_FAULT)/sdc
+	awk '/^\*D_NET / && ++count == 100 {skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
+	  $(FLAT_DEV_PORT).spef > $(FLAT_FAULT)/dropped_net.spef
+	! $(FLAT_FAULT_RUN) FLAT_PORT_SPEF=$(FLAT_FAULT)/dropped_net.spef FLAT_OUT=$(FLAT_FAULT)/spef > $(FLAT_FAULT)/spef.log 2>&1
+	grep '^FAIL func_slow: .*unannotated' $(FLAT_FAULT)/spef.log
+	sed 's/-period 1111 \[get_ports clk_core\]/-period 1000 [get_ports clk_core]/' constraints/tcc_top/func.sdc \
+	  > $(FLAT_FAULT)/sdc/func.sdc
+	! cmp -s constraints/tcc_top/func.sdc $(FLAT_FAULT)/sdc/func.sdc
+	! $(FLAT_FAULT_RUN) FLAT_PORT_SPEF=$(FLAT_DEV_PORT).spef FLAT_SDC_DIR=$(FLAT_FAULT)/sdc FLAT_OUT=$(FLAT_FAULT)/period \
+	  > $(FLAT_FAULT)/period.log 2>&1
+	grep '^FAIL func_slow: setup slack -' $(FLAT_FAULT)/period.log
+	@echo "flat timing failed on both bad inputs, each for its own reason"
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# Each level from its latest database, the routed one once it exists. A
+# level's table fails on a miss that has no row in signoff/pending.
+TARGETS_PORT_DB ?= $(firstword $(wildcard $(PORT)/7_final.odb $(PORT)/5_cts.odb $(PORT)/4_scan.odb $(PORT)/3_place.odb))
+TARGETS_TOP_DB ?= $(firstword $(wildcard $(TOP)/7_final.odb $(TOP)/5_cts.odb $(TOP)/4_scan.odb $(TOP)/3_place.odb))
+TARGETS_PORT_CHAINS ?= $(PORT)/scan_chains.txt
+TARGETS_TOP_CHAINS ?= $(TOP)/scan_chains.txt
+TARGETS_PENDING ?= signoff/pending
+TARGETS_RUN = TARGETS_PENDING=$(TARGETS_PENDING) $(OPENROAD) scripts/check/targets.tcl
+
+.PHONY: check_targets check_targets_fault
+
+check_targets:
+	mkdir -p $(CHECKS_STA)
+	TARGETS_LEVEL=tcc_port TARGETS_DB=$(TARGETS_PORT_DB) TARGETS_CHAINS=$(TARGETS_PORT_CHAINS) $(TARGETS_RUN) \
+	  > $(CHECKS_STA)/targets_port.log 2>&1; port=$$?; \
+	TARGETS_LEVEL=tcc_top TARGETS_DB=$(TARGETS_TOP_DB) TARGETS_CHAINS=$(TARGETS_TOP_CHAINS) $(TARGETS_RUN) \
+	  > $(CHECKS_STA)/targets_top.log 2>&1; top=$$?; \
+	for log in $(CHECKS_STA)/targets_port.log $(CHECKS_STA)/targets_top.log; do \
+	  grep -q '^targets of' $$log && sed -n '/^targets of/,/^TARGETS/p' $$log || tail -5 $$log; \
+	done; \
+	test $$port -eq 0 && test $$top -eq 0
+
+# The partition's table must fail with 20 flops moved from chain 1 to chain 0
+TARGETS_FAULT := $(CHECKS_STA)/fault/targets
+
+check_targets_fault:
+	rm -rf $(TARGETS_FAULT)
+	mkdir -p $(TARGETS_FAULT)
+	awk '/^chain 0 / {$$5 += 20} /^chain 1 / {$$5 -= 20; held = $$0; moving = 20; next} \
+	  moving > 0 {print; if (--moving == 0) print held; next} {print}' $(TARGETS_PORT_CHAINS) \
+	  > $(TARGETS_FAULT)/unbalanced_chains.txt
+	! TARGETS_LEVEL=tcc_port TARGETS_DB=$(TARGETS_PORT_DB) TARGETS_CHAINS=$(TARGETS_FAULT)/unbalanced_chains.txt \
+	  $(TARGETS_RUN) > $(TARGETS_FAULT)/targets.log 2>&1
+	grep '^scan chain lengths .* MISS$$' $(TARGETS_FAULT)/targets.log
+	grep '^TARGETS FAILED' $(TARGETS_FAULT)/targets.log
