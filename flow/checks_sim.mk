@@ -1,0 +1,179 @@
+# OWN SIMULATION CHECKS
+# Included after the root Makefile has set PORT, TOP, STAMP and the tool
+# commands. Each check prints PASSED or FAILED, and a failure stops make.
+SIM := build/checks_sim
+
+# NETLISTS
+# The final netlists by default. Earlier ones can stand in, for example
+#   make check_sim PORT_SIM_NETLIST=build/checks_sim/tcc_port/4_scan.v TOP_SIM_NETLIST=build/checks_sim/tcc_top/4_scan.v
+#   make check_mbist_sim PORT_SIM_NETLIST=build/tcc_port/1_synth.v TOP_SIM_NETLIST=build/tcc_top/1_synth.v
+# and TOP_SIM_CHAINS= leaves the top's own segment out of the chip chains
+# for a top netlist that has none.
+PORT_SIM_NETLIST ?= $(PORT)/7_final.v
+TOP_SIM_NETLIST ?= $(TOP)/7_final.v
+PORT_SIM_CHAINS ?= $(PORT)/scan_chains.txt
+TOP_SIM_CHAINS ?= $(TOP)/scan_chains.txt
+CHIP_SIM_CHAINS := $(PORT_SIM_CHAINS) $(PORT_SIM_CHAINS) $(PORT_SIM_CHAINS) $(PORT_SIM_CHAINS) $(TOP_SIM_CHAINS)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Verilator builds take three threads, so the checks run one after another.
+# With --x-initial unique a run can start every flop and memory at zeros,
+# ones or random values.
+VERILATOR := /usr/bin/time -f 'elapsed %e s' verilator --binary --timing -j 3 --timescale 1ns/1ps --x-initial unique \
+  -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+RANDOM_START := +verilator+rand+reset+2 +verilator+seed+5
+VERILATOR_VERSION := --command 'verilator --version'
+IVERILOG := iverilog -g2012
+IVERILOG_VERSION := --command 'iverilog -V'
+SIM_CELLS := $(SIM)/cells.v
+SIM_MACROS := models/fakeregfile_128x64.sv models/fakeram7_256x256.sv
+KIT_SEQ_MODELS := /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_DESIGN)'))['files']))")
+
+.PHONY: check_sim check_sim_faults
+.PHONY: check_scan_sim_port check_scan_sim_top check_mbist_sim check_reset_x_sim check_reset_x_sim_netlist
+.PHONY: check_scan_sim_fault check_mbist_sim_fault check_reset_x_sim_fault
+.NOTPARALLEL: check_sim check_sim_faults
+
+check_sim: check_scan_sim_port check_scan_sim_top check_mbist_sim check_reset_x_sim check_reset_x_sim_netlist
+check_sim_faults: check_scan_sim_fault check_mbist_sim_fault check_reset_x_sim_fault
+
+# CELL MODELS
+$(SIM)/cells.stamp: FORCE
+	@$(STAMP) $@ scripts/check/sim/cells.tcl tb/gate/clock_gate_cell.sv flow/lib/kit.tcl $(YOSYS_VERSION)
+$(SIM_CELLS): $(SIM)/cells.stamp
+	TCC_CELLS=$@ $(YOSYS) -c scripts/check/sim/cells.tcl
+
+# SCAN-STAGE NETLISTS
+# Written like the final ones, for work before routing
+$(SIM)/tcc_port/4_scan.v: $(PORT)/4_scan.odb scripts/check/sim/write_netlist.tcl
+	@mkdir -p $(@D)
+	TCC_CHECK_DB=$< TCC_NETLIST=$@ $(OPENROAD) scripts/check/sim/write_netlist.tcl
+$(SIM)/tcc_top/4_scan.v: $(TOP)/4_scan.odb scripts/check/sim/write_netlist.tcl
+	@mkdir -p $(@D)
+	TCC_CHECK_DB=$< TCC_NETLIST=$@ $(OPENROAD) scripts/check/sim/write_netlist.tcl
+
+# VERILATOR BUILDS
+# Each build NAME has its files in SIM_FILES_NAME, its bench in SIM_TOP_NAME
+# and its options in SIM_FLAGS_NAME. It is rebuilt when the content or the
+# path of a file changes, or this file does.
+SIM_FILES_scan_port = $(SIM_CELLS) models/fakeregfile_128x64.sv $(PORT_SIM_NETLIST) tb/gate/scan_shift_tb.sv
+SIM_TOP_scan_port := scan_shift_tb
+SIM_FILES_scan_top = $(SIM_CELLS) $(SIM_MACROS) $(PORT_SIM_NETLIST) $(TOP_SIM_NETLIST) tb/gate/scan_shift_tb.sv
+SIM_TOP_scan_top := scan_shift_tb
+SIM_FLAGS_scan_top := -DTCC_SCAN_TOP
+SIM_FILES_scan_fault = $(SIM_CELLS) models/fakeregfile_128x64.sv $(SIM)/fault/tcc_port_scan.v tb/gate/scan_shift_tb.sv
+SIM_TOP_scan_fault := scan_shift_tb
+SIM_FILES_mbist = $(SIM_CELLS) $(SIM_MACROS) $(PORT_SIM_NETLIST) $(TOP_SIM_NETLIST) tb/gate/mbist_tb.sv
+SIM_TOP_mbist := mbist_tb
+SIM_FILES_mbist_fault = $(SIM_CELLS) $(SIM_MACROS) $(SIM)/fault/tcc_port_mbist.v $(TOP_SIM_NETLIST) tb/gate/mbist_tb.sv
+SIM_TOP_mbist_fault := mbist_tb
+
+$(SIM)/scan_port.stamp: $(SIM_CELLS) $(PORT_SIM_NETLIST) FORCE
+	@$(STAMP) $@ $(SIM_FILES_scan_port) flow/checks_sim.mk $(VERILATOR_VERSION)
+$(SIM)/scan_top.stamp: $(SIM_CELLS) $(PORT_SIM_NETLIST) $(TOP_SIM_NETLIST) FORCE
+	@$(STAMP) $@ $(SIM_FILES_scan_top) flow/checks_sim.mk $(VERILATOR_VERSION)
+$(SIM)/scan_fault.stamp: $(SIM_CELLS) $(SIM)/fault/tcc_port_scan.v FORCE
+	@$(STAMP) $@ $(SIM_FILES_scan_fault) flow/checks_sim.mk $(VERILATOR_VERSION)
+$(SIM)/mbist.stamp: $(SIM_CELLS) $(PORT_SIM_NETLIST) $(TOP_SIM_NETLIST) FORCE
+	@$(STAMP) $@ $(SIM_FILES_mbist) flow/checks_sim.mk $(VERILATOR_VERSION)
+$(SIM)/mbist_fault.stamp: $(SIM_CELLS) $(SIM)/fault/tcc_port_mbist.v $(TOP_SIM_NETLIST) FORCE
+	@$(STAMP) $@ $(SIM_FILES_mbist_fault) flow/checks_sim.mk $(VERILATOR_VERSION)
+
+$(SIM)/%/obj/sim: $(SIM)/%.stamp
+	@mkdir -p $(SIM)/$*
+	$(VERILATOR) --top-module $(SIM_TOP_$*) $(SIM_FLAGS_$*) -Mdir $(SIM)/$*/obj -o sim $(SIM_FILES_$*) \
+	  > $(SIM)/$*/build.log 2>&1 || { tail -20 $(SIM)/$*/build.log; false; }
+	@tail -1 $(SIM)/$*/build.log
+
+# SCAN SHIFT
+# A pattern goes through all eight chains at once, and each chain's delay and
+# inversion must match its definitions. At the top every chip chain runs
+# through the four partitions and then the top's own segment.
+check_scan_sim_port: $(SIM)/scan_port/obj/sim $(PORT_SIM_CHAINS)
+	$< +chain_files=$(PORT_SIM_CHAINS) $(RANDOM_START) 2>&1 | tee $(SIM)/scan_port.log
+	grep -q '^SCAN SHIFT PASSED' $(SIM)/scan_port.log
+
+check_scan_sim_top: $(SIM)/scan_top/obj/sim $(CHIP_SIM_CHAINS)
+	$< +chain_files=$(subst $(space),$(comma),$(strip $(CHIP_SIM_CHAINS))) $(RANDOM_START) 2>&1 | tee $(SIM)/scan_top.log
+	grep -q '^SCAN SHIFT PASSED' $(SIM)/scan_top.log
+
+# The partition netlist loses flop 100 of chain 3, and the chain file does
+# not change, so the check must name chain 3.
+$(SIM)/fault/tcc_port_scan.stamp: $(PORT_SIM_NETLIST) $(PORT_SIM_CHAINS) FORCE
+	@$(STAMP) $@ $(PORT_SIM_NETLIST) $(PORT_SIM_CHAINS) scripts/check/sim/netlist_fault.tcl flow/checks_sim.mk
+$(SIM)/fault/tcc_port_scan.v: $(SIM)/fault/tcc_port_scan.stamp
+	tclsh scripts/check/sim/netlist_fault.tcl $(PORT_SIM_NETLIST) $@ bypass $(PORT_SIM_CHAINS) 3 100
+
+check_scan_sim_fault: $(SIM)/scan_fault/obj/sim $(PORT_SIM_CHAINS)
+	! $< +chain_files=$(PORT_SIM_CHAINS) $(RANDOM_START) > $(SIM)/scan_fault.log 2>&1
+	grep '^FAIL' $(SIM)/scan_fault.log
+	grep -q '^FAIL chain 3: ' $(SIM)/scan_fault.log
+	grep -q '^SCAN SHIFT FAILED' $(SIM)/scan_fault.log
+	@echo "scan shift check fails on the broken netlist, as it must"
+
+# MBIST
+# From flops and memories at zeros, at ones and at random values
+check_mbist_sim: $(SIM)/mbist/obj/sim
+	for start in 0 1 2; do \
+	  $< +verilator+rand+reset+$$start +verilator+seed+5 2>&1 | tee $(SIM)/mbist_start$$start.log || exit 1; \
+	  grep -q '^MBIST CHECK PASSED' $(SIM)/mbist_start$$start.log || exit 1; \
+	done
+
+# One register file of the partition (bank 1, slice 2, macro 5) is never
+# written, so every partition must report macro 5 failing.
+$(SIM)/fault/tcc_port_mbist.stamp: $(PORT_SIM_NETLIST) FORCE
+	@$(STAMP) $@ $(PORT_SIM_NETLIST) scripts/check/sim/netlist_fault.tcl flow/checks_sim.mk
+$(SIM)/fault/tcc_port_mbist.v: $(SIM)/fault/tcc_port_mbist.stamp
+	tclsh scripts/check/sim/netlist_fault.tcl $(PORT_SIM_NETLIST) $@ tie 'u_state_mem.g_bank[1].g_slice[2].u_ram.u_macro' \
+	  wen_in "1'b0"
+
+check_mbist_sim_fault: $(SIM)/mbist_fault/obj/sim
+	! $< > $(SIM)/mbist_fault.log 2>&1
+	grep '^FAIL' $(SIM)/mbist_fault.log
+	for port in 0 1 2 3; do grep -q "(port $$port macro 5 fail) reads 1" $(SIM)/mbist_fault.log || exit 1; done
+	grep -q '^MBIST CHECK FAILED' $(SIM)/mbist_fault.log
+	@echo "MBIST check fails on the broken netlist, as it must"
+
+# RESET AND UNKNOWN VALUES
+# Icarus runs the RTL, and then the netlists, with every register and memory
+# unknown at the start.
+$(SIM)/reset_x.stamp: FORCE
+	@$(STAMP) $@ --design $(TOP_DESIGN) $(SIM_MACROS) tb/gate/reset_x_tb.sv flow/checks_sim.mk $(IVERILOG_VERSION)
+$(SIM)/reset_x/sim.vvp: $(SIM)/reset_x.stamp
+	@mkdir -p $(@D)
+	$(IVERILOG) -o $@ -s reset_x_tb $(KIT_SEQ_MODELS) $(SIM_MACROS) \
+	  $(TOP_RTL) tb/gate/reset_x_tb.sv > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; false; }
+
+check_reset_x_sim: $(SIM)/reset_x/sim.vvp
+	vvp -n $< 2>&1 | tee $(SIM)/reset_x.log
+	grep -q '^RESET X CHECK PASSED' $(SIM)/reset_x.log
+
+$(SIM)/reset_x_netlist.stamp: $(SIM_CELLS) $(PORT_SIM_NETLIST) $(TOP_SIM_NETLIST) FORCE
+	@$(STAMP) $@ $(SIM_CELLS) $(SIM_MACROS) $(PORT_SIM_NETLIST) $(TOP_SIM_NETLIST) tb/gate/reset_x_tb.sv \
+	  flow/checks_sim.mk $(IVERILOG_VERSION)
+$(SIM)/reset_x_netlist/sim.vvp: $(SIM)/reset_x_netlist.stamp
+	@mkdir -p $(@D)
+	$(IVERILOG) -o $@ -s reset_x_tb $(SIM_CELLS) $(SIM_MACROS) $(PORT_SIM_NETLIST) $(TOP_SIM_NETLIST) \
+	  tb/gate/reset_x_tb.sv > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; false; }
+
+check_reset_x_sim_netlist: $(SIM)/reset_x_netlist/sim.vvp
+	vvp -n $< 2>&1 | tee $(SIM)/reset_x_netlist.log
+	grep -q '^RESET X CHECK PASSED' $(SIM)/reset_x_netlist.log
+
+# The AHB slave loses the reset value of ahb_hreadyout
+check_reset_x_sim_fault:
+	@mkdir -p $(SIM)/reset_x_fault
+	sed "0,/hreadyout_q <= 1'b1;/s//hreadyout_q <= hreadyout_q;/" rtl/top/tcc_ahb_slave.sv \
+	  > $(SIM)/reset_x_fault/tcc_ahb_slave.sv
+	! cmp -s rtl/top/tcc_ahb_slave.sv $(SIM)/reset_x_fault/tcc_ahb_slave.sv
+	$(IVERILOG) -o $(SIM)/reset_x_fault/sim.vvp -s reset_x_tb $(KIT_SEQ_MODELS) \
+	  $(SIM_MACROS) $(subst rtl/top/tcc_ahb_slave.sv,$(SIM)/reset_x_fault/tcc_ahb_slave.sv,$(TOP_RTL)) \
+	  tb/gate/reset_x_tb.sv > $(SIM)/reset_x_fault/build.log 2>&1 || { cat $(SIM)/reset_x_fault/build.log; false; }
+	! vvp -n $(SIM)/reset_x_fault/sim.vvp > $(SIM)/reset_x_fault.log 2>&1
+	grep -m 5 '^FAIL' $(SIM)/reset_x_fault.log
+	grep -q '^FAIL .*ahb_hreadyout is x' $(SIM)/reset_x_fault.log
+	grep -q '^RESET X CHECK FAILED' $(SIM)/reset_x_fault.log
+	@echo "reset X check fails on the broken RTL, as it must"

@@ -88,3 +88,13 @@ stage = "layout"
 reason = "scan chains are stitched after placement, and scan_en low gives the functional netlist"
 
 # No [[crossing]]: the partition has one clock, and every input is timed against it.
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that end each scan chain, opening on the falling edge so that the next partition's chain holds"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes already synchronized, with the test bypass, from the top, so nothing in the partition reads test_mode; the port stays so that every level has the plan's scan ports"

@@ -184,8 +184,16 @@ module tcc_tap (
   logic tdo_en_q;
 
   always_ff @(negedge tck) begin
-    tdo_q    <= (state_q == SHIFT_IR) ? ir_shift_q[0] : dr_q[0];
-    tdo_en_q <= (state_q == SHIFT_IR) | (state_q == SHIFT_DR);
+    tdo_q <= (state_q == SHIFT_IR) ? ir_shift_q[0] : dr_q[0];
+  end
+
+  // trst_n turns the driver off without tck
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_en_q <= 1'b0;
+    end else begin
+      tdo_en_q <= (state_q == SHIFT_IR) | (state_q == SHIFT_DR);
+    end
   end
 
   assign tdo    = tdo_q;
