@@ -276,7 +276,7 @@ class tcc_port_bench;
     check_context_beat();
     check_bist();
     if (port.scan_out !== 8'h00)
-      fail("scan_out not low in the RTL");
+      fail("scan_out not low outside shift");
     if (measuring && port.verd_valid === 1'b1)
       measure_started = 1'b1;
     if (measuring && measure_started) begin
@@ -1523,16 +1523,48 @@ module tcc_port_tb;
   // DUT
   tcc_port_if port (.clk_core(clk_core));
 
+  // DUT INPUTS
+  // The inputs pass through module variables. Verilator 5.046 never evaluates
+  // again a netlist gate whose only inputs are written through the virtual
+  // interface, which left the credit input's reset gate stuck in gatesim.
+  logic         dut_rst_core_n;
+  logic         dut_desc_valid;
+  logic [127:0] dut_desc_data;
+  logic         dut_cfg_enable;
+  logic [15:0]  dut_cfg_rule_mask;
+  logic         dut_ctx_credit;
+  logic [45:0]  dut_ts_value;
+  logic         dut_bist_mode;
+  logic         dut_bist_start;
+  logic         dut_scan_en;
+  logic         dut_test_mode;
+  logic [7:0]   dut_scan_in;
+
+  always @(port.rst_core_n, port.desc_valid, port.desc_data, port.cfg_enable, port.cfg_rule_mask, port.ctx_credit, port.ts_value, port.bist_mode, port.bist_start, port.scan_en, port.test_mode, port.scan_in) begin
+    dut_rst_core_n <= port.rst_core_n;
+    dut_desc_valid <= port.desc_valid;
+    dut_desc_data <= port.desc_data;
+    dut_cfg_enable <= port.cfg_enable;
+    dut_cfg_rule_mask <= port.cfg_rule_mask;
+    dut_ctx_credit <= port.ctx_credit;
+    dut_ts_value <= port.ts_value;
+    dut_bist_mode <= port.bist_mode;
+    dut_bist_start <= port.bist_start;
+    dut_scan_en <= port.scan_en;
+    dut_test_mode <= port.test_mode;
+    dut_scan_in <= port.scan_in;
+  end
+
   tcc_port dut (
     .clk_core      (clk_core),
-    .rst_core_n    (port.rst_core_n),
-    .desc_valid    (port.desc_valid),
-    .desc_data     (port.desc_data),
+    .rst_core_n    (dut_rst_core_n),
+    .desc_valid    (dut_desc_valid),
+    .desc_data     (dut_desc_data),
     .verd_valid    (port.verd_valid),
     .verd_desc     (port.verd_desc),
     .verd_code     (port.verd_code),
-    .cfg_enable    (port.cfg_enable),
-    .cfg_rule_mask (port.cfg_rule_mask),
+    .cfg_enable    (dut_cfg_enable),
+    .cfg_rule_mask (dut_cfg_rule_mask),
     .evt_valid     (port.evt_valid),
     .evt_code      (port.evt_code),
     .evt_conn      (port.evt_conn),
@@ -1540,16 +1572,16 @@ module tcc_port_tb;
     .ctx_beat      (port.ctx_beat),
     .ctx_data      (port.ctx_data),
     .ctx_lost      (port.ctx_lost),
-    .ctx_credit    (port.ctx_credit),
-    .ts_value      (port.ts_value),
-    .bist_mode     (port.bist_mode),
-    .bist_start    (port.bist_start),
+    .ctx_credit    (dut_ctx_credit),
+    .ts_value      (dut_ts_value),
+    .bist_mode     (dut_bist_mode),
+    .bist_start    (dut_bist_start),
     .bist_done     (port.bist_done),
     .bist_fail     (port.bist_fail),
     .bist_addr     (port.bist_addr),
-    .scan_en       (port.scan_en),
-    .test_mode     (port.test_mode),
-    .scan_in       (port.scan_in),
+    .scan_en       (dut_scan_en),
+    .test_mode     (dut_test_mode),
+    .scan_in       (dut_scan_in),
     .scan_out      (port.scan_out)
   );
 
