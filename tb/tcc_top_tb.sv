@@ -43,12 +43,26 @@ module tcc_top_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
+  // CLASS-DRIVEN INPUTS
+  // The sequence class writes these, so they reach the design through copies
+  // made by a module process. Verilator 5.046 can leave a netlist gate whose
+  // inputs are all written from class code at its first value.
+  logic         dut_rst_core_n = 1'b0;
+  logic         dut_hresetn = 1'b0;
+  logic         dut_test_mode = 1'b0;
+
+  always @(rst_core_n, hresetn, test_mode) begin
+    dut_rst_core_n <= rst_core_n;
+    dut_hresetn <= hresetn;
+    dut_test_mode <= test_mode;
+  end
+
   tcc_top dut (
     .clk_core      (clk_core),
     .hclk          (hclk),
     .tck           (tck),
-    .rst_core_n    (rst_core_n),
-    .hresetn       (hresetn),
+    .rst_core_n    (dut_rst_core_n),
+    .hresetn       (dut_hresetn),
     .trst_n        (trst_n),
     .desc0_valid   (desc_valid[0]),
     .desc0_data    (desc_data[0]),
@@ -87,7 +101,7 @@ module tcc_top_tb;
     .tap_tdo       (tap_tdo),
     .tap_tdo_en    (tap_tdo_en),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
+    .test_mode     (dut_test_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
