@@ -61,7 +61,7 @@ $(PORT)/3_place.ir: $(PORT)/3_place_ir.stamp
 
 # The top is built on the routed partition's views. CI, which stops at
 # placement, sets PORT_VIEW_STAGE=3_place.
-PORT_VIEW_STAGE ?= 3_place
+PORT_VIEW_STAGE ?= 7_final
 PORT_VIEW_FILES := $(PORT)/$(PORT_VIEW_STAGE).odb $(if $(filter 7_final,$(PORT_VIEW_STAGE)),$(PORT)/7_final.spef)
 $(PORT)/abstract.stamp: $(PORT_VIEW_FILES) FORCE
 	@$(STAMP) $@ $(PORT_VIEW_FILES) $(PORT_SDC) $(LIB_OPENROAD) flow/tcc_port/setup.tcl flow/tcc_port/abstract.tcl \

@@ -8,22 +8,26 @@ open_built_stage $stage_dir/6_global.odb $sdc_file ""
 set report $stage_dir/6_route.rpt
 file delete $report
 
-# DECAPS
-# Decaps carry M1 shapes, so they are placed while the router can still see
-# them. Fillers follow after routing.
-set decaps {}
+# DECAPS AND FILL
+# Decaps carry M1 shapes, so they go in while the router can still see them.
+# Every decap is an even number of sites wide, so the half-site fillers go in
+# with them to close odd gaps. Each gap takes the Vt implant of its
+# neighbours, so every flavour is offered.
+set fill_cells {}
 foreach {vt suffix} $vt_flavours {
   foreach size {10 6 4 2 1} {
-    lappend decaps DECAPx${size}_ASAP7_75t_$suffix
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$suffix
   }
+  lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
 }
-filler_placement -prefix DECAP_ $decaps
+filler_placement -prefix FILLER_ $fill_cells
 check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
+set_routing_layers -signal M2-M6 -clock M4-M6
 detailed_route -output_drc $stage_dir/6_route_drc.rpt -output_maze $stage_dir/6_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M6 -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 set markers [detailed_route_num_drvs]
 append_report $report "router violations $markers"
 if {$markers != 0} {

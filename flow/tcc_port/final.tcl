@@ -4,21 +4,9 @@ source flow/lib/route.tcl
 set_thread_count 4
 
 read_views $macros
-open_built_stage $stage_dir/6_route.odb $sdc_file ""
+open_built_stage $stage_dir/6_eco.odb $sdc_file ""
 set report $stage_dir/7_final.rpt
 file delete $report
-
-# FILL
-# The decaps went in before detailed routing. Plain fillers have no metal
-# beyond the rails, so they close the remaining gaps after it. Each gap takes
-# the Vt implant of its neighbours, so every flavour is offered.
-set fillers {}
-foreach {vt suffix} $vt_flavours {
-  lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
-}
-filler_placement -prefix FILLER_ $fillers
-check_placement -verbose
-global_connect
 
 # DATABASE AND VIEWS
 # extract_parasitics drops the router's patches, so the database and the DEF
