@@ -1007,9 +1007,13 @@ The macros' pins all lie on their left long edge (x = 0, M4), so the twelve
 stand in two rows of six columns, paired face to face: the west column of a
 pair is mirrored so that its pins face east, and a 5 to 8 um channel between
 the two columns holds that slice's bank mux, write fan-out and MBIST compare.
-Pair ``s`` holds slice ``s`` of all four banks. The array is about 70 um
-wide. The input stage lies west of it; the forwarding mux, update loop, queue
-and output stage east of it. West-to-east nets cross the array on M6, which
+Pair ``s`` holds slice ``s`` of all four banks. The array is 74 um wide
+and stands 24 um from the core's west edge. The input stage lies west of it
+(about 600 um2 of cells), and the forwarding mux, update loop, queue and
+output stage east of it (about 2,000 um2). The loop's registers and the
+cells between them, about 9,000 cells and 1,080 um2, are kept in a 40 x 54 um
+placement region 4 um east of the array, so that no leg of the loop crosses
+the array (``runs/2026-12-21-partition-route.rst``). West-to-east nets cross the array on M6, which
 the macros leave free (M5 runs north and south). Signals and supplies
 end at M6.
 

@@ -8,3 +8,7 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-21,tcc_port,CTS run D,e153e9b,clock tree,0.0094,0,0.0022,,,,,,hold buffers 6.50% of cell area; placement parasitics
 2026-12-21,tcc_port,global route run D,e153e9b,global route,-0.2681,-43.273,-0.0332,0,,,,,stopped before repair; loop spread across the macro array
 2026-12-21,tcc_port,loop region (scratch),143cf2f,global route,-0.0474,-3.821,-0.0896,87,,,,,shortened global route; region east of the array; not in the flow
+2026-12-21,tcc_port,run E placement,63505a3,placement,0.0444,0,,,,,23925,54,array 24 um from west edge; loop region 40 x 54 um; ideal clocks
+2026-12-21,tcc_port,run E CTS,63505a3,clock tree,0.0098,0,0.0028,,,,,,hold buffers 6.72%
+2026-12-21,tcc_port,run E global route,bd0b852,global route,0.0010,0,0.0022,0,,3929,,,after repair; -0.0333 before; hold buffers 7.85%
+2026-12-21,tcc_port,run E detailed route,bd0b852,detailed route,-0.0129,-0.0731,-0.0005,0,0,3929,,,extracted; 2462 s; signoff first run capture setup -0.0722
