@@ -113,14 +113,18 @@ CI := build/ci
 SIGNOFF_RUN := signoff run
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-mutants ci-flow ci-early ci-floorplan
+.PHONY: ci ci-function ci-coverage ci-mutants ci-flow ci-early ci-floorplan
 
-ci: ci-function ci-mutants ci-flow ci-early ci-floorplan
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-function ci-coverage ci-mutants ci-flow ci-early ci-floorplan
+	@echo "ci: 6 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF_RUN) signoff/tcc_port.toml --only lock,design,bench -j $(CI_CORES) --out $(CI)/port_function
 	$(SIGNOFF_RUN) signoff/tcc_top.toml --only lock,design,bench -j $(CI_CORES) --out $(CI)/top_function
+
+ci-coverage: ci-function
+	$(SIGNOFF_RUN) signoff/tcc_port.toml --only coverage -j $(CI_CORES) --out $(CI)/port_coverage
+	$(SIGNOFF_RUN) signoff/tcc_top.toml --only coverage -j $(CI_CORES) --out $(CI)/top_coverage
 
 ci-mutants: ci-function
 	$(SIGNOFF_RUN) signoff/tcc_port.toml --only mutants -j $(CI_CORES) --out $(CI)/port_mutants
