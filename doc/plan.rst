@@ -1200,3 +1200,29 @@ parallel MBIST, shared as 0.5% in the partition and 1.9% at the top. The
 partition grid has M1 and M2 rails and M5 and M6 straps; the top adds M7
 straps over everything and M8 and M9 straps fed by bumps on a 50 um pitch,
 VDD and VSS alternating.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``24cdf9b``. After it an RTL change needs a
+reason from a report, a review or a failing test, and the outlines below
+stand as they are. The last changes before the freeze came from failing
+tests: the log MBIST engine drops the compare of its old run's read when a
+start is taken (the restart tries of ``test=mbist_fault``), and ``trst_n``
+resets the TDO enable (the four-state reset check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - utilization at synthesis
+   * - ``tcc_port``
+     - 160.92 x 81.54
+     - 158.76 x 79.38
+     - 53.2% (3,338 um2 of cells and 3,371 um2 of register files over the core)
+   * - ``tcc_top``
+     - 174.74 x 483.57
+     - 172.58 x 481.41
+     - 51.7% of the 172.58 x 115.29 um south strip (4,703 um2 of cells and 5,586 um2 of log RAMs)

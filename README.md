@@ -29,64 +29,84 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: function checks and mutants of both levels, the flow through placement, the early constraint checks and the partition's floorplan check |
-| `make tcc_port`, `make tcc_top` | synthesis, floorplan with its power grid, placement and a static IR estimate, one database per stage under `build/LEVEL/` |
-| `make abstract` | the partition's abstract LEF and its slow, typical and fast timing views |
-| `make scan`, `make check_scan` | the partition's eight scan chains after placement, with the chain file and its check |
+| `make ci` | the test command, which `.ci/run` calls: function checks, coverage and mutants of both levels, the flow through placement of `tcc_port` and the top's synthesis, the early constraint checks and the partition's floorplan check |
+| `make tcc_port_back` | the partition from synthesis to its routed, extracted database and GDS (`build/tcc_port/7_final.*`) |
+| `make abstract` | the partition's abstract LEF and its slow, typical and fast timing views, one corner a session, from the routed block (`PORT_VIEW_STAGE=3_place` takes the placement instead) |
+| `make tcc_port`, `make tcc_top` | synthesis, floorplan with its power grid, placement and a static IR estimate |
+| `make scan`, `make check_scan` | the partition's eight scan chains and the chain file (`build/tcc_port/scan_chains.txt`), with its check |
+| `make check_sim`, `make check_sim_faults` | scan shift through every chain of the final netlists, MBIST through the TAP on the top's netlist, the Icarus four-state reset check; the fault targets show each failing on a broken copy |
+| `make check_flat`, `make check_flat_fault` | flat timing in `sta` of both levels' final netlists and SPEF, every mode at the slow and fast corners |
+| `make check_targets`, `make check_targets_fault` | the targets that `signoff` does not measure, against `signoff/pending` |
 | `make model`, `make model-faults` | the Murphi models, and their deliberately broken variants (not in CI) |
 
 A stage is redone when the content of its inputs changes, not their dates.
-In a clean clone of commit `7935e3c` with an empty HOME, `.ci/run` took
-25 minutes and ended with `ci: 5 passed, 0 failed`.
+A clean clone of commit `7935e3c` with an empty HOME ran `.ci/run` in
+25 minutes to `ci: 5 passed, 0 failed` (coverage has been added since).
 
 ## Status
 
-This is the trial netlist: the RTL, the benches, the constraints and both
-levels placed at full size on their designed floorplans. Nothing is routed
-and nothing is signed off. The RTL is not frozen.
+The partition `tcc_port` is routed and signs off. The top `tcc_top` is not
+routed on the current RTL, and nothing at the top is signed off. The RTL is
+frozen at `24cdf9b` (`doc/plan.rst`, "RTL freeze").
+
+<img src="doc/images/tcc_port_route.png" alt="tcc_port after routing" width="600">
 
 Closed:
 
-- Specification, interface, review table, and the Murphi models of the state
-  pipeline and the observer, whose counterexamples are cases in `tests/cases/`.
-- RTL of both levels at full size: 48 register files in the partitions and
-  the two log RAMs at the top. `VIOLATION_QUEUE_DEPTH` is 4.
-- The partition bench: its 12 runs pass, with coverage and mutants above their
-  bars. The top bench: its 11 runs pass, MBIST through the TAP included.
-- Constraints for every mode of both levels, passing the early check on the
-  placed partition.
-- Placement of both levels with slow-corner `func` setup met, and a static IR
-  estimate inside each level's share.
-- The partition's scan chains, stitched after placement and checked.
+- `tcc_port` from placement to GDS: scan, clock tree, global and detailed
+  routing, an ECO stage on the routed block, fill, SPEF, GDS and timing views
+  written one corner a session. `signoff run signoff/tcc_port.toml --record`
+  on commit `e3ddd7f` gives **SIGNOFF PASS** (28 checks, `runs/signoff.csv`,
+  `runs/2026-12-21-partition-route.rst`). Scan shift through all eight
+  chains of its final netlist passes (`make check_scan_sim_port`).
+- The update loop: with the macro array 24 um from the west edge and the
+  loop's cells in a region east of it, the global-route miss of 268 ps is
+  gone.
+- Benches: 100% of lines and branches at both levels; mutants 30 of 30 and
+  20 of 20 in the partition, 29 of 30 and 20 of 20 at the top
+  (`runs/2026-12-21-mutants.rst`). Two RTL faults found by new tests were
+  fixed before the freeze: the log MBIST engine compared its old run's read
+  after a restart, and the TDO enable had no reset.
+- Own checks written and each seen to fail on a bad input: scan shift, MBIST
+  through the TAP, the four-state reset check, flat timing, the targets
+  table, the partition's and the top's scan-chain checks.
 
 Open:
 
-- Clock trees, routing, GDS, the hand-off views and the whole sign-off run.
-  A first clock tree and global route of the partition left the S2 loop
-  268 ps short on global-route parasitics, because the placer spread the
-  loop's logic across the macro array. A placement region east of the array
-  cut that to 47 ps but overflowed and broke FF hold in the queue, so it is
-  not in the flow yet (`runs/2026-12-21-loop-region.rst`).
-- Three surviving mutants at the top still need better tests
+- The top's back end. Its scan, clock-tree and routing scripts exist
+  (`flow/tcc_top/`), but the run so far was made on a netlist synthesized
+  before the last two RTL changes and on the partition's placed views. Its
+  tree reached 830 ps of insertion at SS and left large hold misses, and its
+  first global routes overflowed. Nothing at the top is routed in detail, so
+  the top's GDS, its sign-off in every mode, flat timing, MBIST and scan
+  shift on the top's final netlist, and the top's rows of the targets table
+  have not run.
+- `signoff/pending`: the partition's scan wires are 4.66% of its signal
+  wirelength against 3%.
+- Top mutant 16 survives; simulation shows no output difference in any run
   (`runs/2026-12-21-mutants.rst`).
-- Scan wirelength share (3.2 to 3.6% estimated against 3%), the top's
-  chains, and the top's clock arrival relative to the partitions'
-  (review row 23).
+- Weaknesses: the SDCs source `/opt/signoff/sdc.tcl` (`at_mean_arrival`),
+  which a receiving team also needs; partition setup and hold at sign-off
+  have only 2.0 ps and 1.4 ps of margin, where flat timing is expected to
+  read hold a few ps worse; the partition's hold buffers are 7.85% of cell
+  area against 8%.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition cells | about 23,000 | 22,755 at synthesis (depth 4) | `runs/2026-12-21-queue-depth.rst` |
-| top cells of its own | about 17,000 | 25,444 at synthesis | `runs/2026-12-21-trial-placement.rst` |
-| throughput | at least 596 Mpps | 900 Mpps at both levels | `signoff run signoff/tcc_port.toml --only design,bench`, and the same for `tcc_top.toml` |
+| throughput | at least 596 Mpps | 900 Mpps at both levels | `signoff run --only bench`, each level |
 | latency | at most 10 cycles | 5 at both levels | as above |
-| March C- on every macro | at most 4,000 cycles | 1,282 (partition alone), 2,673 for all 50 through the TAP | as above |
-| setup at SS, `func`, placed | within 5% of 1.111 ns | +37.8 ps partition, +89.0 ps top | partition: replicated-direction run; top: trial placement |
-| static IR estimate at 1.25 times | 0.5% partition, 1.9% top | 0.20%, 0.84% | `runs/2026-12-21-trial-placement.rst` |
-| SLVT share | at most 32% | 15.5% partition, 9.5% top (placed) | as above |
-| scan chain balance | within 2% | 0.18% (partition) | `make check_scan` |
-| scan share of signal wirelength | under 3% | 3.2 to 3.6% estimated (partition) | scan stage, estimates before routing |
-| partition coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `--only coverage` |
-| mutants | 26 of 30, 14 of 20 | partition 30 of 30, 20 of 20; top 28 of 30, 19 of 20 | `--only mutants` on each level |
+| March C- on every macro | at most 4,000 cycles | 1,282 (partition), 2,673 for all 50 through the TAP | as above |
+| partition setup, every mode, SS | at least 0 | +2.0 ps | partition sign-off, `runs/signoff.csv` |
+| partition hold, every mode, FF | at least 0 | +1.4 ps | as above |
+| utilization at synthesis | 53% partition, 52% top strip | 53.2%, 51.7% | `make check_targets` (partition); top synthesis of the frozen RTL |
+| SLVT share | at most 32% | 12.45% (partition, routed) | `make check_targets` |
+| hold buffers | under 8% partition, 10% top | 7.85% (partition, routed) | as above |
+| scan chains | 8 per level, within 2% | 571 to 572 flops, 0.18% (partition) | as above |
+| scan share of signal wirelength | under 3% | 4.66% (partition, pending) | as above |
+| clock arrivals at registers | within 5% of the period of the mean | -18.0 to +44.4 ps, insertion 248.6 ps SS (partition) | as above |
+| register-file clock pins | 55 ps of hold at every corner | -17.9 to +18.3 ps from the mean (partition) | as above |
+| coverage | 90% lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | `signoff run --only mutants` |
 
-Hold, clock skew, hold-buffer share, routing, DRC, LVS and the signed-off IR
-drop have no figure yet.
+The partition's workload power at sign-off is 65.6 mW. The top's setup, hold,
+IR drop, DRC and LVS have no figure yet.
