@@ -1,13 +1,345 @@
 # CLOCK STRUCTURE
 # clk_core enters at the middle of the south edge, below the four partition
 # clock pins, which sit at the middle of each partition's south edge. The
-# branches to the four pins are balanced to within 10 ps, with their buffers
-# in the channels only, and the top's own registers and the log macros hang
-# on a tree of their own from the same root.
+# partitions hang on a trunk of their own: a root buffer beside the port, a
+# buffer in each channel, and in each channel a tap that drives the pin. The
+# trunk reaches the lower channels first, so their taps wait behind delay
+# buffers spread along the channel at the trunk's own spacing, which makes
+# each branch the same cells and about the same wire. Tap sizes then balance
+# the four pins at both corners.
 #
-# hclk and tck enter beside it on the south edge and serve only the strip.
+# The top's own registers, clock gates and lockup latches get the tree
+# builder's tree from the same port, which balances the gated branches
+# against the free ones. Each partition's timing view gives the latency inside
+# it, and the top's registers are clocked that much after the partition pins,
+# so that the flops on both sides of a partition port see the same edge.
+# Delay buffers at the root of whichever side is early make up the rest.
 #
-# The partitions' timing views give the latency inside each partition, and the
-# top's tree allows for it when the pins are balanced. The log macros' clock
-# pins are taken off before the tree is built and joined to the register tree
-# afterwards, so that they are not clocked early on a macro tree.
+# The log macros' clock pins are taken off before the tree is built, so that
+# they are not clocked early on a macro tree, and each then gets a buffer of
+# its own on the register tree, beside a leaf buffer whose registers are
+# clocked near the mean.
+#
+# hclk and tck enter beside clk_core on the south edge and serve only the
+# strip. They get the tree builder's trees.
+
+source flow/tcc_top/setup.tcl
+source flow/lib/openroad.tcl
+source flow/lib/scan.tcl
+source flow/lib/route.tcl
+source flow/lib/top.tcl
+set_thread_count 6
+
+read_views $macros
+read_partition $partition $partition_dir
+open_stage $stage_dir/4_scan.odb $sdc_file
+set block [ord::get_db_block]
+set report $stage_dir/5_cts.rpt
+file delete $report
+set log_macro fakeram7_256x256
+set clock_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+
+# PARTITION LATENCY
+# A view written before the partition has its tree carries an ideal clock in
+# its arcs, and shows it by a minimum clock tree path of zero. Its latency is
+# then taken as zero.
+set partition_latency [dict create]
+foreach corner {slow fast} {
+  lassign [view_clock_tree $partition_dir/${partition}_$corner.lib $clock_port] earliest latest
+  set mean [expr {$earliest == 0 ? 0.0 : ($earliest + $latest) / 2.0}]
+  dict set partition_latency $corner $mean
+  append_report $report [format "partition view %s: clock tree path min %.1f max %.1f ps, latency taken %.1f ps" \
+    $corner $earliest $latest $mean]
+}
+
+# MACRO CLOCK PINS OFF
+set root_net [[$block findBTerm $clock_port] getNet]
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_macros $partition]]
+foreach inst $partitions {
+  [$inst findITerm $clock_port] disconnect
+}
+set log_macros [find_macros $log_macro]
+foreach inst $log_macros {
+  [$inst findITerm clk] disconnect
+}
+
+# REGISTER TREES
+set_routing_layers -clock M4-M7 -signal M2-M7
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# GATED BRANCHES
+# The tree builder leaves the registers behind different clock gates up to
+# 50 ps apart, which scan chains that pass from one gate to the next turn
+# into hold misses. Each gate whose registers are clocked early gets delay
+# buffers ahead of its clock pin, up to the free registers' mean, in two
+# passes: one with a nominal step, one with the step just seen.
+set gate_delays {}
+set before [gate_latencies $clock_port]
+set free_slow [lindex [dict get $before free] 0]
+set step 20.0
+foreach pass {1 2} {
+  set groups [gate_latencies $clock_port]
+  set added [dict create]
+  dict for {gate values} $groups {
+    set count [expr {$gate eq "free" ? 0 : int(round(($free_slow - [lindex $values 0]) / $step))}]
+    if {$count > 0} {
+      set inst [$block findInst $gate]
+      lappend gate_delays {*}[delay_pin [$inst findITerm CLK] clk_gate_wait$gate $delay_buffer $count]
+      dict set added $gate $count
+    }
+  }
+  estimate_parasitics -placement
+  set steps {}
+  set now [gate_latencies $clock_port]
+  dict for {gate count} $added {
+    lappend steps [expr {([lindex [dict get $now $gate] 0] - [lindex [dict get $groups $gate] 0]) / $count}]
+  }
+  if {[llength $steps] > 0} {
+    set step [expr {max(5.0, [tcl::mathop::+ {*}$steps] / [llength $steps])}]
+  }
+}
+foreach {label groups} [list before $before after [gate_latencies $clock_port]] {
+  set means {}
+  dict for {gate values} $groups {
+    if {$gate ne "free"} {
+      lappend means [lindex $values 0]
+    }
+  }
+  append_report $report [format "clock gates %s balancing: %d gates, register means %.1f to %.1f ps slow, free registers %.1f ps" \
+    $label [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [lindex [dict get $groups free] 0]]
+}
+append_report $report "gate delay buffers [llength $gate_delays]"
+
+# COMMON ROOT
+# The port's driver sees one buffer, which then feeds the register tree and
+# the partition trunk alike. Their delays then add up as their own cells say,
+# whatever the port drives.
+set common_root [add_clock_buffer clk_core_root $clock_buffer $root_net \
+  [list [ord::dbu_to_microns [lindex [port_xy $clock_port] 0]] \
+    [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 1.0}]]]
+move_loads $root_net [output_net $common_root] [list [$common_root getName]]
+set root_net [output_net $common_root]
+
+# LOG MACROS
+# Leaf buffers of the core tree ahead of every clock gate, with the mean
+# latency of their registers
+set leaves [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_port] {
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+      || [behind_clock_gate [[$driver getInst] findITerm A]]} {
+    continue
+  }
+  dict lappend leaves [$driver getInst] [sta::time_sta_ui [dict get $corners slow]]
+}
+set register_mean [mean_clock_arrival $clock_port slow]
+set macro_buffers {}
+foreach inst $log_macros {
+  lassign [pin_xy [$inst findITerm clk]] pin_x pin_y
+  set ranked {}
+  dict for {leaf times} $leaves {
+    lassign [pin_xy [$leaf findITerm Y]] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    set offset [expr {abs([tcl::mathop::+ {*}$times] / [llength $times] - $register_mean)}]
+    lappend ranked [list [expr {$offset + $distance / 4.0}] $leaf]
+  }
+  set leaf [lindex [lsort -real -index 0 $ranked] 0 1]
+  # The buffer stands 2 um from the pin, towards the middle of the strip
+  set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+  set x [expr {[ord::dbu_to_microns $pin_x] + ($pin_x < $die_middle ? 2.0 : -2.0)}]
+  set buffer [add_clock_buffer clk_[string map {. _} [$inst getName]] [[$leaf getMaster] getName] \
+    [[$leaf findITerm A] getNet] [list $x [ord::dbu_to_microns $pin_y]]]
+  [$inst findITerm clk] connect [output_net $buffer]
+  lappend macro_buffers $buffer
+  append_report $report "log macro [$inst getName] clocked beside leaf [$leaf getName]"
+}
+
+# PARTITION TRUNK
+set pin_x [ord::dbu_to_microns [lindex [pin_xy [[lindex $partitions 0] findITerm $clock_port]] 0]]
+set channels {}
+foreach inst $partitions {
+  lappend channels [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - $partition_channel / 2.0}]
+}
+set spacing [expr {[lindex $channels 1] - [lindex $channels 0]}]
+lassign [port_xy $clock_port] port_x port_y
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set trunk_root [add_clock_buffer clk_partition_root $clock_buffer $root_net \
+  [list [expr {[ord::dbu_to_microns $port_x] + 3.0}] [expr {$core_bottom + 2.0}]]]
+set trunk_cells [list $trunk_root]
+set branch_cells [dict create]
+set driver $trunk_root
+set count [llength $partitions]
+for {set k 0} {$k < $count} {incr k} {
+  set y [lindex $channels $k]
+  set trunk [add_clock_buffer clk_partition_trunk_$k $clock_buffer [output_net $driver] [list $pin_x $y]]
+  lappend trunk_cells $trunk
+  set driver $trunk
+
+  # Delay buffers alternate half a spacing west and east of the pins, so each
+  # link has the length of a trunk link
+  set feed $trunk
+  for {set j 0} {$j < $count - 1 - $k} {incr j} {
+    set x [expr {$pin_x + ($j % 2 ? 0.5 : -0.5) * $spacing}]
+    set delay [add_clock_buffer clk_partition_delay_${k}_$j $clock_buffer [output_net $feed] [list $x $y]]
+    dict lappend branch_cells $k $delay
+    set feed $delay
+  }
+  set tap [add_clock_buffer clk_partition_tap_$k $clock_buffer [output_net $feed] [list [expr {$pin_x + 1.5}] $y]]
+  dict lappend branch_cells $k $tap
+  [[lindex $partitions $k] findITerm $clock_port] connect [output_net $tap]
+}
+
+# The hand-built cells are legalized once and then held, so that later
+# legalizing moves only the cells around them
+proc hold_in_place {cells} {
+  detailed_placement
+  foreach inst $cells {
+    $inst setPlacementStatus FIRM
+  }
+  estimate_parasitics -placement
+}
+hold_in_place [list $common_root {*}$macro_buffers {*}$trunk_cells {*}[concat {*}[dict values $branch_cells]]]
+
+set tap_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+append_report $report [format "partition pins balanced to %.1f ps" [balance_taps $partitions $clock_port $branch_cells $tap_sizes]]
+
+# LATENCY MATCH
+# The register tree should reach the top's registers the partition latency
+# after the partition pins. Delay buffers go in at the root of the early side,
+# as many as neither corner overshoots, until less than one is missing.
+proc latency_gap {corner} {
+  global clock_port partition_latency partitions
+  set pins [partition_latencies $partitions $clock_port $corner]
+  set pin_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+  return [expr {[mean_clock_arrival $clock_port $corner] - $pin_mean - [dict get $partition_latency $corner]}]
+}
+
+# A positive gap delays the partitions behind the trunk root, a negative one
+# the registers behind the port
+proc add_delays {gap count} {
+  global trunk_root trunk_delays register_delays root_net delay_buffer port_x core_bottom
+  for {set k 0} {$k < $count} {incr k} {
+    if {$gap > 0} {
+      set after [lindex [list $trunk_root {*}$trunk_delays] end]
+      set name clk_partition_wait_[llength $trunk_delays]
+      lassign [pin_xy [$after findITerm Y]] x y
+      set delay [add_clock_buffer $name $delay_buffer [output_net $after] \
+        [list [expr {[ord::dbu_to_microns $x] + 1.5}] [ord::dbu_to_microns $y]]]
+      move_loads [output_net $after] [output_net $delay] [list $name]
+      lappend trunk_delays $delay
+    } else {
+      set from [expr {[llength $register_delays] ? [output_net [lindex $register_delays end]] : $root_net}]
+      set name clk_register_wait_[llength $register_delays]
+      set keep [list [$trunk_root getName] $name]
+      set x [expr {[ord::dbu_to_microns $port_x] - 3.0 - 1.5 * [llength $register_delays]}]
+      set delay [add_clock_buffer $name $delay_buffer $from [list $x [expr {$core_bottom + 2.0}]]]
+      move_loads $from [output_net $delay] $keep
+      lappend register_delays $delay
+    }
+  }
+  estimate_parasitics -placement
+}
+
+set register_delays {}
+set trunk_delays {}
+proc gaps {} {
+  return [list [latency_gap slow] [latency_gap fast]]
+}
+set start_gaps [gaps]
+lassign $start_gaps slow_gap fast_gap
+append_report $report [format "registers less partition pins less partition latency: %.1f ps slow, %.1f ps fast" \
+  $slow_gap $fast_gap]
+
+# One buffer first gives the step at each corner. The first one also takes
+# the load off the port, so each batch after it is sized by the step of the
+# batch before, at most eight at a time, as long as neither corner goes past
+# zero. A last one goes in only if it brings the worse corner closer.
+if {$slow_gap * $fast_gap > 0} {
+  set sign [expr {$slow_gap > 0 ? 1 : -1}]
+  set added 0
+  set count 1
+  while {$added < 60} {
+    if {$count == 0} {
+      set before [expr {max(abs($slow_gap), abs($fast_gap))}]
+      set after [expr {max(abs(abs($slow_gap) - $slow_step), abs(abs($fast_gap) - $fast_step))}]
+      if {$after >= $before} {
+        break
+      }
+      set count 1
+    }
+    add_delays $sign $count
+    incr added $count
+    lassign [list $slow_gap $fast_gap] slow_before fast_before
+    lassign [gaps] slow_gap fast_gap
+    set slow_step [expr {max(1.0, $sign * ($slow_before - $slow_gap) / $count)}]
+    set fast_step [expr {max(1.0, $sign * ($fast_before - $fast_gap) / $count)}]
+    append_report $report [format "%d delay buffers: %.1f ps slow, %.1f ps fast" $added $slow_gap $fast_gap]
+    if {$slow_gap * $sign <= 0 || $fast_gap * $sign <= 0} {
+      break
+    }
+    if {$sign * ($slow_before - $slow_gap) <= 0 || $sign * ($fast_before - $fast_gap) <= 0} {
+      error "a delay buffer did not close the latency gap"
+    }
+    set count [expr {min(8, int(min(abs($slow_gap) / $slow_step, abs($fast_gap) / $fast_step)))}]
+  }
+}
+append_report $report "delay buffers added: [llength $trunk_delays] ahead of the partitions, [llength $register_delays] ahead of the registers"
+hold_in_place [list {*}$trunk_delays {*}$register_delays]
+append_report $report [format "partition pins balanced to %.1f ps after the latency match" [balance_taps $partitions $clock_port $branch_cells $tap_sizes]]
+
+# KEEP THE HAND-BUILT CLOCK CELLS
+set built [list $common_root {*}$gate_delays {*}$trunk_cells {*}[concat {*}[dict values $branch_cells]] {*}$trunk_delays {*}$register_delays {*}$macro_buffers]
+foreach inst $built {
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[output_net $inst] getName]]
+}
+
+# LEGALIZE
+detailed_placement
+estimate_parasitics -placement
+append_report $report [format "partition pins after legalizing: spread %.1f ps" [pin_spread $partitions $clock_port]]
+
+# DESIGN REPAIR
+# scan_en and test_mode reach every scan flop but are held by case analysis,
+# which repair_design leaves alone. They are released for the repair so that
+# their nets get buffer trees, and the SDC below holds them again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# PORT BUDGETS ON THE TREE
+set ::clock_tree_built 1
+read_sdc $sdc_file
+report_stage_timing tree $report
+
+# REPAIR
+# Hold is repaired with both corners loaded. The margin covers the few
+# picoseconds that hold inside a partition loses in flat timing.
+repair_timing -setup -repair_tns 100 -max_passes 10
+if {[catch {repair_timing -hold -hold_margin 5} message]} {
+  append_report $report "hold repair stopped: $message"
+}
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# REPORTS
+report_stage_timing cts $report
+report_top_clocks $report $clock_port $partitions $partition_latency $log_macro
+report_hold_buffers $report
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append -quiet {report_design_area}
+append_report $report "overflow and router violations: not routed at this stage"
+report_runtime $report
+write_db $stage_dir/5_cts.odb

@@ -1,0 +1,117 @@
+source flow/tcc_top/setup.tcl
+source flow/lib/openroad.tcl
+source flow/lib/route.tcl
+source flow/lib/top.tcl
+set_thread_count 6
+
+# Routing runs in two sessions. The first routes globally, judges the result
+# and repairs on the global routes; the second routes the repaired placement
+# globally again and then in detail. The 3D global router runs only once in a
+# session, and incremental routing after it did not end in 28 minutes.
+set step $env(ROUTE_STEP)
+read_views $macros
+read_partition $partition $partition_dir
+set report $stage_dir/6_route.rpt
+if {$step eq "global"} {
+  open_built_stage $stage_dir/5_cts.odb $sdc_file -placement
+  file delete $report
+} else {
+  open_built_stage $stage_dir/6_global.odb $sdc_file -placement
+}
+
+# GLOBAL ROUTE
+# Signals end at M7, the only layer that crosses the partitions, and M8 and M9
+# carry the supply alone. The default router kept the partition pins' M5 over
+# the partitions below, where M5 has no room, and left 152,000 overflow. The 3D
+# router takes M7 there.
+set_routing_layers -signal M2-M7 -clock M4-M7
+tee -file $stage_dir/6_${step}_route.log [list global_route -use_cugr -allow_congestion -verbose]
+set overflow [route_overflow $stage_dir/6_${step}_route.log]
+append_report $report "$step: global route overflow $overflow"
+estimate_parasitics -global_routing
+report_stage_timing $step $report
+if {$overflow > 0} {
+  append_report $report "$step: runtime [expr {[clock seconds] - $stage_start}] s"
+  error "global route left $overflow overflow, so nothing more is run"
+}
+
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_macros $partition]]
+append_report $report [format "%s: partition pins spread %.1f ps" $step [pin_spread $partitions $clock_port]]
+
+if {$step eq "global"} {
+  # REPAIR ON GLOBAL ROUTES
+  # The cells that repair adds are placed but not routed, so they count at
+  # the next global route.
+  set before_repair [instance_names]
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 10
+  if {[catch {repair_timing -hold -hold_margin 5} message]} {
+    append_report $report "hold repair stopped: $message"
+  }
+  lassign [added_area $before_repair] added_count added_area
+  append_report $report [format "cells added at global route %d, %.1f um2" $added_count $added_area]
+  report_hold_buffers $report
+
+  # PARTITION PINS ON GLOBAL ROUTES
+  # The trunk was balanced on the M5 wire estimate and runs on M7 over the
+  # partitions, so its branches are balanced again on their routes. This
+  # comes after the repairs, which stop on the parasitics that resizing
+  # leaves behind (EST-0104).
+  set branch_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_partition_(?:delay|tap)_(\d+)} [$inst getName] -> k]} {
+      dict lappend branch_cells $k $inst
+    }
+  }
+  foreach inst [concat {*}[dict values $branch_cells]] {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+  set tap_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  append_report $report [format "global: partition pins balanced again to %.1f ps" \
+    [balance_taps $partitions $clock_port $branch_cells $tap_sizes]]
+  foreach inst [concat {*}[dict values $branch_cells]] {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
+  append_report $report "$step: runtime [expr {[clock seconds] - $stage_start}] s"
+  write_db $stage_dir/6_global.odb
+  return
+}
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules and the library no diode, so
+# the check can only find nothing.
+check_antennas -report_file $stage_dir/6_antenna.rpt
+
+# DECAPS
+set decaps {}
+foreach {vt suffix} $vt_flavours {
+  foreach size {10 6 4 2 1} {
+    lappend decaps DECAPx${size}_ASAP7_75t_$suffix
+  }
+}
+filler_placement -prefix DECAP_ $decaps
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/6_route_drc.rpt -output_maze $stage_dir/6_maze.log \
+  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+set markers [detailed_route_num_drvs]
+append_report $report "router violations $markers"
+if {$markers != 0} {
+  write_db $stage_dir/6_route_failed.odb
+  append_report $report "$step: runtime [expr {[clock seconds] - $stage_start}] s"
+  error "detailed routing left $markers violations"
+}
+
+# REPORTS
+check_antennas -report_file $stage_dir/6_antenna_routed.rpt
+append_report $report "antenna violations [ant::antenna_violation_count]"
+append_report $report "$step: runtime [expr {[clock seconds] - $stage_start}] s"
+write_db $stage_dir/6_route.odb
