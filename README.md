@@ -40,8 +40,8 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 | `make model`, `make model-faults` | the Murphi models, and their deliberately broken variants (not in CI) |
 
 A stage is redone when the content of its inputs changes, not their dates.
-A clean clone of commit `7935e3c` with an empty HOME ran `.ci/run` in
-25 minutes to `ci: 5 passed, 0 failed` (coverage has been added since).
+A clean clone of commit `56a6883` with an empty HOME ran `.ci/run` in
+19 minutes to `ci: 6 passed, 0 failed`.
 
 ## Status
 
