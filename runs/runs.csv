@@ -12,3 +12,6 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-21,tcc_port,run E CTS,63505a3,clock tree,0.0098,0,0.0028,,,,,,hold buffers 6.72%
 2026-12-21,tcc_port,run E global route,bd0b852,global route,0.0010,0,0.0022,0,,3929,,,after repair; -0.0333 before; hold buffers 7.85%
 2026-12-21,tcc_port,run E detailed route,bd0b852,detailed route,-0.0129,-0.0731,-0.0005,0,0,3929,,,extracted; 2462 s; signoff first run capture setup -0.0722
+2026-12-21,tcc_port,run E ECO and sign-off,e3ddd7f,final,0.0020,0,0.0014,0,0,3931,,58,SIGNOFF PASS; signoff figures (runs/signoff.csv)
+2026-12-21,tcc_top,run T2 scan,4ec6255,scan,,,,,,,,,8 chains 1091 to 1092; frozen RTL; routed partition views
+2026-12-21,tcc_top,run T2 CTS,4ec6255,clock tree,0.0089,0,-0.0855,,,6047,,,hold repair stopped RSZ-0060; hold buffers 8.97%

@@ -1,0 +1,76 @@
+Top clock tree on the routed partition's views
+==============================================
+
+Run T2 takes ``tcc_top`` through synthesis, floorplan, placement, scan and
+the clock tree on the frozen RTL (``24cdf9b``) with the partition's views
+written from its routed, extracted block (commit ``4ec6255`` for the scan,
+clock and routing scripts). It stops after the tree: hold is not met, so
+routing was not started.
+
+An earlier run (T1) of the same stages used a netlist synthesized before the
+last two RTL changes and the partition's views from its placement, whose
+clock is ideal. The top's tree then had nothing to balance the partitions
+against, and its registers came out at a mean of 832 ps at SS. That run's
+scratch global routes first overflowed and, with other layer settings, left
+-300 ps of setup and -325 ps of hold. Nothing of T1 is kept.
+
+Results
+-------
+
+From ``build/tcc_top/4_scan.rpt`` and ``5_cts.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slow
+     - fast
+   * - partition latency in the views
+     - 233.2 ps
+     - 150.5 ps
+   * - partition clock pins, spread
+     - 2.2 ps
+     - 2.4 ps
+   * - top registers after the partition pins
+     - 249.1 ps (15.9 ps late)
+     - 134.5 ps (16.0 ps early)
+   * - mean register insertion
+     - 524.9 ps
+     - 317.2 ps
+   * - setup after the tree's repair, WNS
+     - +8.9 ps
+     - +426.2 ps
+   * - hold after the tree's repair, WNS / TNS
+     - -82.3 / -1,113.8 ps
+     - -85.5 / -15,812.1 ps
+
+Scan: 8,733 flops in eight chains of 1,091 to 1,092 (0.09%), lockups where
+a chain changes clock, the four TAP instruction-register flops left out, scan
+share of signal HPWL 3.64%. ``make check_top_scan`` passes, and fails on a
+copy with a lockup bypassed. The chip-level scan shift through the four
+partitions' final netlists and the top's scan netlist passes on all eight
+chains (3,375 to 3,380 flops, ``make check_scan_sim_top`` with
+``TOP_SIM_NETLIST=build/checks_sim/tcc_top/4_scan.v``).
+
+Diagnosis
+---------
+
+Matching the top registers to the partitions' latency at the slow corner
+alone left 85 ps of hold at FF on T1's tree, where partition outputs such as
+``bist_addr`` reached the top's result registers clocked 235 ps after the
+partition pin against 150 ps of partition latency. With the real views the
+remainders are 16 ps either way, so the corners now track. Hold still fails
+by up to 85 ps: the repair stopped on RSZ-0060 (its buffer limit) with
+7,444 hold buffers in place, 8.97% of cell area against the top's 10%, and
+the worst remaining endpoints are the log RAMs' write-data pins (-38 ps),
+whose 55 ps hold the tree does not give.
+
+Next: find which paths take the hold buffers (the scan chains through the
+lockups and the partition crossings are the first suspects), give the log
+RAMs' clock pins the lead their hold needs, and then global route.
+
+Not run
+-------
+
+Global and detailed routing of the top, its GDS, its sign-off, flat timing,
+MBIST and the reset check on the top's final netlist.
