@@ -73,14 +73,17 @@ Closed:
 
 Open:
 
-- The top's back end. Its scan, clock-tree and routing scripts exist
-  (`flow/tcc_top/`), but the run so far was made on a netlist synthesized
-  before the last two RTL changes and on the partition's placed views. Its
-  tree reached 830 ps of insertion at SS and left large hold misses, and its
-  first global routes overflowed. Nothing at the top is routed in detail, so
-  the top's GDS, its sign-off in every mode, flat timing, MBIST and scan
-  shift on the top's final netlist, and the top's rows of the targets table
-  have not run.
+- The top's back end. Scan, clock-tree, routing and final scripts exist
+  (`flow/tcc_top/`). On the frozen RTL with the routed partition's views the
+  scan stage gives eight chains of 1,091 to 1,092 flops, and the chip-level
+  scan shift through the partitions' final netlists passes. The clock tree
+  tracks the partitions' latency within 16 ps at both corners, with setup
+  +8.9 ps at SS, but hold repair stops on its buffer limit at -85.5 ps FF
+  (`runs/2026-12-21-top-cts.rst`). The top is not routed, so its GDS, its
+  sign-off in every mode, flat timing, and the reset check and MBIST on the
+  top's final netlist have not run. MBIST through the TAP passes on the
+  top's synthesized netlist with the partitions' final netlists (2,664
+  cycles, `make check_mbist_sim`).
 - `signoff/pending`: the partition's scan wires are 4.66% of its signal
   wirelength against 3%.
 - Top mutant 16 survives; simulation shows no output difference in any run
