@@ -65,6 +65,36 @@ by up to 85 ps: the repair stopped on RSZ-0060 (its buffer limit) with
 the worst remaining endpoints are the log RAMs' write-data pins (-38 ps),
 whose 55 ps hold the tree does not give.
 
+The endpoints that still fail hold on the tree's database, grouped by start
+and end (``find_timing_paths -path_delay min``, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - endpoints
+     - worst
+   * - ``u_port3/bist_addr``, ``u_port2/bist_addr`` to ``bist_results``
+     - 168 at FF, 112 at SS
+     - -51.9 ps FF, -16.1 ps SS
+   * - ``u_port3/bist_fail``, ``u_port2/bist_fail`` to ``bist_results``
+     - 24
+     - -45.6 ps FF
+   * - ``u_tap.dr_q`` to ``u_tap.dr_q`` (``tck``)
+     - 18
+     - -72.7 ps FF
+   * - ``u_core_regs.first_conn`` to ``sticky`` and ``bist_results``
+     - 16
+     - -25.6 ps FF
+   * - ``descN_data`` to ``u_portN/desc_data``
+     - 32
+     - -8.6 ps FF
+
+The ``tck`` tree spreads its 427 registers over 113 ps at FF (200.8 to
+313.8 ps), which is where the TAP's shift register loses hold, and the
+MBIST result registers beside the northern partitions are clocked late
+against those partitions' outputs.
+
 Next: find which paths take the hold buffers (the scan chains through the
 lockups and the partition crossings are the first suspects), give the log
 RAMs' clock pins the lead their hold needs, and then global route.
