@@ -10,17 +10,6 @@ open_built_stage $stage_dir/6_route.odb $sdc_file ""
 set report $stage_dir/7_final.rpt
 file delete $report
 
-# FILL
-# Decaps went in before detailed routing. Plain fillers have no metal beyond
-# the rails, so they close the remaining gaps now, every Vt flavour offered.
-set fillers {}
-foreach {vt suffix} $vt_flavours {
-  lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
-}
-filler_placement -prefix FILLER_ $fillers
-check_placement -verbose
-global_connect
-
 # DATABASE AND NETLIST
 # extract_parasitics drops the router's patches, so the database and the DEF
 # are written ahead of it. The partitions stay instances in the netlist.

@@ -70,48 +70,53 @@ if {$step eq "global"} {
     BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   append_report $report [format "global: partition pins balanced again to %.1f ps" \
     [balance_taps $partitions $clock_port $branch_cells $tap_sizes]]
+  global_connect
   foreach inst [concat {*}[dict values $branch_cells]] {
     set_dont_touch [get_cells [$inst getName]]
   }
 
+  # LEGALIZE
   detailed_placement
   optimize_mirroring
   check_placement -verbose
   global_connect
   append_report $report "$step: runtime [expr {[clock seconds] - $stage_start}] s"
   write_db $stage_dir/6_global.odb
-  return
-}
+} else {
+  # ANTENNAS
+  # The ASAP7 technology LEF has no antenna rules and the library no diode,
+  # so the check can only find nothing.
+  check_antennas -report_file $stage_dir/6_antenna.rpt
 
-# ANTENNAS
-# The ASAP7 technology LEF has no antenna rules and the library no diode, so
-# the check can only find nothing.
-check_antennas -report_file $stage_dir/6_antenna.rpt
-
-# DECAPS
-set decaps {}
-foreach {vt suffix} $vt_flavours {
-  foreach size {10 6 4 2 1} {
-    lappend decaps DECAPx${size}_ASAP7_75t_$suffix
+  # DECAPS AND FILL
+  # Every decap is an even number of sites wide, so the half-site fillers go
+  # in with them to close odd gaps (DPL-0002 otherwise)
+  set fill_cells {}
+  foreach {vt suffix} $vt_flavours {
+    foreach size {10 6 4 2 1} {
+      lappend fill_cells DECAPx${size}_ASAP7_75t_$suffix
+    }
+    lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
   }
-}
-filler_placement -prefix DECAP_ $decaps
-check_placement -verbose
-global_connect
+  filler_placement -prefix FILLER_ $fill_cells
+  check_placement -verbose
+  global_connect
 
-# DETAILED ROUTE
-detailed_route -output_drc $stage_dir/6_route_drc.rpt -output_maze $stage_dir/6_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
-set markers [detailed_route_num_drvs]
-append_report $report "router violations $markers"
-if {$markers != 0} {
-  write_db $stage_dir/6_route_failed.odb
+  # DETAILED ROUTE
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $stage_dir/6_route_drc.rpt -output_maze $stage_dir/6_maze.log \
+    -droute_end_iter 64 -verbose 1
+  set markers [detailed_route_num_drvs]
+  append_report $report "router violations $markers"
+  if {$markers != 0} {
+    write_db $stage_dir/6_route_failed.odb
+    append_report $report "$step: runtime [expr {[clock seconds] - $stage_start}] s"
+    error "detailed routing left $markers violations"
+  }
+
+  # REPORTS
+  check_antennas -report_file $stage_dir/6_antenna_routed.rpt
+  append_report $report "antenna violations [ant::antenna_violation_count]"
   append_report $report "$step: runtime [expr {[clock seconds] - $stage_start}] s"
-  error "detailed routing left $markers violations"
+  write_db $stage_dir/6_route.odb
 }
-
-# REPORTS
-check_antennas -report_file $stage_dir/6_antenna_routed.rpt
-append_report $report "antenna violations [ant::antenna_violation_count]"
-append_report $report "$step: runtime [expr {[clock seconds] - $stage_start}] s"
-write_db $stage_dir/6_route.odb
