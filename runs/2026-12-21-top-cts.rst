@@ -99,6 +99,17 @@ Next: find which paths take the hold buffers (the scan chains through the
 lockups and the partition crossings are the first suspects), give the log
 RAMs' clock pins the lead their hold needs, and then global route.
 
+Global route
+------------
+
+The first global route of T2 (``make build/tcc_top/6_route.odb`` at commit
+``8ec3a7e``, 3D router, signals to M7) ended with 0 overflow after 50 extra
+iterations. Before any repair it read SS setup -40.7 ps (TNS -2,084.5) and
+hold -48.3 ps at SS and -57.0 ps at FF (TNS -12,099.7). The script then
+stopped on a ``return`` outside a procedure, so nothing after the global
+step ran; commit ``63bbb10`` fixes that and the detailed step's fill and
+routing layers.
+
 Not run
 -------
 
