@@ -110,6 +110,14 @@ stopped on a ``return`` outside a procedure, so nothing after the global
 step ran; commit ``63bbb10`` fixes that and the detailed step's fill and
 routing layers.
 
+A second run of the stage on ``63bbb10`` (its clock tree rebuilt from a
+working copy of ``flow/tcc_top/clock.tcl`` that is not committed, with the
+same figures to within 3 ps: SS setup +12.1 ps, FF hold -85.5 ps) repaired
+on the global routes: 2,794 cells added, hold buffers 10,227 cells or 11.93%
+of cell area, over the top's 10%. Global routing again in the detailed step
+read SS setup +19.7 ps, SS hold +3.2 ps and FF hold -15.2 ps (TNS -547.2),
+with the partition pins within 2.4 ps.
+
 Not run
 -------
 

@@ -15,3 +15,4 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-21,tcc_port,run E ECO and sign-off,e3ddd7f,final,0.0020,0,0.0014,0,0,3931,,58,SIGNOFF PASS; signoff figures (runs/signoff.csv)
 2026-12-21,tcc_top,run T2 scan,4ec6255,scan,,,,,,,,,8 chains 1091 to 1092; frozen RTL; routed partition views
 2026-12-21,tcc_top,run T2 CTS,4ec6255,clock tree,0.0089,0,-0.0855,,,6047,,,hold repair stopped RSZ-0060; hold buffers 8.97%
+2026-12-21,tcc_top,run T2 global route,63bbb10,global route,0.0197,0,-0.0152,0,,6251,,,after repair at global route; hold buffers 11.93%
