@@ -25,7 +25,7 @@ LIB_OPENROAD := flow/lib/kit.tcl flow/lib/openroad.tcl flow/lib/grid.tcl
 
 .PHONY: all tcc_port tcc_top synth floorplan place abstract FORCE
 
-all: tcc_port tcc_top
+all: tcc_port tcc_top tcc_port_back abstract tcc_top_back
 tcc_port: $(PORT)/3_place.odb $(PORT)/3_place.ir
 tcc_top: $(TOP)/3_place.odb $(TOP)/3_place.ir
 synth: $(PORT)/1_synth.v $(TOP)/1_synth.v
