@@ -117,3 +117,8 @@ reason = "MBIST fail bits and first failing rows, which hold still from the rise
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a top chain segment changes clock, opening on the falling edge"
