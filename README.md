@@ -80,9 +80,13 @@ Open:
   scan shift through the partitions' final netlists passes. The clock tree
   tracks the partitions' latency within 16 ps at both corners, with setup
   +8.9 ps at SS, but hold repair stops on its buffer limit at -85.5 ps FF
-  (`runs/2026-12-21-top-cts.rst`). The top is not routed, so its GDS, its
-  sign-off in every mode, flat timing, and the reset check and MBIST on the
-  top's final netlist have not run. MBIST through the TAP passes on the
+  (`runs/2026-12-21-top-cts.rst`). Global routing with the 3D router ends
+  with 0 overflow, and repair on its routes leaves SS setup +19.7 ps and FF
+  hold -15.2 ps, with hold buffers at 11.93% of cell area against 10%.
+  Detailed routing of the top was started at the end of the session and
+  had not finished, so the top's GDS, its sign-off in every mode, flat
+  timing, and the reset check and MBIST on the top's final netlist have not
+  run. MBIST through the TAP passes on the
   top's synthesized netlist with the partitions' final netlists (2,664
   cycles, `make check_mbist_sim`).
 - `signoff/pending`: the partition's scan wires are 4.66% of its signal
