@@ -86,11 +86,13 @@ Open:
   Detailed routing of the top was started at the end of the session and
   had not finished, so the top's GDS, its sign-off in every mode, flat
   timing, and the reset check and MBIST on the top's final netlist have not
-  run. MBIST through the TAP passes on the
-  top's synthesized netlist with the partitions' final netlists (2,664
-  cycles, `make check_mbist_sim`).
-- `signoff/pending`: the partition's scan wires are 4.66% of its signal
-  wirelength against 3%.
+  run. MBIST through the TAP passes on the top's synthesized netlist with
+  the partitions' final netlists (2,664 cycles, `make check_mbist_sim`).
+- `signoff/pending`: scan wires are 4.66% of the partition's signal
+  wirelength (routed) and 3.64% of the top's (estimated), against 3%.
+- The top's hold: MBIST result registers beside `u_port2` and `u_port3`,
+  the TAP's shift register (the `tck` tree spreads 113 ps at FF) and the log
+  RAMs' write data miss after the tree.
 - Top mutant 16 survives; simulation shows no output difference in any run
   (`runs/2026-12-21-mutants.rst`).
 - Weaknesses: the SDCs source `/opt/signoff/sdc.tcl` (`at_mean_arrival`),
