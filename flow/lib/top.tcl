@@ -341,11 +341,15 @@ proc partition_latencies {partitions clock corner} {
   return [lmap inst $partitions {pin_latency [$inst getName]/$clock $clock $corner}]
 }
 
-# Worst spread of the partition clock pins over both corners
-proc pin_spread {partitions clock} {
+# Worst spread of the partition clock pins over both corners. offsets, by
+# corner, adds a correction to each pin's latency.
+proc pin_spread {partitions clock {offsets {}}} {
   set worst 0.0
   foreach corner {slow fast} {
     set times [partition_latencies $partitions $clock $corner]
+    if {[dict exists $offsets $corner]} {
+      set times [lmap time $times offset [dict get $offsets $corner] {expr {$time + $offset}}]
+    }
     set worst [expr {max($worst, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
   }
   return $worst
@@ -364,8 +368,8 @@ proc resize_cell {name master} {
 }
 
 # Each branch's own cells take the size that brings the spread down the most
-proc balance_taps {partitions clock branch_cells sizes} {
-  set best [pin_spread $partitions $clock]
+proc balance_taps {partitions clock branch_cells sizes {offsets {}}} {
+  set best [pin_spread $partitions $clock $offsets]
   foreach round {1 2} {
     dict for {k cells} $branch_cells {
       foreach cell $cells {
@@ -376,7 +380,7 @@ proc balance_taps {partitions clock branch_cells sizes} {
             continue
           }
           resize_cell $name $size
-          set spread [pin_spread $partitions $clock]
+          set spread [pin_spread $partitions $clock $offsets]
           if {$spread < $best - 0.05} {
             set best $spread
             set kept $size

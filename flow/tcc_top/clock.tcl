@@ -77,7 +77,8 @@ estimate_parasitics -placement
 # 50 ps apart, which scan chains that pass from one gate to the next turn
 # into hold misses. Each gate whose registers are clocked early gets delay
 # buffers ahead of its clock pin, up to the free registers' mean, in two
-# passes: one with a nominal step, one with the step just seen.
+# passes: whole nominal steps first, then the nearest count of the step just
+# seen.
 set gate_delays {}
 set before [gate_latencies $clock_port]
 set free_slow [lindex [dict get $before free] 0]
@@ -86,7 +87,8 @@ foreach pass {1 2} {
   set groups [gate_latencies $clock_port]
   set added [dict create]
   dict for {gate values} $groups {
-    set count [expr {$gate eq "free" ? 0 : int(round(($free_slow - [lindex $values 0]) / $step))}]
+    set missing [expr {$gate eq "free" ? 0.0 : ($free_slow - [lindex $values 0]) / $step}]
+    set count [expr {$pass == 1 ? int(floor($missing)) : int(round($missing))}]
     if {$count > 0} {
       set inst [$block findInst $gate]
       lappend gate_delays {*}[delay_pin [$inst findITerm CLK] clk_gate_wait$gate $delay_buffer $count]
@@ -126,37 +128,47 @@ move_loads $root_net [output_net $common_root] [list [$common_root getName]]
 set root_net [output_net $common_root]
 
 # LOG MACROS
-# Leaf buffers of the core tree ahead of every clock gate, with the mean
-# latency of their registers
-set leaves [dict create]
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_port] {
-  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
-      || [behind_clock_gate [[$driver getInst] findITerm A]]} {
+# A log macro needs 55 ps of hold at its inputs, while its registers launch
+# about 30 ps of clock-to-Q and wire after their edge at the fast corner. Its
+# clock pin is therefore set about 50 ps (30 ps at the fast corner) ahead of
+# the registers' mean, which costs its inputs nothing of their period. The
+# macro gets a buffer of its own beside the core tree buffer, ahead of every
+# clock gate, whose output comes closest to that time near the pin.
+set macro_lead 50.0
+set register_mean [mean_clock_arrival $clock_port slow]
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+      || [[$output getNet] getSigType] ne "CLOCK"} {
     continue
   }
-  dict lappend leaves [$driver getInst] [sta::time_sta_ui [dict get $corners slow]]
+  if {[catch {clock_source [$inst findITerm A]} source] || $source ne $clock_port
+      || [behind_clock_gate [$inst findITerm A]]} {
+    continue
+  }
+  lappend tree_buffers [list $inst [pin_latency [$inst getName]/Y $clock_port slow]]
 }
-set register_mean [mean_clock_arrival $clock_port slow]
 set macro_buffers {}
 foreach inst $log_macros {
   lassign [pin_xy [$inst findITerm clk]] pin_x pin_y
   set ranked {}
-  dict for {leaf times} $leaves {
-    lassign [pin_xy [$leaf findITerm Y]] x y
+  foreach candidate $tree_buffers {
+    lassign $candidate buffer arrival
+    lassign [pin_xy [$buffer findITerm Y]] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-    set offset [expr {abs([tcl::mathop::+ {*}$times] / [llength $times] - $register_mean)}]
-    lappend ranked [list [expr {$offset + $distance / 4.0}] $leaf]
+    set offset [expr {abs($arrival - ($register_mean - $macro_lead))}]
+    lappend ranked [list [expr {$offset + $distance / 4.0}] $buffer]
   }
-  set leaf [lindex [lsort -real -index 0 $ranked] 0 1]
+  set sibling [lindex [lsort -real -index 0 $ranked] 0 1]
   # The buffer stands 2 um from the pin, towards the middle of the strip
   set die_middle [expr {[[$block getDieArea] xMax] / 2}]
   set x [expr {[ord::dbu_to_microns $pin_x] + ($pin_x < $die_middle ? 2.0 : -2.0)}]
-  set buffer [add_clock_buffer clk_[string map {. _} [$inst getName]] [[$leaf getMaster] getName] \
-    [[$leaf findITerm A] getNet] [list $x [ord::dbu_to_microns $pin_y]]]
+  set buffer [add_clock_buffer clk_[string map {. _} [$inst getName]] [[$sibling getMaster] getName] \
+    [[$sibling findITerm A] getNet] [list $x [ord::dbu_to_microns $pin_y]]]
   [$inst findITerm clk] connect [output_net $buffer]
   lappend macro_buffers $buffer
-  append_report $report "log macro [$inst getName] clocked beside leaf [$leaf getName]"
+  append_report $report "log macro [$inst getName] clocked beside [$sibling getName]"
 }
 
 # PARTITION TRUNK
@@ -294,6 +306,9 @@ hold_in_place [list {*}$trunk_delays {*}$register_delays]
 append_report $report [format "partition pins balanced to %.1f ps after the latency match" [balance_taps $partitions $clock_port $branch_cells $tap_sizes]]
 
 # KEEP THE HAND-BUILT CLOCK CELLS
+# global_connect skips cells marked dont_touch, so their supply pins are
+# joined first
+global_connect
 set built [list $common_root {*}$gate_delays {*}$trunk_cells {*}[concat {*}[dict values $branch_cells]] {*}$trunk_delays {*}$register_delays {*}$macro_buffers]
 foreach inst $built {
   set_dont_touch [get_cells [$inst getName]]

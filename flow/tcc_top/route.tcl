@@ -2,7 +2,8 @@ source flow/tcc_top/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/route.tcl
 source flow/lib/top.tcl
-set_thread_count 6
+# Eight threads in both steps, so that a rerun repeats the routes exactly
+set_thread_count 8
 
 # Routing runs in two sessions. The first routes globally, judges the result
 # and repairs on the global routes; the second routes the repaired placement
@@ -39,6 +40,11 @@ set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
 append_report $report [format "%s: partition pins spread %.1f ps" $step [pin_spread $partitions $clock_port]]
 
 if {$step eq "global"} {
+  set routed_latency [dict create]
+  foreach corner {slow fast} {
+    dict set routed_latency $corner [partition_latencies $partitions $clock_port $corner]
+  }
+
   # REPAIR ON GLOBAL ROUTES
   # The cells that repair adds are placed but not routed, so they count at
   # the next global route.
@@ -54,9 +60,17 @@ if {$step eq "global"} {
 
   # PARTITION PINS ON GLOBAL ROUTES
   # The trunk was balanced on the M5 wire estimate and runs on M7 over the
-  # partitions, so its branches are balanced again on their routes. This
-  # comes after the repairs, which stop on the parasitics that resizing
-  # leaves behind (EST-0104).
+  # partitions. A resized cell loses its nets' global-route parasitics, so
+  # the branches are balanced again on the placement estimate, each pin
+  # corrected by the difference that the global routes showed. This comes
+  # after the repairs, which stop on the parasitics that resizing leaves
+  # behind (EST-0104).
+  estimate_parasitics -placement
+  set offsets [dict create]
+  foreach corner {slow fast} {
+    dict set offsets $corner [lmap routed [dict get $routed_latency $corner] \
+      estimated [partition_latencies $partitions $clock_port $corner] {expr {$routed - $estimated}}]
+  }
   set branch_cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^clk_partition_(?:delay|tap)_(\d+)} [$inst getName] -> k]} {
@@ -68,8 +82,9 @@ if {$step eq "global"} {
   }
   set tap_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
     BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  append_report $report [format "global: partition pins balanced again to %.1f ps" \
-    [balance_taps $partitions $clock_port $branch_cells $tap_sizes]]
+  append_report $report [format "global: partition pins balanced again to %.1f ps, routed less estimated %s ps slow" \
+    [balance_taps $partitions $clock_port $branch_cells $tap_sizes $offsets] \
+    [join [lmap offset [dict get $offsets slow] {format %.1f $offset}] " "]]
   global_connect
   foreach inst [concat {*}[dict values $branch_cells]] {
     set_dont_touch [get_cells [$inst getName]]
