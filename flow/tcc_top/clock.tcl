@@ -117,6 +117,103 @@ foreach {label groups} [list before $before after [gate_latencies $clock_port]] 
 }
 append_report $report "gate delay buffers [llength $gate_delays]"
 
+# TCK LEAVES
+# The tree builder leaves the TAP's data register, which runs through the
+# channels between the partitions, on leaves from 324 to 421 ps at SS (run
+# T2), and its own shift path then misses hold by up to 73 ps. Each leaf
+# buffer of tck whose registers are early gets delay buffers ahead of its
+# input, up to the 90th percentile of the leaves' means at each corner: whole
+# nominal steps first, then the count that leaves the smaller miss at the
+# worse corner, with the step just seen.
+# A leaf buffer drives no other clock cell, so a delay ahead of it moves its
+# own registers alone
+proc drives_only_sinks {inst} {
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc leaf_latencies {clock} {
+  set sums [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || ![drives_only_sinks [$driver getInst]]} {
+      continue
+    }
+    dict lappend sums [[$driver getInst] getName] \
+      [list [sta::time_sta_ui [dict get $corners slow]] [sta::time_sta_ui [dict get $corners fast]]]
+  }
+  return [dict map {key values} $sums {
+    set count [llength $values]
+    list [expr {[tcl::mathop::+ {*}[lmap value $values {lindex $value 0}]] / $count}] \
+      [expr {[tcl::mathop::+ {*}[lmap value $values {lindex $value 1}]] / $count}] $count
+  }]
+}
+
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+set leaf_delays {}
+set leaves [leaf_latencies tck]
+set leaf_target_slow [quantile [lmap {leaf values} $leaves {lindex $values 0}] 0.9]
+set leaf_target_fast [quantile [lmap {leaf values} $leaves {lindex $values 1}] 0.9]
+set step_slow 22.0
+set step_fast 14.5
+foreach pass {1 2} {
+  set groups [leaf_latencies tck]
+  set added [dict create]
+  dict for {leaf values} $groups {
+    lassign $values slow fast
+    set gap_slow [expr {$leaf_target_slow - $slow}]
+    set gap_fast [expr {$leaf_target_fast - $fast}]
+    if {$pass == 1} {
+      set count [expr {int(floor(min($gap_slow / $step_slow, $gap_fast / $step_fast)))}]
+    } else {
+      set count 0
+      set best [expr {max(abs($gap_slow), abs($gap_fast))}]
+      for {set n 1} {$n <= 3} {incr n} {
+        set miss [expr {max(abs($gap_slow - $n * $step_slow), abs($gap_fast - $n * $step_fast))}]
+        if {$miss < $best - 1.0} {
+          set best $miss
+          set count $n
+        }
+      }
+    }
+    if {$count > 0} {
+      set inst [$block findInst $leaf]
+      lappend leaf_delays {*}[delay_pin [$inst findITerm A] clk_leaf_wait_[string map {. _} $leaf] $delay_buffer $count]
+      dict set added $leaf $count
+    }
+  }
+  estimate_parasitics -placement
+  set now [leaf_latencies tck]
+  set slow_steps {}
+  set fast_steps {}
+  dict for {leaf count} $added {
+    lappend slow_steps [expr {([lindex [dict get $now $leaf] 0] - [lindex [dict get $groups $leaf] 0]) / $count}]
+    lappend fast_steps [expr {([lindex [dict get $now $leaf] 1] - [lindex [dict get $groups $leaf] 1]) / $count}]
+  }
+  if {[llength $slow_steps] > 0} {
+    set step_slow [expr {max(5.0, [tcl::mathop::+ {*}$slow_steps] / [llength $slow_steps])}]
+    set step_fast [expr {max(3.0, [tcl::mathop::+ {*}$fast_steps] / [llength $fast_steps])}]
+  }
+}
+foreach {label groups} [list before $leaves after [leaf_latencies tck]] {
+  set slows [lmap {leaf values} $groups {lindex $values 0}]
+  set fasts [lmap {leaf values} $groups {lindex $values 1}]
+  append_report $report [format "tck leaves %s balancing: %d leaves, means %.1f to %.1f ps slow, %.1f to %.1f ps fast" \
+    $label [llength $slows] [tcl::mathfunc::min {*}$slows] [tcl::mathfunc::max {*}$slows] \
+    [tcl::mathfunc::min {*}$fasts] [tcl::mathfunc::max {*}$fasts]]
+}
+append_report $report [format "tck leaf delay buffers %d, target %.1f ps slow, %.1f ps fast" [llength $leaf_delays] \
+  $leaf_target_slow $leaf_target_fast]
+
 # COMMON ROOT
 # The port's driver sees one buffer, which then feeds the register tree and
 # the partition trunk alike. Their delays then add up as their own cells say,
@@ -309,7 +406,7 @@ append_report $report [format "partition pins balanced to %.1f ps after the late
 # global_connect skips cells marked dont_touch, so their supply pins are
 # joined first
 global_connect
-set built [list $common_root {*}$gate_delays {*}$trunk_cells {*}[concat {*}[dict values $branch_cells]] {*}$trunk_delays {*}$register_delays {*}$macro_buffers]
+set built [list $common_root {*}$gate_delays {*}$leaf_delays {*}$trunk_cells {*}[concat {*}[dict values $branch_cells]] {*}$trunk_delays {*}$register_delays {*}$macro_buffers]
 foreach inst $built {
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [[output_net $inst] getName]]

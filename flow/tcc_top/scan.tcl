@@ -61,6 +61,42 @@ for {set index 0} {$index < $chain_count} {incr index} {
 # its own, so that a chain changes clock at most twice. The stretches run
 # hclk, tck, then clk_core, which ends at scan_out on the clock that the
 # port is timed against.
+#
+# Within a stretch, the flops behind each clock gate, and the free flops, run
+# together. Each clock gate has a subtree of its own, so a link between two
+# gates' flops leaves the tree near its root, where the derates on the two
+# branches cost more than the link's clock-to-Q. On run T2's tree, 5,988 of
+# the 6,706 links between gates' flops took hold buffers, against 64 of the
+# 2,019 links within one gate's flops. The gates' groups are visited in the
+# order that their centres give, each ordered towards the centre of the next.
+# The flops of one stretch grouped by clock gate, free flops as one group, in
+# the order that 2-opt gives the groups' centres from start to end. Each
+# group comes with the point that its own order should end at: the centre of
+# the next group, or end.
+proc gate_groups {points centre start end} {
+  set members [dict create]
+  foreach point $points {
+    set gate [clock_gate_of [[lindex $point 0] findITerm CLK]]
+    dict lappend members [expr {$gate eq "" ? "free" : [$gate getName]}] $point
+  }
+  set centres {}
+  dict for {key group} $members {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+    lassign $centre centre_x centre_y
+    lappend centres [list $key $x $y [list $x $y] [expr {atan2($y - $centre_y, $x - $centre_x)}]]
+  }
+  set order [lmap point [lrange [order_sector $centres $centre $start $end] 1 end-1] {
+    list [lindex $point 0] [lindex $point 1] [lindex $point 2]
+  }]
+  set groups {}
+  foreach this $order next [lrange $order 1 end] {
+    set group_end [expr {$next eq "" ? $end : [lrange $next 1 2]}]
+    lappend groups [list [dict get $members [lindex $this 0]] $group_end]
+  }
+  return $groups
+}
+
 set xs {}
 set ys {}
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -91,9 +127,15 @@ foreach sector [scan_sectors $flops $chain_count $centre] {
       set end [list [expr {round([tcl::mathop::+ {*}[lmap point $next_points {lindex $point 1}]] / [llength $next_points])}] \
         [expr {round([tcl::mathop::+ {*}[lmap point $next_points {lindex $point 2}]] / [llength $next_points])}]]
     }
-    set path [order_sector $points $centre $start $end]
-    set scan_wire [expr {$scan_wire + [path_wire $path]}]
-    set ordered [keep_off_chain_end [lmap point [lrange $path 1 end-1] {lindex $point 0}] *meta_q*]
+    set ordered {}
+    foreach group [gate_groups $points $centre $start $end] {
+      lassign $group group_points group_end
+      set path [order_sector $group_points $centre $start $group_end]
+      set scan_wire [expr {$scan_wire + [path_wire $path]}]
+      lappend ordered {*}[lmap point [lrange $path 1 end-1] {lindex $point 0}]
+      set start [pin_xy [[lindex $ordered end] findITerm QN]]
+    }
+    set ordered [keep_off_chain_end $ordered *meta_q*]
     lappend segments $clock $ordered
     set start [pin_xy [[lindex $ordered end] findITerm QN]]
   }

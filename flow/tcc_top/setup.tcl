@@ -39,7 +39,12 @@ set bump_pitch 50.0
 set bump_size 16.0
 
 # PLACEMENT
-set place_density 0.60
+# The strip has 14,311 um2 free beside the log macros. At a target density of
+# 0.60 the placer packed the cells between x = 60 and 150 um, which with the
+# tree and hold buffers reached 57 to 78% in 20 um columns while the columns
+# beside the western macro stayed empty, and detailed routing of run T2 met
+# 12,836 violations in its first pass. At 0.45 the cells take the whole strip.
+set place_density 0.45
 
 # POWER ESTIMATE
 # 25 mW for the top's own logic, the log macros at 6 mW and each partition at
