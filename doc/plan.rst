@@ -964,7 +964,10 @@ Scan
 
 Full scan with ``SDFHx1`` flip-flops (QN output only, so chains invert).
 Eight chains in each partition and eight in the top's own logic, lengths
-within 2% per level, ordered by placement. A ``DLLx1`` lockup latch ends each
+within 2% per level, ordered by placement. In the top's own segments the
+flip-flops behind each clock gate run together, since a link between two
+gates' subtrees needs a hold buffer (``runs/2026-12-22-top-route.rst``).
+A ``DLLx1`` lockup latch ends each
 partition chain and every top segment that changes clock. Chip-level chain
 ``i`` runs ``scan_in[i]``, ``u_port0`` to ``u_port3`` chain ``i``, the top's
 chain ``i``, ``scan_out[i]``. In the RTL the partitions' scan ports are

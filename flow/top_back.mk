@@ -43,8 +43,22 @@ $(TOP)/6_route.odb $(TOP)/6_global.odb &: $(TOP)/6_route.stamp
 	SDC_FILE=$(TOP_SDC) ROUTE_STEP=global $(OPENROAD) flow/tcc_top/route.tcl 2>&1 | tee $(TOP)/6_route_global.log
 	SDC_FILE=$(TOP_SDC) ROUTE_STEP=detail $(OPENROAD) flow/tcc_top/route.tcl 2>&1 | tee $(TOP)/6_route_detail.log
 
+# TOP ECO
+# The routed top is extracted and repaired where its own parasitics show
+# misses, as the partition is
+$(TOP)/6_route_spef.stamp: $(TOP)/6_route.odb $(PARTITION_VIEWS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(LIB_TOP_BACK) flow/tcc_top/setup.tcl flow/tcc_top/extract.tcl $(OPENROAD_VERSION)
+$(TOP)/6_route.spef: $(TOP)/6_route_spef.stamp
+	EXTRACT_STAGE=6_route $(OPENROAD) flow/tcc_top/extract.tcl 2>&1 | tee $(TOP)/6_route_spef.log
+
+$(TOP)/6_eco.stamp: $(TOP)/6_route.odb $(TOP)/6_route.spef $(PARTITION_VIEWS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/tcc_top/setup.tcl flow/tcc_top/eco.tcl \
+	  $(OPENROAD_VERSION)
+$(TOP)/6_eco.odb: $(TOP)/6_eco.stamp
+	SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/tcc_top/eco.tcl 2>&1 | tee $(TOP)/6_eco.log
+
 # TOP FILL, NETLIST AND PARASITICS
-$(TOP)/7_final.stamp: $(TOP)/6_route.odb $(PARTITION_VIEWS) FORCE
+$(TOP)/7_final.stamp: $(TOP)/6_eco.odb $(PARTITION_VIEWS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/tcc_top/setup.tcl flow/tcc_top/final.tcl \
 	  $(OPENROAD_VERSION)
 $(TOP)/7_final.odb $(TOP)/7_final.def $(TOP)/7_final.v $(TOP)/7_final.spef $(TOP)/7_final.png &: $(TOP)/7_final.stamp

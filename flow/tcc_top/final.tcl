@@ -2,13 +2,22 @@ source flow/tcc_top/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/route.tcl
 source flow/lib/top.tcl
+source flow/tcc_top/names.tcl
 set_thread_count 6
 
 read_views $macros
 read_partition $partition $partition_dir
-open_built_stage $stage_dir/6_route.odb $sdc_file ""
+# The final stage reads the ECO stage's database. TCC_FINAL_FROM=6_route
+# writes the same views from the routed database without the ECO, for a
+# sign-off run on the routing alone while the ECO stage is still routing.
+set from [expr {[info exists env(TCC_FINAL_FROM)] ? $env(TCC_FINAL_FROM) : "6_eco"}]
+if {$from ni {6_eco 6_route}} {
+  error "TCC_FINAL_FROM is $from, expected 6_eco or 6_route"
+}
+open_built_stage $stage_dir/$from.odb $sdc_file ""
 set report $stage_dir/7_final.rpt
 file delete $report
+rename_nets_named_as_cells $report
 
 # DATABASE AND NETLIST
 # extract_parasitics drops the router's patches, so the database and the DEF
@@ -57,5 +66,16 @@ foreach line [split [read $routed] \n] {
   }
 }
 close $routed
+if {$from eq "6_eco"} {
+  set eco [open $stage_dir/6_eco.rpt]
+  foreach line [split [read $eco] \n] {
+    if {[regexp {^(cells added|router violations|hold repair stopped)} $line]} {
+      append_report $report "$line (ECO stage)"
+    }
+  }
+  close $eco
+} else {
+  append_report $report "written from 6_route.odb: no ECO stage"
+}
 report_runtime $report
 save_routed_layout $stage_dir/7_final.png

@@ -1,0 +1,25 @@
+# NET NAMES
+# The top's hand-built clock cells (flow/lib/top.tcl, add_clock_buffer) give
+# each output net its cell's name. The SPEF reader then takes a node of such a
+# net, "name:24", for a pin of the cell, drops the net's parasitics and warns
+# STA-1652, so the tree's long trunk wires time as bare pin loads. Before
+# extraction every net that shares a cell's name is renamed with a "_net"
+# suffix. Renaming changes no geometry, so the routed database stays valid.
+proc rename_nets_named_as_cells {report} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    set new ${name}_net
+    if {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+      error "net $name can't be renamed: $new exists"
+    }
+    $net rename $new
+    incr renamed
+  }
+  append_report $report "nets renamed apart from the cells of the same name: $renamed"
+  return $renamed
+}
