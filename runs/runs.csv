@@ -16,3 +16,8 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-21,tcc_top,run T2 scan,4ec6255,scan,,,,,,,,,8 chains 1091 to 1092; frozen RTL; routed partition views
 2026-12-21,tcc_top,run T2 CTS,4ec6255,clock tree,0.0089,0,-0.0855,,,6047,,,hold repair stopped RSZ-0060; hold buffers 8.97%
 2026-12-21,tcc_top,run T2 global route,63bbb10,global route,0.0197,0,-0.0152,0,,6251,,,after repair at global route; hold buffers 11.93%
+2026-12-22,tcc_top,run T3 scan,aa3ec01,scan,,,,,,,,,8 chains 1091 to 1092; scan share 9.50%; gate-grouped order
+2026-12-22,tcc_top,run T3 CTS,aa3ec01,clock tree,-0.0004,,0.0033,,,,,,hold SS +8.7 ps; hold buffers 4.64%
+2026-12-22,tcc_top,run T3 global route,aa3ec01,global route,0.0013,0,-0.0063,0,,,,,after repair at global route; hold buffers 5.63%
+2026-12-22,tcc_top,run T3 detailed route,aa3ec01,detailed route,0.0013,0,-0.0063,0,0,,,,router estimate; 16951 s at 8 threads; 0 antenna
+2026-12-22,tcc_top,run T3 extraction,0848db9,extracted,0.0113,0,-0.0040,0,0,,,,135 clock nets renamed before extraction; hold TNS -12.2 ps FF

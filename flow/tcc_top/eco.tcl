@@ -15,13 +15,14 @@ set_thread_count 8
 read_views $macros
 read_partition $partition $partition_dir
 open_built_stage $stage_dir/6_route.odb $sdc_file ""
+set report $stage_dir/6_eco.rpt
+file delete $report
+# The SPEF was written with these names (extract.tcl), so they are given
+# before it is read
+rename_nets_named_as_cells $report
 foreach corner {slow fast} {
   read_spef -corner $corner $stage_dir/6_route.spef
 }
-set report $stage_dir/6_eco.rpt
-file delete $report
-# The SPEF was written with these names (extract.tcl)
-rename_nets_named_as_cells $report
 report_stage_timing extracted $report
 
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -74,25 +74,30 @@ Closed:
 
 Open:
 
-- The top's back end. Scan, clock-tree, routing and final scripts exist
-  (`flow/tcc_top/`). On the frozen RTL with the routed partition's views the
-  scan stage gives eight chains of 1,091 to 1,092 flops, and the chip-level
-  scan shift through the partitions' final netlists passes. The clock tree
-  tracks the partitions' latency within 16 ps at both corners, with setup
-  +8.9 ps at SS, but hold repair stops on its buffer limit at -85.5 ps FF
-  (`runs/2026-12-21-top-cts.rst`). Global routing with the 3D router ends
-  with 0 overflow, and repair on its routes leaves SS setup +19.7 ps and FF
-  hold -15.2 ps, with hold buffers at 11.93% of cell area against 10%.
-  Detailed routing of the top was started at the end of the session and
-  had not finished, so the top's GDS, its sign-off in every mode, flat
-  timing, and the reset check and MBIST on the top's final netlist have not
-  run. MBIST through the TAP passes on the top's synthesized netlist with
-  the partitions' final netlists (2,664 cycles, `make check_mbist_sim`).
+- The top's back end (run T3, commit `aa3ec01`, record
+  `runs/2026-12-22-top-route.rst`). Scan: eight chains of 1,091 to 1,092
+  flops, each clock gate's flops together; chip-level scan shift through
+  the stitched top passes. Clock tree: hold +8.7 ps SS and +3.3 ps FF, setup
+  -0.4 ps SS, hold buffers 4.64% of cell area. Detailed routing finished in
+  4 h 35 min at eight threads with 0 violations and 0 antenna violations.
+  Extraction of the routed top (commit `0848db9`, after renaming 135 clock
+  nets that shared their cell's name and lost their parasitics in the SPEF
+  reader) reads setup +11.3 ps SS, hold +7.5 ps SS and -4.0 ps FF (TNS
+  -12.2 ps). The ECO stage that repairs that hold, and the final stage, GDS,
+  the top's sign-off in every mode, flat timing and the own checks on the
+  top's final netlist, had not finished when this README was written; see
+  the closing state below.
 - `signoff/pending`: scan wires are 4.66% of the partition's signal
-  wirelength (routed) and 3.64% of the top's (estimated), against 3%.
-- The top's hold: MBIST result registers beside `u_port2` and `u_port3`,
-  the TAP's shift register (the `tck` tree spreads 113 ps at FF) and the log
-  RAMs' write data miss after the tree.
+  wirelength (routed) and 9.50% of the top's (after stitching, run T3),
+  against 3%; the top's clk_core arrivals spread -38.3 to +83.7 ps SS from
+  the mean against 55.6 ps (channel registers, run T3 after the clock tree).
+- The top's clock: the partition clock pins spread 11.8 ps on the router's
+  estimate after detailed routing (target 10 ps, not yet read on the
+  extracted top); `tck` leaves run 310 to 557 ps SS. The top's ECO script
+  repeats much of the partition's (`flow/tcc_top/eco.tcl`,
+  `flow/tcc_port/eco.tcl`). A scan order that penalises links between clock
+  gates (trial, not in the flow) gave a scan share of 6.80% at 6.44% hold
+  buffers, against 9.50% and 4.64% now.
 - Top mutant 16 survives; simulation shows no output difference in any run
   (`runs/2026-12-21-mutants.rst`).
 - Weaknesses: the SDCs source `/opt/signoff/sdc.tcl` (`at_mean_arrival`),
