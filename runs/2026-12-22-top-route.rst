@@ -143,3 +143,13 @@ run from the clock tree should name them apart at the source.
 With the nets renamed (``build/tcc_top/6_eco.rpt``): setup +11.3 ps SS,
 hold +7.5 ps SS and -4.0 ps FF (TNS -12.2 ps), close to the router's
 estimate.
+
+The ECO stage on the renamed SPEF found 9 hold endpoints and added 28 cells
+(11 hold buffers, 17 slew buffers; 2.0 um2) and ripped up 202 nets. Its
+detailed routing again works over the whole top: at the session's landing
+its first pass was at 10% with 0 violations after about 10 minutes, and it
+was stopped with the session. The final stage, GDS and the top's sign-off
+have not run on it. Next: run ``make build/tcc_top/7_final.gds
+build/tcc_top/7_final.odb`` (routing keeps ``6_route.odb``), then sign-off,
+``make check_flat``, ``check_sim`` and ``check_targets`` on the top. Routing
+only the changed nets (a smaller routing window) would shorten the ECO pass.
