@@ -198,7 +198,9 @@ proc add_clock_buffer {name master_name input_net location} {
   }
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  # The output net is named apart from the cell: a net that shares its
+  # driver's name loses its parasitics in the SPEF reader (STA-1652)
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   lassign $location x y

@@ -1,10 +1,12 @@
 # NET NAMES
-# The top's hand-built clock cells (flow/lib/top.tcl, add_clock_buffer) give
-# each output net its cell's name. The SPEF reader then takes a node of such a
-# net, "name:24", for a pin of the cell, drops the net's parasitics and warns
-# STA-1652, so the tree's long trunk wires time as bare pin loads. Before
-# extraction every net that shares a cell's name is renamed with a "_net"
-# suffix. Renaming changes no geometry, so the routed database stays valid.
+# A net that shares a cell's name loses its parasitics: the SPEF reader takes
+# a node of such a net, "name:24", for a pin of the cell, drops the net's
+# parasitics and warns STA-1652. Run T3's hand-built clock cells named their
+# output nets so (135 nets, the tree's trunks among them). The tree script
+# (flow/lib/top.tcl, add_clock_buffer) now names them with a "_net" suffix;
+# this guard renames any such net that remains, the same way, before
+# extraction and reports how many it found. Renaming changes no geometry, so
+# the routed database stays valid.
 proc rename_nets_named_as_cells {report} {
   set block [ord::get_db_block]
   set renamed 0
