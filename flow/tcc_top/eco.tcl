@@ -3,7 +3,7 @@ source flow/lib/openroad.tcl
 source flow/lib/route.tcl
 source flow/lib/top.tcl
 source flow/tcc_top/names.tcl
-set_thread_count 8
+set_thread_count 14
 
 # ECO ON THE ROUTED TOP
 # The routed top is repaired on its own extracted parasitics, as the

@@ -2,8 +2,10 @@ source flow/tcc_top/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/route.tcl
 source flow/lib/top.tcl
-# Eight threads in both steps, so that a rerun repeats the routes exactly
-set_thread_count 8
+# Fourteen threads in both steps, so that a rerun repeats the routes exactly.
+# Detailed routing works over the partitions' whole area on M7, and at eight
+# threads took 4 h 35 min in run T3.
+set_thread_count 14
 
 # Routing runs in two sessions. The first routes globally, judges the result
 # and repairs on the global routes; the second routes the repaired placement
