@@ -85,3 +85,56 @@ edge as the RTL in all 11 top runs, while 448 reads in that bank saw a row
 written earlier in the same cycle. The reason given in the second run ("no
 run reads a row in the cycle it is written") was wrong: the runs do that
 often, and forwarding hides it.
+
+Fourth run
+----------
+
+Each register-file macro takes its read and write clocks from ``clk_core``
+through its bank's ``ICGx1`` gates, and the log macros take ``clk_core``
+directly (Sioule-TCC specification, "Memories" and "Wrappers"). An
+``ICGx1`` passes the clock ANDed with an enable that it latches while the
+clock is low, so every pulse at a macro clock pin must be one whole high
+phase of ``clk_core``. We wrote a bench checker for that rule and bound it
+into both macro models, on ``rclk`` and ``wclk`` of all 48 register files
+and on ``clk`` of both log macros. It counted a bench failure for a rise
+that is not at a rising edge of ``clk_core``, a fall that is not at a
+falling edge, and a pulse that spans a falling edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sources
+     - result
+   * - ``--only bench --out /tmp/m16/scratch-bench``
+     - scratch copy, mutant 16's change alone, with the checker
+     - 0 of 11 runs pass, each on the three slices of bank 2 in ``u_port2`` alone
+   * - ``--only lock,design,bench --out /tmp/m16/bench``
+     - RTL with the checker
+     - bench 16 of 16, design 13 of 14 (``bench/inside``)
+   * - ``--only mutants -j 4 --out /tmp/m16/mutants``
+     - RTL with the checker
+     - 30 of 30 and 20 of 20 in 483 s at 4 cores, mutant 16 caught by ``test=ahb``
+   * - ``--only lock,design,bench --out /tmp/m16/bench-final``
+     - RTL and bench as committed
+     - all pass
+
+The scratch copy failed in the first write to that bank, for example::
+
+   BENCH FAIL at 70.799 ns: tcc_top_tb.dut.u_port2.u_state_mem.g_bank[2].g_slice[0].u_ram.u_macro.u_write_clock_check rose 0.556 ns after the last rising edge of clk_core, with clk_core at 0
+
+Sign-off refuses the checker, because the bench must stay outside the
+design and ``bind`` reaches into it::
+
+   fail bench/inside: 3 places where the bench reaches inside the design: tb/top_clock_check.sv:34 bind fakeregfile_128x64, ...
+
+The checker was therefore taken out of the bench again, and mutant 16
+remains a survivor. The third run's count (29 of 30, 20 of 20) stands for
+the committed bench, and the mutation run was not repeated without the
+checker. No top port shows the change in RTL simulation, and the
+partition RTL has no scan chains (``scan_out`` is tied to 0) through which a
+test could load a pipeline state that forwarding does not cover. The rule
+needs a place that sign-off allows to see a macro clock pin, such as an
+assertion in ``tcc_clock_gate`` or a check in the macro models. Both lie
+outside the bench, and neither was tried. Gate-level simulation was not run
+with the checker.
