@@ -58,11 +58,14 @@ $(TOP)/6_eco.odb: $(TOP)/6_eco.stamp
 	SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/tcc_top/eco.tcl 2>&1 | tee $(TOP)/6_eco.log
 
 # TOP FILL, NETLIST AND PARASITICS
-$(TOP)/7_final.stamp: $(TOP)/6_eco.odb $(PARTITION_VIEWS) FORCE
+# TOP_FINAL_FROM=6_route writes the final views from the routed database
+# without the ECO stage, for a sign-off run on the routing alone.
+TOP_FINAL_FROM ?= 6_eco
+$(TOP)/7_final.stamp: $(TOP)/$(TOP_FINAL_FROM).odb $(PARTITION_VIEWS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/tcc_top/setup.tcl flow/tcc_top/final.tcl \
 	  $(OPENROAD_VERSION)
 $(TOP)/7_final.odb $(TOP)/7_final.def $(TOP)/7_final.v $(TOP)/7_final.spef $(TOP)/7_final.png &: $(TOP)/7_final.stamp
-	SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/tcc_top/final.tcl 2>&1 | tee $(TOP)/7_final.log
+	TCC_FINAL_FROM=$(TOP_FINAL_FROM) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/tcc_top/final.tcl 2>&1 | tee $(TOP)/7_final.log
 
 # TOP GDS
 # The partitions come in as the routed partition's own GDS. The log macros
