@@ -122,3 +122,8 @@ to_ns = "workload_end_ns"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a top chain segment changes clock, opening on the falling edge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite lets a slave ignore HBURST and HPROT, and this one takes every beat alone; HTRANS[0] only tells BUSY from IDLE, which the slave treats alike"
