@@ -21,3 +21,7 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-22,tcc_top,run T3 global route,aa3ec01,global route,0.0013,0,-0.0063,0,,,,,after repair at global route; hold buffers 5.63%
 2026-12-22,tcc_top,run T3 detailed route,aa3ec01,detailed route,0.0013,0,-0.0063,0,0,,,,router estimate; 16951 s at 8 threads; 0 antenna
 2026-12-22,tcc_top,run T3 extraction,0848db9,extracted,0.0113,0,-0.0040,0,0,,,,135 clock nets renamed before extraction; hold TNS -12.2 ps FF
+2026-12-22,tcc_port,run E rebuilt,107bb4c,final,0.0020,0,0.0014,0,0,3931,,58,SIGNOFF PASS again on an empty build folder; same figures as e3ddd7f; droute 2820 s
+2026-12-22,tcc_top,run T4 global route,107bb4c,global route,0.0013,0,-0.0063,0,,,,,same as T3; net names apart from cells at the source
+2026-12-22,tcc_top,run T4 detailed route,107bb4c,detailed route,0.0113,0,-0.0040,0,0,5821,,,extracted; 10114 s at 14 threads; same pass counts as T3
+2026-12-22,tcc_top,run T4 sign-off,582002e,final,-0.0702,,-0.0771,0,0,5821,,,SIGNOFF FAIL: structure crossings ir slack clocks electrical constrained; final views without ECO

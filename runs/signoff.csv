@@ -14,3 +14,22 @@ tcc_port,setup_slack_ns,0.002025
 tcc_port,synth_cells,23263
 tcc_port,timed_endpoints,41663
 tcc_port,wire_length_um,205896
+tcc_top,bench_ahb_core_wait_cycles,6
+tcc_top,bench_latency_cycles,5
+tcc_top,bench_mbist_cycles,2673
+tcc_top,bench_mpps,900
+tcc_top,bench_workload_end_ns,2358
+tcc_top,bench_workload_start_ns,62
+tcc_top,cell_area_um2,5821.05
+tcc_top,core_area_um2,83083.7
+tcc_top,die_area_um2,84501
+tcc_top,excepted_endpoints,4492
+tcc_top,exceptions,35
+tcc_top,hold_slack_ns,-0.077113
+tcc_top,max_delays_ns,24.444
+tcc_top,period_ns,1.111
+tcc_top,power_mw,292.266
+tcc_top,setup_slack_ns,-0.070232
+tcc_top,synth_cells,25076
+tcc_top,timed_endpoints,97773
+tcc_top,wire_length_um,427951

@@ -46,82 +46,103 @@ A clean clone of commit `56a6883` with an empty HOME ran `.ci/run` in
 
 ## Status
 
-The partition `tcc_port` is routed and signs off. The top `tcc_top` is not
-routed on the current RTL, and nothing at the top is signed off. The RTL is
-frozen at `24cdf9b` (`doc/plan.rst`, "RTL freeze").
+Both levels are routed, with GDS, and both have had a whole sign-off run.
+The partition `tcc_port` signs off. The top `tcc_top` does not: its run
+fails five checks (below). The RTL is frozen at `24cdf9b` (`doc/plan.rst`,
+"RTL freeze"). Figures are from run T4, made by `make` on commit `582002e`
+in a build folder that started empty (`runs/2026-12-22-rebuild-top-signoff.rst`).
 
 <img src="doc/images/tcc_port_route.png" alt="tcc_port after routing" width="600">
+<img src="doc/images/tcc_top_route.png" alt="tcc_top after detailed routing, run T4" width="200">
 
 Closed:
 
-- `tcc_port` from placement to GDS: scan, clock tree, global and detailed
-  routing, an ECO stage on the routed block, fill, SPEF, GDS and timing views
-  written one corner a session. `signoff run signoff/tcc_port.toml --record`
-  on commit `e3ddd7f` gives **SIGNOFF PASS** (28 checks, `runs/signoff.csv`,
-  `runs/2026-12-21-partition-route.rst`). Scan shift through all eight
-  chains of its final netlist passes (`make check_scan_sim_port`).
-- The update loop: with the macro array 24 um from the west edge and the
-  loop's cells in a region east of it, the global-route miss of 268 ps is
-  gone.
+- `tcc_port` from synthesis to GDS, rebuilt from the committed files:
+  `signoff run signoff/tcc_port.toml --record` gives **SIGNOFF PASS**
+  (28 checks), with the same figures as commit `e3ddd7f` (setup +2.0 ps,
+  hold +1.4 ps, 65.6 mW, `runs/signoff.csv`). Scan shift through its eight
+  chains passes on the final netlist (`make check_scan_sim_port`).
+- `tcc_top` from synthesis to GDS (run T4): eight chains of 1,091 to 1,092
+  flops, clock tree, global route with 0 overflow, detailed routing with 0
+  violations and 0 antenna violations (2 h 49 min at fourteen threads),
+  extraction, final views and GDS. The final views come from the routed
+  database without the ECO stage (`make TOP_FINAL_FROM=6_route`).
 - Benches: 100% of lines and branches at both levels; mutants 30 of 30 and
   20 of 20 in the partition, 29 of 30 and 20 of 20 at the top
-  (`runs/2026-12-21-mutants.rst`). Two RTL faults found by new tests were
-  fixed before the freeze: the log MBIST engine compared its old run's read
-  after a restart, and the TDO enable had no reset.
+  (`runs/2026-12-21-mutants.rst`).
 - Own checks written and each seen to fail on a bad input: scan shift, MBIST
   through the TAP, the four-state reset check, flat timing, the targets
   table, the partition's and the top's scan-chain checks.
 
-Open:
+Open, from the top's sign-off run on run T4 (`signoff run
+signoff/tcc_top.toml --record`, report in `build/signoff/tcc_top`):
 
-- The top's back end (run T3, commit `aa3ec01`, record
-  `runs/2026-12-22-top-route.rst`). Scan: eight chains of 1,091 to 1,092
-  flops, each clock gate's flops together; chip-level scan shift through
-  the stitched top passes. Clock tree: hold +8.7 ps SS and +3.3 ps FF, setup
-  -0.4 ps SS, hold buffers 4.64% of cell area. Detailed routing finished in
-  4 h 35 min at eight threads with 0 violations and 0 antenna violations.
-  Extraction of the routed top (commit `0848db9`, after renaming 135 clock
-  nets that shared their cell's name and lost their parasitics in the SPEF
-  reader) reads setup +11.3 ps SS, hold +7.5 ps SS and -4.0 ps FF (TNS
-  -12.2 ps). The ECO stage that repairs that hold, and the final stage, GDS,
-  the top's sign-off in every mode, flat timing and the own checks on the
-  top's final netlist, had not finished when this README was written; see
-  the closing state below.
+| check | result on run T4 | what fails |
+|---|---|---|
+| lock, placement, size, design, grid, equiv, coverage, rtl, macros, bench, gatesim, power, parasitics, corners, lvs, routing, exceptions, sdc, mutants, drc, levels, goals | pass (22) | |
+| structure | fail | 8 AHB inputs that the slave ignores were not listed; `signoff/tcc_top.toml` now lists them, and `signoff run --only structure` on the same netlist passes (commit `c742873`) |
+| crossings | fail | 24 links a mode from one partition's `scan_out` to the next one's `scan_in` are taken for asynchronous crossings, because the partition's timing view has no arc to `scan_out`: its chains end on a lockup latch, which `write_timing_model` leaves out |
+| slack | fail | hold -4.0 ps at FF in func, mbist and jtag (8 endpoints, log macro write data, which the ECO stage repairs); capture setup -70.2 ps SS from `rst_core_n` into `u_port3`; capture and shift hold -77.1 ps from `rst_core_n` to the reset synchronizer |
+| electrical | fail | 38 pins over the 320 ps slew limit at SS (worst 381.9 ps), which the ECO stage's slew buffers address |
+| clocks | fail | one clock pin, `scan_lockup_6_0/CLK`, at 72.9 ps slew against 60 ps at TT |
+| constrained | fail | 32 endpoints a mode unconstrained: partition `scan_in` pins and the scan inputs of flops that follow a partition's `scan_out`, from the same missing arc |
+| ir | fail | static drop 2.14% on VDD and 2.61% on VSS against 1.9%, worst over `u_port3` and `u_port1` |
+
+Open, from the own checks on run T4:
+
+- Flat timing (`make check_flat`, both final netlists with their SPEF)
+  passes func, mbist and jtag at SS. At FF, func, mbist and jtag miss hold by
+  4.0 ps (as in sign-off). Shift and capture miss hold by 67.8 to 99.9 ps
+  from `rst_core_n` to the reset synchronizers, and capture misses setup by
+  101.0 ps SS from `rst_core_n` into `u_port3`, which is 31 ps worse than
+  sign-off reads through the partition's view.
+- `make check_sim` passes on run T4's final netlists: scan shift through
+  every chain of both levels, MBIST through the TAP from three starts, and
+  the four-state reset check on the RTL and the netlist.
+- `make check_targets` passes against `signoff/pending`.
 - `signoff/pending`: scan wires are 4.66% of the partition's signal
-  wirelength (routed) and 9.50% of the top's (after stitching, run T3),
-  against 3%; the top's clk_core arrivals spread -38.3 to +83.7 ps SS from
-  the mean against 55.6 ps (channel registers, run T3 after the clock tree).
-- The top's clock: the partition clock pins spread 11.8 ps on the router's
-  estimate after detailed routing (target 10 ps, not yet read on the
-  extracted top); `tck` leaves run 310 to 557 ps SS. The top's ECO script
-  repeats much of the partition's (`flow/tcc_top/eco.tcl`,
-  `flow/tcc_port/eco.tcl`). A scan order that penalises links between clock
-  gates (trial, not in the flow) gave a scan share of 6.80% at 6.44% hold
-  buffers, against 9.50% and 4.64% now.
-- Top mutant 16 survives; simulation shows no output difference in any run
-  (`runs/2026-12-21-mutants.rst`).
+  wirelength and 10.15% of the top's, against 3%; the four partition clock
+  pins are 12.9 ps apart at SS against 10 ps. The top's clk_core arrivals
+  at its registers, read on the extracted top, now lie within the 5% window
+  (-54.8 to +29.8 ps SS), so that pending row is gone.
+- The ECO stage on the routed top (`flow/tcc_top/eco.tcl`) has not run to
+  its end on run T4: it plans 28 cells (11 hold and 17 slew buffers) and
+  202 rerouted nets, the same as on run T3, and its detailed routing takes
+  the router's first pass over the whole die again. `make` runs it by
+  default.
+- Top mutant 16 survives (a register-file clock gate's clock inverted; in
+  run T4's draw the read gate of bank 0 in `u_port0`). A check on the macro
+  clock pins catches the earlier draw of it but has to bind into the
+  design, which sign-off refuses (`runs/2026-12-21-mutants.rst`, fourth
+  run).
 - Weaknesses: the SDCs source `/opt/signoff/sdc.tcl` (`at_mean_arrival`),
   which a receiving team also needs; partition setup and hold at sign-off
-  have only 2.0 ps and 1.4 ps of margin, where flat timing is expected to
-  read hold a few ps worse; the partition's hold buffers are 7.85% of cell
-  area against 8%.
+  have only 2.0 ps and 1.4 ps of margin; the partition's hold buffers are
+  7.85% of cell area against 8%; the top's ECO script repeats much of the
+  partition's; `tck` registers are reached at 277 to 492 ps SS (extracted), inside their window but widely spread; the top's detailed
+  routing spends most of its time in spacing costs of the straps above M6
+  over the partitions.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | at least 596 Mpps | 900 Mpps at both levels | `signoff run --only bench`, each level |
+| throughput | at least 596 Mpps | 900 Mpps at both levels | sign-off bench, each level, run T4 |
 | latency | at most 10 cycles | 5 at both levels | as above |
 | March C- on every macro | at most 4,000 cycles | 1,282 (partition), 2,673 for all 50 through the TAP | as above |
 | partition setup, every mode, SS | at least 0 | +2.0 ps | partition sign-off, `runs/signoff.csv` |
 | partition hold, every mode, FF | at least 0 | +1.4 ps | as above |
-| utilization at synthesis | 53% partition, 52% top strip | 53.2%, 51.7% | `make check_targets` (partition); top synthesis of the frozen RTL |
-| SLVT share | at most 32% | 12.45% (partition, routed) | `make check_targets` |
-| hold buffers | under 8% partition, 10% top | 7.85% (partition, routed) | as above |
-| scan chains | 8 per level, within 2% | 571 to 572 flops, 0.18% (partition) | as above |
-| scan share of signal wirelength | under 3% | 4.66% (partition, pending) | as above |
-| clock arrivals at registers | within 5% of the period of the mean | -18.0 to +44.4 ps, insertion 248.6 ps SS (partition) | as above |
-| register-file clock pins | 55 ps of hold at every corner | -17.9 to +18.3 ps from the mean (partition) | as above |
-| coverage | 90% lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | `signoff run --only mutants` |
+| top setup, every mode, SS | at least 0 | -70.2 ps (capture), +11.3 ps func | top sign-off, run T4 |
+| top hold, every mode | at least 0 | -77.1 ps (capture and shift), -4.0 ps func FF | as above |
+| top IR drop | at most 1.9% | 2.14% VDD, 2.61% VSS | as above |
+| top power | | 292.3 mW (workload) | as above |
+| utilization at synthesis | 53% partition, 52% top strip | 53.2%, 51.7% | `make check_targets`, run T4 |
+| SLVT share | at most 32% | 12.45% partition, 7.32% top | as above |
+| hold buffers | under 8% partition, 10% top | 7.85%, 5.63% | as above |
+| scan chains | 8 per level, within 2% | 571 to 572 flops, 0.18% (partition); 1,091 to 1,092, 0.09% (top) | as above |
+| scan share of signal wirelength | under 3% | 4.66% partition, 10.15% top (pending) | as above |
+| clock arrivals at registers | within 5% of the period of the mean | partition -18.0 to +44.4 ps; top clk_core -54.8 to +29.8 ps SS, insertion 508.1 ps | as above, extracted |
+| macro clock pins | 55 ps of hold at every corner | register files -17.9 to +18.3 ps, log macros -31.0 to +2.5 ps from the mean | as above |
+| partition clock pins at the top | within 10 ps | 12.9 ps SS (pending), 7.9 ps FF | as above |
+| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, run T4 |
+| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20 (run E), top 29 of 30 and 20 of 20 (run T4) | sign-off mutants |
 
-The partition's workload power at sign-off is 65.6 mW. The top's setup, hold,
-IR drop, DRC and LVS have no figure yet.
+The top's sign-off figures (power, slack, areas) are in `runs/signoff.csv`.
