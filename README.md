@@ -31,6 +31,7 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: function checks, coverage and mutants of both levels, the flow through placement of `tcc_port` and the top's synthesis, the early constraint checks and the partition's floorplan check |
 | `make` | both levels from the RTL to their routed databases and GDS, with the partition's views |
+| `make TOP_FINAL_FROM=6_route build/tcc_top/7_final.gds` | the top's final views and GDS from the routed database, without the ECO stage (run T4's sign-off) |
 | `make tcc_port_back` | the partition from synthesis to its routed, extracted database and GDS (`build/tcc_port/7_final.*`) |
 | `make abstract` | the partition's abstract LEF and its slow, typical and fast timing views, one corner a session, from the routed block (`PORT_VIEW_STAGE=3_place` takes the placement instead) |
 | `make tcc_port`, `make tcc_top` | synthesis, floorplan with its power grid, placement and a static IR estimate |
@@ -48,7 +49,7 @@ A clean clone of commit `56a6883` with an empty HOME ran `.ci/run` in
 
 Both levels are routed, with GDS, and both have had a whole sign-off run.
 The partition `tcc_port` signs off. The top `tcc_top` does not: its run
-fails five checks (below). The RTL is frozen at `24cdf9b` (`doc/plan.rst`,
+fails seven checks (below), and issue 3's first full pass is otherwise done. The RTL is frozen at `24cdf9b` (`doc/plan.rst`,
 "RTL freeze"). Figures are from run T4, made by `make` on commit `582002e`
 in a build folder that started empty (`runs/2026-12-22-rebuild-top-signoff.rst`).
 
