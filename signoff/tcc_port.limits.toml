@@ -35,3 +35,7 @@ max = 10
 [[goal]]
 figure = "bench_mbist_cycles"      # FIGURE mbist_cycles: March C- on every macro of the level
 max = 4000
+
+[[goal]]
+figure = "die_area_um2"            # the outline frozen with the RTL, 160.92 x 81.54 um
+max = 13125
