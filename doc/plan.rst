@@ -976,6 +976,20 @@ The TAP controller, its instruction register and the TDO flip-flop are not
 scanned. No chain ends on the first stage of a synchronizer. Clock gates are
 ``ICGx1`` with SE on ``scan_en``.
 
+The test procedure stands in the top's scan chain definitions. ``test_mode``
+is 1 and ``trst_n`` is 0 throughout. Load and unload run with ``scan_en`` at
+1 and the three clock ports pulsed together at 100 MHz. Capture drops
+``scan_en`` and pulses ``clk_core`` at the core period. The pattern sets
+``rst_core_n`` during the load, and the tester holds it from at least two
+core periods before the first capture pulse until the unload begins. In
+``test_mode`` the reset synchronizer's bypass is a mux with no register
+behind it, so a reset that changed inside capture would reach the registers
+in no defined cycle, and the design supports only this held procedure. Scan
+still tests the reset logic, at a static level in each pattern. Capture
+therefore gives ``rst_core_n`` two core periods for setup, and the scan
+simulation on the final netlist asserts that the level at every partition's
+``rst_core_n`` pin stays steady over that window.
+
 Wrappers
 ~~~~~~~~
 
@@ -1172,9 +1186,9 @@ Sign-off times each mode with its own SDC. The top's flow (placement, tree,
 routing and the ECO stage) repairs against one SDC,
 ``constraints/tcc_top/flow.sdc``: the functional one with ``scan_en`` and
 ``test_mode`` left free, so that the scan paths and the reset
-synchronizer's test bypass are repaired too, and with ``rst_core_n`` given
-its capture budget (200 ps after the mean arrival, hold from 0 ps) instead
-of the functional bound. The partition's timing views are written with
+synchronizer's test bypass are repaired too, and with ``rst_core_n`` timed
+as in capture (200 ps after the mean arrival, two core periods for setup,
+hold from 0 ps) instead of by the functional bound. The partition's timing views are written with
 ``scan_en`` and ``test_mode`` free as well, so that they carry every
 interface arc that some mode at the top times, among them the falling-edge
 arc from ``clk_core`` to ``scan_out``.
@@ -1188,9 +1202,10 @@ budgets. The others are ours:
 * TAP: TDI and TMS are sampled on the rising edge of ``tck`` and TDO leaves on
   the falling edge. Each side gets 40% of the period, 8000 ps, which leaves
   TDO 2000 ps after its falling edge.
-* ``rst_core_n`` in ``capture``: 200 ps. The tester holds it steady around
-  the capture pulses, and the reset trees behind the bypass keep most of the
-  period.
+* ``rst_core_n`` in ``capture``: 200 ps, with two core periods for setup
+  and the hold check of the same edge, as the test procedure holds it (see
+  Scan). The partitions keep their own 450 ps budget, which a single period
+  would need.
 * ``scan_in`` outside ``shift``: 444 ps, 40% of the core period. ``scan_out``
   outside ``shift`` is bounded to one core period instead, because the clock
   of each chain's last register follows the stitching.

@@ -34,11 +34,11 @@ TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_
 
 .PHONY: check_sim check_sim_faults
 .PHONY: check_scan_sim_port check_scan_sim_top check_mbist_sim check_reset_x_sim check_reset_x_sim_netlist
-.PHONY: check_scan_sim_fault check_mbist_sim_fault check_reset_x_sim_fault
+.PHONY: check_scan_sim_fault check_scan_sim_reset_fault check_mbist_sim_fault check_reset_x_sim_fault
 .NOTPARALLEL: check_sim check_sim_faults
 
 check_sim: check_scan_sim_port check_scan_sim_top check_mbist_sim check_reset_x_sim check_reset_x_sim_netlist
-check_sim_faults: check_scan_sim_fault check_mbist_sim_fault check_reset_x_sim_fault
+check_sim_faults: check_scan_sim_fault check_scan_sim_reset_fault check_mbist_sim_fault check_reset_x_sim_fault
 
 # CELL MODELS
 $(SIM)/cells.stamp: FORCE
@@ -91,7 +91,9 @@ $(SIM)/%/obj/sim: $(SIM)/%.stamp
 # SCAN SHIFT
 # A pattern goes through all eight chains at once, and each chain's delay and
 # inversion must match its definitions. At the top every chip chain runs
-# through the four partitions and then the top's own segment.
+# through the four partitions and then the top's own segment, and three
+# patterns are captured as the test procedure in the top's chain definitions
+# gives it, with rst_core_n held at the top port and every partition pin.
 check_scan_sim_port: $(SIM)/scan_port/obj/sim $(PORT_SIM_CHAINS)
 	$< +chain_files=$(PORT_SIM_CHAINS) $(RANDOM_START) 2>&1 | tee $(SIM)/scan_port.log
 	grep -q '^SCAN SHIFT PASSED' $(SIM)/scan_port.log
@@ -113,6 +115,27 @@ check_scan_sim_fault: $(SIM)/scan_fault/obj/sim $(PORT_SIM_CHAINS)
 	grep -q '^FAIL chain 3: ' $(SIM)/scan_fault.log
 	grep -q '^SCAN SHIFT FAILED' $(SIM)/scan_fault.log
 	@echo "scan shift check fails on the broken netlist, as it must"
+
+# The top bench toggles rst_core_n twice within the settling time before the
+# first capture pulse, and in a second run once between the last pulse and
+# the rise of scan_en. Each run must name every pin, and the chains must
+# still pass.
+RESET_PINS := rst_core_n u_port0/rst_core_n u_port1/rst_core_n u_port2/rst_core_n u_port3/rst_core_n
+
+check_scan_sim_reset_fault: $(SIM)/scan_top/obj/sim $(CHIP_SIM_CHAINS)
+	! $< +chain_files=$(subst $(space),$(comma),$(strip $(CHIP_SIM_CHAINS))) $(RANDOM_START) +reset_fault=settle \
+	  > $(SIM)/scan_reset_settle.log 2>&1
+	grep -m 5 '^FAIL' $(SIM)/scan_reset_settle.log
+	for pin in $(RESET_PINS); do grep -q "^FAIL $$pin changed at .* settling time" $(SIM)/scan_reset_settle.log || exit 1; done
+	! grep -q '^FAIL chain' $(SIM)/scan_reset_settle.log
+	grep -q '^SCAN SHIFT FAILED' $(SIM)/scan_reset_settle.log
+	! $< +chain_files=$(subst $(space),$(comma),$(strip $(CHIP_SIM_CHAINS))) $(RANDOM_START) +reset_fault=window \
+	  > $(SIM)/scan_reset_window.log 2>&1
+	grep -m 5 '^FAIL' $(SIM)/scan_reset_window.log
+	for pin in $(RESET_PINS); do grep -q "^FAIL $$pin changed to .* before scan_en rose" $(SIM)/scan_reset_window.log || exit 1; done
+	! grep -q '^FAIL chain' $(SIM)/scan_reset_window.log
+	grep -q '^SCAN SHIFT FAILED' $(SIM)/scan_reset_window.log
+	@echo "capture reset check fails when rst_core_n moves, as it must"
 
 # MBIST
 # From flops and memories at zeros, at ones and at random values

@@ -24,11 +24,16 @@ set tap_output_delay 8000                 ;# TDO leaves on the falling edge
 source constraints/tcc_top/shared.tcl
 
 # CORE RESET
-# Through the bypass rst_core_n reaches every core register in one cycle. The
-# tester holds it steady around the capture pulses, and 200 ps leaves most of
-# the period to the reset trees.
+# Through the bypass rst_core_n reaches every core register. The test
+# procedure in the top's scan chain definitions sets it while the chains load
+# and holds it from two core periods before the first capture pulse until the
+# unload begins, so its paths get two periods for setup and keep the hold
+# check of the same edge. The scan simulation on the final netlist asserts
+# that hold at every partition pin.
 set_input_delay {*}$core -max 200 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+set_multicycle_path -setup 2 -from [get_ports rst_core_n]
+set_multicycle_path -hold 1 -from [get_ports rst_core_n]
 
 # SCAN PORTS
 # Outside shift the tester holds scan_in steady. It takes 40% of the period.

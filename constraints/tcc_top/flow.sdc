@@ -5,9 +5,11 @@
 # - scan_en and test_mode are left free. The reset synchronizer's test bypass
 #   and the scan paths are then timed at the core period, which covers their
 #   100 MHz shift timing.
-# - rst_core_n has the capture budget: 200 ps after the mean arrival of
-#   clk_core, and a hold check from 0 ps. The functional bound (one core
-#   period to the synchronizer, no hold check) is looser on both sides.
+# - rst_core_n is timed as in capture: 200 ps after the mean arrival of
+#   clk_core, two core periods for setup and a hold check from 0 ps. The
+#   functional bound (one core period to the synchronizer's first stage, no
+#   hold check) then goes. That path runs from the south pins to the
+#   synchronizer beside them, far inside either bound.
 # Sign-off reads the five mode SDCs, never this one.
 source constraints/tcc_top/func.sdc
 
@@ -17,3 +19,7 @@ unset_path_exceptions -from [get_ports rst_core_n]
 unset_path_exceptions -hold -from [get_ports rst_core_n]
 set_input_delay {*}$core -max 200 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+
+# Held by the test procedure through capture, as capture.sdc says
+set_multicycle_path -setup 2 -from [get_ports rst_core_n]
+set_multicycle_path -hold 1 -from [get_ports rst_core_n]

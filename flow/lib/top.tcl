@@ -139,6 +139,30 @@ proc write_top_chain_file {path chains} {
   puts $file "#   INSTANCE is the database name, with its brackets escaped"
   puts $file "# lockup INSTANCE MASTER CLOCK"
   puts $file "#   a DLLx1 latch between the flops around it, transparent while CLOCK is low; it does not invert"
+
+  # TEST PROCEDURE
+  # The periods are those of the shift and capture constraints. rst_core_n
+  # settles for the two core periods that its multicycle path in capture
+  # assumes.
+  set shift_period 10.0
+  set capture_period 1.111
+  puts $file "# procedure STEP NAME VALUE ..."
+  puts $file "#   Each pattern is loaded by shift, captured, and unloaded by the shift that loads the next pattern"
+  puts $file "#   Times are in ns, and a clock port stays low outside its pulses"
+  puts $file "#   setup: held for the whole test, with tap_tdi and the descriptor and AHB inputs that it does not name at 0"
+  puts $file "#   test_mode 1 takes the core reset from rst_core_n past its synchronizer, and trst_n 0 holds the TAP"
+  puts $file "#   controller, which is on no chain, in Test-Logic-Reset"
+  puts $file "#   shift: scan_en 1 selects every scan input and opens every clock gate, and CLOCKS pulse together"
+  puts $file "#   at PERIOD, rising at mid period, with scan_in driven and scan_out strobed while they are low"
+  puts $file "#   capture: scan_en 0, so that the clock gates follow their enables, then one or more pulses of CLOCKS"
+  puts $file "#   at PERIOD with the other clock ports low, then scan_en 1 again"
+  puts $file "#   rst_core_n: set by the pattern during shift, and held from SETTLE before the first capture pulse"
+  puts $file "#   until scan_en is 1 again"
+  puts $file "# procedure setup test_mode 1 trst_n 0 hresetn 1 ahb_hready 1 ahb_hsize 2 tap_tms 1"
+  puts $file [format "# procedure shift scan_en 1 clocks clk_core,hclk,tck period %.3f" $shift_period]
+  puts $file [format "# procedure capture scan_en 0 clocks clk_core period %.3f" $capture_period]
+  puts $file [format "# procedure rst_core_n settle %.3f" [expr {2 * $capture_period}]]
+
   foreach {index chain} $chains {
     set flops [lsearch -all -inline -index 0 $chain flop]
     set length [llength $flops]
