@@ -2,7 +2,7 @@
 # Included after flow/back.mk, whose tool commands and kit paths it uses.
 # Every stage reads the partitions through their views, so it starts again
 # when those change.
-LIB_TOP_BACK := $(LIB_BACK) flow/lib/scan.tcl flow/lib/top.tcl
+LIB_TOP_BACK := $(LIB_BACK) flow/lib/scan.tcl flow/lib/top.tcl flow/lib/mesh.tcl
 TOP_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7)/lef/fakeram7_256x256.lef $(PORT)/tcc_port.lef
 TOP_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

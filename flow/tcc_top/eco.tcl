@@ -2,6 +2,7 @@ source flow/tcc_top/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/route.tcl
 source flow/lib/top.tcl
+source flow/lib/mesh.tcl
 source flow/tcc_top/names.tcl
 set_thread_count 14
 
@@ -177,6 +178,7 @@ proc find_pin {name} {
   }
   return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
 }
+set mesh [lift_supply_mesh {V7 M8 V8 M9}]
 set attempt 0
 while {[llength $changed] > 0} {
   incr attempt
@@ -204,6 +206,7 @@ while {[llength $changed] > 0} {
 }
 set markers [expr {[llength $changed] > 0 ? [detailed_route_num_drvs] : 0}]
 append_report $report "router violations $markers"
+restore_supply_mesh $mesh
 if {$markers != 0} {
   write_db $stage_dir/6_eco_failed.odb
   error "detailed routing after the ECO left $markers violations"

@@ -2,6 +2,7 @@ source flow/tcc_top/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/route.tcl
 source flow/lib/top.tcl
+source flow/lib/mesh.tcl
 # Fourteen threads in both steps, so that a rerun repeats the routes exactly.
 # Detailed routing works over the partitions' whole area on M7, and at eight
 # threads took 4 h 35 min in run T3.
@@ -46,37 +47,6 @@ if {$step eq "global"} {
   foreach corner {slow fast} {
     dict set routed_latency $corner [partition_latencies $partitions $clock_port $corner]
   }
-
-  # CORE RESET TO THE PARTITIONS
-  # In capture the reset bypass reaches the partition pins in one core cycle.
-  # On the global routes the fourth partition's pin missed by 14.9 ps at SS;
-  # repair_timing then rebuffered the path, whose new nets have no routes
-  # yet, and the next global route read -146.5 ps (run T5). A scratch session
-  # that held the path's nets and buffers read -16.8 ps after the same
-  # repairs, which extraction usually betters. They are held from here on,
-  # through the ECO stage.
-  set reset_nets {}
-  foreach inst [find_macros $partition] {
-    set net [[$inst findITerm rst_core_n] getNet]
-    while {$net ne "NULL" && [lsearch -exact $reset_nets $net] < 0} {
-      lappend reset_nets $net
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        break
-      }
-      set_dont_touch [get_cells [$driver getName]]
-      set net [[$driver findITerm A] getNet]
-    }
-  }
-  foreach net $reset_nets {
-    set_dont_touch [get_nets [$net getName]]
-  }
-  append_report $report "core reset to the partitions: [llength $reset_nets] nets held"
 
   # REPAIR ON GLOBAL ROUTES
   # The cells that repair adds are placed but not routed, so they count at
@@ -154,11 +124,15 @@ if {$step eq "global"} {
   global_connect
 
   # DETAILED ROUTE
+  # Each pass writes its markers, so that the first pass's can be mapped
   set_routing_layers -signal M2-M7 -clock M4-M7
+  set mesh [lift_supply_mesh {V7 M8 V8 M9}]
+  append_report $report "supply shapes above M7 held out of detailed routing: [llength $mesh]"
   detailed_route -output_drc $stage_dir/6_route_drc.rpt -output_maze $stage_dir/6_maze.log \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
   set markers [detailed_route_num_drvs]
   append_report $report "router violations $markers"
+  restore_supply_mesh $mesh
   if {$markers != 0} {
     write_db $stage_dir/6_route_failed.odb
     append_report $report "$step: runtime [expr {[clock seconds] - $stage_start}] s"
