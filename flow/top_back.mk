@@ -90,8 +90,9 @@ $(TOP)/7_final.gds: $(TOP)/7_final.def $(TOP)/klayout.lyt $(PORT)/7_final.gds
 	  -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= -r $(ORFS_UTILS)/def2stream.py 2>&1 | tee $(TOP)/7_final_gds.log
 
 # SIGN-OFF FEED POINTS
-# The bump feed points at the end of signoff/tcc_top.toml, rewritten from
-# the routed top's DEF. Run it when the die or the M9 straps change.
+# The bump feed points at the end of signoff/tcc_top.common.toml, which both
+# of the top's sign-off configurations include, rewritten from the routed
+# top's DEF. Run it when the die or the M9 straps change.
 .PHONY: bump_sources
 bump_sources: $(TOP)/7_final.def
-	python3 scripts/flow/bump_sources.py $< --update signoff/tcc_top.toml
+	python3 scripts/flow/bump_sources.py $< --update signoff/tcc_top.common.toml

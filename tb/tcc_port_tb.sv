@@ -1120,8 +1120,10 @@ class tcc_port_bench;
     // a run from an idle pipeline gives the figure
     idle(10);
     start_cycle = cycle + 1;
+    $display("FIGURE mbist_start_ns %0d", int'($realtime));
     bist_start_pulse();
     wait_bist_done();
+    $display("FIGURE mbist_end_ns %0d", int'($realtime));
     $display("FIGURE mbist_cycles %0d", bist_done_cycle - start_cycle);
     idle(3);
     leave_mbist(conns[2]);

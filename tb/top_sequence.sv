@@ -1288,6 +1288,8 @@ class tcc_top_sequence;
     longint       update;
     longint       start;
     longint       seen;
+    real          start_ns;
+    real          end_ns;
     logic [31:0]  data;
     bit           error;
     bit           fail_bit [MACROS];
@@ -1313,8 +1315,12 @@ class tcc_top_sequence;
 
     // the run
     mbist_ctrl(1'b1, 1'b1, start);
+    start_ns = $realtime;
     mbist_poll(6000, start, seen);
+    end_ns = $realtime;
     $display("FIGURE mbist_cycles %0d", seen - start);
+    $display("FIGURE mbist_start_ns %0d", int'(start_ns));
+    $display("FIGURE mbist_end_ns %0d", int'(end_ns));
     if (seen - start >= 4000)
       fail($sformatf("MBIST took %0d core cycles, more than 4000", seen - start));
     foreach (fail_bit[m]) begin

@@ -8,10 +8,11 @@ each such strap gets feed points along its centre line inside the bump's
 footprint, at a quarter and three quarters of each half of the bump.
 
 The die and the M9 straps are read from the routed top's DEF. With --update
-the block between the markers in the sign-off configuration is replaced;
-without it the block is printed.
+the block between the markers in the given file is replaced; without it the
+block is printed. The top's traffic and MBIST sign-off configurations both
+include signoff/tcc_top.common.toml, which holds the only copy.
 
-    python3 scripts/flow/bump_sources.py build/tcc_top/7_final.def [--update signoff/tcc_top.toml]
+    python3 scripts/flow/bump_sources.py build/tcc_top/7_final.def [--update signoff/tcc_top.common.toml]
 """
 import argparse
 import re
