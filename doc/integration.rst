@@ -13,10 +13,9 @@ macros and an IEEE 1149.1 TAP.
 
 The partition is built with ``VIOLATION_QUEUE_DEPTH`` = 4 and
 ``CTX_CREDITS`` = 12, and the top places it without overrides. Synthesis gives
-22,755 cells for each partition and 25,444 for the top's own logic, about
-116,000 in all. In the current build the partition outline is
-154.44 x 78.3 um and the top die 168.3 x 474.9 um. Neither outline is frozen
-yet.
+23,275 cells for each partition and 25,082 for the top's own logic. The
+outlines are frozen with the RTL: the partition is 160.92 x 81.54 um and the
+top die 174.74 x 483.57 um (``doc/plan.rst``, "RTL freeze").
 
 Formats, rules, the pipeline and the derivation of every budget are in
 ``doc/plan.rst``. Every port and register, with its cycle-level behaviour, is
@@ -26,59 +25,46 @@ in ``doc/interface.rst``. Faults found in the plan and what covers them are in
 Hand-off views
 --------------
 
-The Makefile builds only the partition's abstract so far. ``make abstract``
-writes it from the placed partition (``build/tcc_port/3_place.odb``), which
-``make tcc_top`` also does on its way, because the top is floorplanned and
-placed around it. Every other view is planned and has no make target yet.
+``make`` builds every view from the RTL. The partition's timing views and
+abstract are written from its routed, extracted block, one corner a session,
+with ``scan_en`` and ``test_mode`` free so that they carry every interface
+arc that a mode at the top times.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - level
-     - file
-     - status
-   * - LEF abstract
      - ``tcc_port``
-     - ``build/tcc_port/tcc_port.lef``
-     - built, supply pins on M6
-   * - Liberty, slow (SS, 0.63 V, 100 C)
-     - ``tcc_port``
-     - ``build/tcc_port/tcc_port_slow.lib``
-     - built, ``func`` constraints, placement parasitics, no clock tree
-   * - Liberty, fast (FF, 0.77 V, 0 C)
-     - ``tcc_port``
-     - ``build/tcc_port/tcc_port_fast.lib``
-     - built, as the slow view
-   * - SDC
-     - both
-     - ``constraints/tcc_top/MODE.sdc``, ``constraints/tcc_port/MODE.sdc``
-     - written for ``func``, ``jtag`` (top only), ``mbist``, ``capture`` and
-       ``shift``
-   * - LEF abstract and Liberty
      - ``tcc_top``
-     - none
-     - planned, supply pins on M9
    * - GDS
-     - both
-     - none
-     - planned
+     - ``build/tcc_port/7_final.gds``
+     - ``build/tcc_top/7_final.gds``, with the partition's GDS merged
    * - routed netlist with scan chains
-     - both
-     - none
-     - planned
+     - ``build/tcc_port/7_final.v``
+     - ``build/tcc_top/7_final.v``, the partitions as cells
    * - SPEF
-     - both
+     - ``build/tcc_port/7_final.spef``
+     - ``build/tcc_top/7_final.spef``
+   * - LEF abstract
+     - ``build/tcc_port/tcc_port.lef``, supply pins on M6 where the top's M7
+       straps cross
+     - none, the top is not placed further
+   * - Liberty, slow (SS), typical (TT) and fast (FF)
+     - ``build/tcc_port/tcc_port_{slow,typical,fast}.lib``
      - none
-     - planned
    * - scan chain definitions
-     - both
-     - none
-     - planned
+     - ``build/tcc_port/scan_chains.txt``
+     - ``build/tcc_top/scan_chains.txt``, chip chains through the four
+       partitions and the top's segment, with the test procedure
+   * - SDC
+     - ``constraints/tcc_port/MODE.sdc``
+     - ``constraints/tcc_top/MODE.sdc``, modes ``func``, ``jtag``,
+       ``mbist``, ``capture`` and ``shift``
+   * - TAP instruction table
+     - none, the partition has no TAP
+     - ``doc/plan.rst``, "Test control and TAP"
 
-The synthesized netlists (``build/LEVEL/1_synth.v``) and the placed databases
-are working files of the flow. They carry no scan chains and are not hand-off
-views. The SDCs take the mean clock arrival from the sign-off tool's SDC
+The SDCs take the mean clock arrival from the sign-off tool's SDC
 procedures, so they read only where that tool is installed.
 
 Clocks and resets
