@@ -1234,10 +1234,23 @@ straps over everything and M8 and M9 straps fed by bumps on a 50 um pitch,
 VDD and VSS alternating.
 
 Sign-off feeds the top at the bumps, not over the whole M9 straps that the
-database gives as pins: ``power.sources`` in ``signoff/tcc_top.toml`` holds
-feed points on each M9 strap under each 16 um bump, written by
+database gives as pins: ``power.sources`` in ``signoff/tcc_top.common.toml``
+holds feed points on each M9 strap under each 16 um bump, written by
 ``scripts/flow/bump_sources.py`` (``make bump_sources``) from the routed
 top's DEF.
+
+Each level is judged in both scenarios by sign-off's own drop check. The
+main configurations (``signoff/tcc_port.toml``, ``signoff/tcc_top.toml``)
+take the traffic run as their workload. ``signoff/tcc_port_mbist.toml`` and
+``signoff/tcc_top_mbist.toml`` include the same limits and take the benches'
+parallel MBIST run instead, from its start to the read of DONE. One start
+pulse runs March C- on all 50 macros at once. The partitions' twelve
+register files finish in 1,282 core cycles and the log macros take about
+twice as long, so the top's window is set by the log. At the top each
+partition counts with the power of a whole run of its MBIST configuration.
+The partition draws 65.6 mW in traffic and 73.7 mW in MBIST, with a drop of
+0.30% and 0.32% (sign-off on run E's partition at commit ``80cef44``,
+``runs/signoff.csv``).
 
 RTL freeze
 ----------
