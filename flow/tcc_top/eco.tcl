@@ -26,6 +26,10 @@ foreach corner {slow fast} {
 }
 report_stage_timing extracted $report
 
+# Fillers go before any estimate, whose database callbacks would otherwise
+# mark the nets around them for a new one
+remove_fillers
+
 # PARTITION PINS ON THE EXTRACTED TOP
 # The branches to the partition clock pins were balanced at global route, and
 # detailed routing moved the pins apart again: from 3.3 ps on the global
@@ -62,12 +66,15 @@ foreach inst [concat {*}[dict values $branch_cells]] {
 }
 append_report $report [format "partition pins: spread %.1f ps extracted, balanced to %.1f ps on the corrected estimate" \
   $extracted_spread $balanced_spread]
+# The resized branch cells leave their nets marked for a new estimate, and
+# repair_design refuses to start with such marks outstanding (EST-0104, run
+# T7), so they are estimated once before the extraction is read over them
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $stage_dir/6_route.spef
 }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-remove_fillers
 set block [ord::get_db_block]
 set before [instance_names]
 set masters [dict create]

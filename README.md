@@ -36,10 +36,13 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 | `make abstract` | the partition's abstract LEF and its slow, typical and fast timing views, one corner a session, from the routed block (`PORT_VIEW_STAGE=3_place` takes the placement instead) |
 | `make tcc_port`, `make tcc_top` | synthesis, floorplan with its power grid, placement and a static IR estimate |
 | `make scan`, `make check_scan` | the partition's eight scan chains and the chain file (`build/tcc_port/scan_chains.txt`), with its check |
-| `make check_sim`, `make check_sim_faults` | scan shift through every chain of the final netlists, MBIST through the TAP on the top's netlist, the Icarus four-state reset check; the fault targets show each failing on a broken copy |
+| `make check_sim`, `make check_sim_faults` | scan shift through every chain of the final netlists and, at the top, three captures by the test procedure with `rst_core_n` asserted steady at every partition pin; MBIST through the TAP on the top's netlist; the Icarus four-state reset check. The fault targets show each failing on a broken copy or a moved reset |
 | `make check_flat`, `make check_flat_fault` | flat timing in `sta` of both levels' final netlists and SPEF, every mode at the slow and fast corners |
 | `make check_targets`, `make check_targets_fault` | the targets that `signoff` does not measure, against `signoff/pending` |
-| `make bump_sources` | the bump feed points for the top's sign-off (`power.sources` in `signoff/tcc_top.toml`), from the routed top's DEF |
+| `make bump_sources` | the bump feed points for the top's sign-off (`power.sources` in `signoff/tcc_top.common.toml`), from the routed top's DEF |
+| `signoff run signoff/tcc_port_mbist.toml --record` | the partition's sign-off with the parallel MBIST run as its power workload; the top's MBIST configuration reads this run |
+| `signoff run signoff/tcc_top_mbist.toml --only power,ir --out DIR` | the top's drop in the parallel MBIST scenario |
+| `python3 scripts/flow/drc_map.py build/tcc_top/6_route_drc.rpt-1.rpt` | the router's markers after a pass, by floorplan area, layer and rule |
 | `make model`, `make model-faults` | the Murphi models, and their deliberately broken variants (not in CI) |
 
 A stage is redone when the content of its inputs changes, not their dates.
@@ -51,16 +54,37 @@ records only).
 
 ## Status
 
-Both levels are routed, with GDS, and both have had a whole sign-off run.
-The partition `tcc_port` signs off. The top `tcc_top` does not: its last
-whole sign-off, on run T4, failed seven checks (below). The flow has since
-been changed against six of them, but the run that carried the changes (run
-T5) lost its routed database at the end of detailed routing, so no routed
-top and no top sign-off exist for them yet. The RTL is frozen at `24cdf9b`
-(`doc/plan.rst`, "RTL freeze").
+Both levels are routed, with GDS. The partition `tcc_port` signs off. The
+top `tcc_top` does not: its last whole sign-off, on run T4, failed seven
+checks (below). Run T7 (commit `80cef44`, the ECO fix after it) carries the
+flow changes against them and is routed with 0 router and 0 antenna
+violations; its ECO stage had not finished when this session ended, so it
+has no final views, GDS or sign-off yet (`runs/2026-12-23-top-run-t7.rst`).
+The RTL is frozen at `24cdf9b` (`doc/plan.rst`, "RTL freeze").
+
+Run T7, what it showed:
+
+- Detailed routing took 2 h 33 min (25 h 44 of CPU) against run T5's
+  2 h 53 min (33 h 03). The supply mesh above M7 is now held out of the
+  router; that saved 22% of its CPU, all in the first two passes. The
+  markers that the later passes work on lie in the south strip (93% after
+  the second pass, M2 and M3). The aim of about one hour is not reached.
+- Global route, second pass: setup +15.6 ps SS, hold +7.3 ps SS and
+  +1.9 ps FF, no miss. The core reset in capture now has two core periods,
+  as the test procedure in the top's chain definitions holds it, and the
+  scan simulation asserts it (`make check_scan_sim_top`, run on run T4's
+  netlists with a new chain file; not yet on run T7's).
+- Extracted, before the ECO: setup +7.7 ps SS, hold +3.5 ps SS, -6.8 ps FF,
+  partition clock pins 18.4 ps apart at SS (balanced again to 5.4 ps on
+  the corrected estimate by the ECO stage, not yet measured after it).
+- The ECO stage first stopped on EST-0104 (fixed in `flow/tcc_top/eco.tcl`)
+  and then needed three routing attempts for pins without access points
+  (DRT-1231), which its retry handles.
 
 <img src="doc/images/tcc_port_route.png" alt="tcc_port after routing" width="600">
 <img src="doc/images/tcc_top_route.png" alt="tcc_top after detailed routing, run T4" width="200">
+
+The rest of this section is run T4's, the last top with a whole sign-off.
 
 Closed:
 
@@ -139,6 +163,8 @@ Open, from the own checks on run T4 (not rerun since):
 | top setup, every mode, SS | at least 0 | -70.2 ps (capture), +11.3 ps func | top sign-off, run T4 |
 | top hold, every mode | at least 0 | -77.1 ps (capture and shift), -4.0 ps func FF | as above |
 | top IR drop | at most 1.9% | 2.14% VDD, 2.61% VSS fed over the M9 straps; 4.43% and 3.76% fed at the bumps | as above; the bump figures from a scratch `--only ir` run on run T4's database |
+| partition IR drop, traffic and parallel MBIST | at most 0.5% | traffic 0.29% VDD, 0.30% VSS (65.6 mW); MBIST 0.29% VDD, 0.32% VSS (73.7 mW) | `signoff/tcc_port.toml` and `signoff/tcc_port_mbist.toml`, whole runs of commit `80cef44` on run E's partition |
+| top IR drop, parallel MBIST | at most 1.9% | 4.98% VDD, 4.22% VSS (316.1 mW), preliminary | scratch `--only power,ir` of `signoff/tcc_top_mbist.toml` on run T4's database, with its old partition LEF and the partition's MBIST power set by hand; not yet on run T7 |
 | top power | | 292.3 mW (workload) | as above |
 | utilization at synthesis | 53% partition, 52% top strip | 53.2%, 51.7% | `make check_targets`, run T4 |
 | SLVT share | at most 32% | 12.45% partition, 7.32% top | as above |
