@@ -23,3 +23,11 @@ set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 # Held by the test procedure through capture, as capture.sdc says
 set_multicycle_path -setup 2 -from [get_ports rst_core_n]
 set_multicycle_path -hold 1 -from [get_ports rst_core_n]
+
+# TAP inputs: 30 ps more hold margin than the repairs give elsewhere. The tck
+# leaves spread about 130 ps round their mean, the input budget counts from
+# the mean, and the path from tap_tdi into u_tap.ir_shift_q[3] lost 27 ps
+# between the second global route (at least +7.3 ps SS) and sign-off
+# (-19.4 ps SS) in run T7. TCK runs at 50 MHz, so the delay costs no setup.
+# Sign-off and the hand-off keep the 0 ps minimum of the mode SDCs.
+set_input_delay {*}$test_clock -min -30 $tap_inputs

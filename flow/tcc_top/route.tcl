@@ -54,10 +54,17 @@ if {$step eq "global"} {
   set before_repair [instance_names]
   # Detailed routes came out longer than the global ones: 38 input pins were
   # over the 320 ps slew limit at SS after routing, by up to 19% (run T4),
-  # with none over at this stage. The margin leaves that much room.
-  repair_design -slew_margin 20
+  # with none over at this stage. A margin of 20% still left 22 pins over,
+  # by up to 32% (424 ps, run T7), and the top's ECO, which repaired them on
+  # the extraction, has not yet routed in the time of a session. The margin
+  # is therefore 40%.
+  repair_design -slew_margin 40
   repair_timing -setup -repair_tns 100 -max_passes 10
-  if {[catch {repair_timing -hold -hold_margin 5} message]} {
+  # Hold read +1.9 ps FF on run T7's second global route after a repair with
+  # 5 ps of margin, and -5.0 ps at sign-off on 23 endpoints: detailed
+  # routing takes about 7 ps. The margin here covers that, at the cost of
+  # hold buffers (3.0% of the top's cell area on run T7, against 10%).
+  if {[catch {repair_timing -hold -hold_margin 15} message]} {
     append_report $report "hold repair stopped: $message"
   }
   lassign [added_area $before_repair] added_count added_area
