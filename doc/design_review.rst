@@ -42,15 +42,18 @@ Both Murphi models pass ``make -f model/murphi/model.mk model`` (pipeline
 64,710 states, observer 541,228 states), and all twelve variants of
 ``model-faults`` fail as they must.
 
-Both levels are placed at full size and meet ``func`` setup at the slow corner
-in the flow run of 2026-12-21. The partition has +2.0 ps WNS at queue depth 4,
-before its outline is recomputed, and the top +83.7 ps. The partition's
-floorplan check (``scripts/check/floorplan_port.tcl``) runs in CI and checks
-macro orientation, column pairs, channels, keep-outs and pin sides.
+The partition's floorplan check (``scripts/check/floorplan_port.tcl``) runs
+in CI and checks macro orientation, column pairs, channels, keep-outs and pin
+sides.
 
-No result is recorded yet for clock tree synthesis, routing, sign-off timing
-and IR drop at either level, flat timing, the MBIST IR script, runs on the
-final netlist or a four-state reset simulation.
+Both levels have been taken to routed, extracted layouts and GDS. The
+partition signs off (``SIGNOFF PASS``, run E, rebuilt on an empty build
+folder in later sessions with the same figures). The top does not sign off
+yet. Its runs, the checks that fail and the figures behind each row below are
+in the README and in the run records of ``runs/``. Flat timing, the scan
+shift and MBIST simulations on the final netlists and the four-state reset
+simulation have run on the routed top (``make check_flat``, ``make
+check_sim``), and their results stand in the README with their runs.
 
 Review of the plan
 ------------------

@@ -4,391 +4,402 @@ Sioule-TCC integration notes
 Sioule-TCC is the TCP session conformance checker of a four-port 400GbE
 protocol tester, built in ASAP7 at a 900 MHz core clock. Each port feeds one
 parsed-header descriptor per core cycle into its own partition, ``tcc_port``,
-which checks it against 16 maskable rules and passes it on with a 16-bit
-verdict five cycles later, never stalled. The top, ``tcc_top``, places the
-partition four times (``u_port0`` at the south to ``u_port3``) and adds an
-AHB-Lite slave, an error summary by rule and port, and a 256-entry log of
-violation contexts. Production test is full scan, memory BIST on all 50 SRAM
-macros and an IEEE 1149.1 TAP.
+which checks it against 16 maskable rules with the state of 512 connections
+and passes it on with a 16-bit verdict five cycles later, never stalled. The
+top, ``tcc_top``, places the partition four times (``u_port0`` at the south
+to ``u_port3``) and adds an AHB-Lite slave, an error summary by rule and
+port, a 256-entry log of violation contexts in two RAMs, and production test:
+full scan, March C- memory BIST on all 50 SRAM macros and an IEEE 1149.1 TAP.
 
 The partition is built with ``VIOLATION_QUEUE_DEPTH`` = 4 and
-``CTX_CREDITS`` = 12, and the top places it without overrides. Synthesis gives
-23,275 cells for each partition and 25,082 for the top's own logic. The
-outlines are frozen with the RTL: the partition is 160.92 x 81.54 um and the
-top die 174.74 x 483.57 um (``doc/plan.rst``, "RTL freeze").
+``CTX_CREDITS`` = 12, and the top places it without overrides. The outlines
+are frozen with the RTL at commit ``24cdf9b``: the partition is
+160.92 x 81.54 um and the top die 174.74 x 483.57 um (the specification,
+section "RTL freeze"). Sign-off counts 23,263 cells in each partition after
+synthesis (run E) and 25,076 in the top's own logic (run T4).
 
-Formats, rules, the pipeline and the derivation of every budget are in
-``doc/plan.rst``. Every port and register, with its cycle-level behaviour, is
-in ``doc/interface.rst``. Faults found in the plan and what covers them are in
-``doc/design_review.rst``.
+The partition signs off on run E's routed block. The top does not sign off
+yet, and its figures below are from run T7 finished without its ECO stage
+unless another run is named. Formats, rules and the derivation of every
+budget are in the specification. Every port and register is specified cycle
+by cycle in "Sioule-TCC interface", and the TAP, chains and test procedure in
+"Production test".
 
-Hand-off views
---------------
+Hand-off folders
+----------------
 
-``make`` builds every view from the RTL. The partition's timing views and
-abstract are written from its routed, extracted block, one corner a session,
-with ``scan_en`` and ``test_mode`` free so that they carry every interface
-arc that a mode at the top times.
+``make handoff`` fills ``build/handoff/tcc_port`` and
+``build/handoff/tcc_top`` from the final databases and views that exist,
+without starting a flow stage, writes a ``SHA256SUMS`` file in each and reads
+every file back (``HANDOFF_LEVELS=tcc_port`` for the partition alone). ``LEVEL`` below stands for ``tcc_port`` or ``tcc_top``.
 
-.. list-table::
-   :header-rows: 1
+* ``LEVEL.gds``, the routed layout, at the top with the partition's own GDS
+  inside. Register files and log RAMs are empty cells. KLayout checks for one
+  top cell, an extent equal to the LEF outline and, at the top, a
+  ``tcc_port`` cell with layout.
+* ``LEVEL.lef``, the abstract of the routed block, with every layer that the
+  block uses obstructed over the whole outline. OpenROAD reads it with the
+  kit's LEFs and those of the blocks inside and checks its ``VDD`` and
+  ``VSS`` pins.
+* ``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``, timing
+  models at SS, TT and FF, written one corner a session from the extracted
+  block. OpenROAD checks that each gives exactly the LEF's signal pins.
+* ``LEVEL.v``, the final netlist with the scan chains (at the top the
+  partitions are ``tcc_port`` instances), and ``LEVEL.spef``. The kit has one
+  set of extraction rules, so one SPEF serves every corner. OpenSTA links the
+  netlist with the kit's Liberty and the macro and partition views and
+  requires every loaded net to be annotated.
+* ``LEVEL_MODE_CORNER.sdc``, one stand-alone SDC for each mode at the slow
+  and fast corners, read by OpenSTA in ``make check_handoff_sdc``. The
+  partition's modes are ``func``, ``capture``, ``shift`` and ``mbist``, the
+  top's ``func``, ``jtag``, ``mbist``, ``capture`` and ``shift``.
+* ``LEVEL_chains.txt``, the chain definitions from the final database, at
+  the top with the chip-level threading and the test procedure. ``make
+  check_chains`` reads each against its level's final Verilog netlist.
 
-   * - view
-     - ``tcc_port``
-     - ``tcc_top``
-   * - GDS
-     - ``build/tcc_port/7_final.gds``
-     - ``build/tcc_top/7_final.gds``, with the partition's GDS merged
-   * - routed netlist with scan chains
-     - ``build/tcc_port/7_final.v``
-     - ``build/tcc_top/7_final.v``, the partitions as cells
-   * - SPEF
-     - ``build/tcc_port/7_final.spef``
-     - ``build/tcc_top/7_final.spef``
-   * - LEF abstract
-     - ``build/tcc_port/tcc_port.lef``, supply pins on M6 where the top's M7
-       straps cross
-     - none, the top is not placed further
-   * - Liberty, slow (SS), typical (TT) and fast (FF)
-     - ``build/tcc_port/tcc_port_{slow,typical,fast}.lib``
-     - none
-   * - scan chain definitions
-     - ``build/tcc_port/scan_chains.txt``
-     - ``build/tcc_top/scan_chains.txt``, chip chains through the four
-       partitions and the top's segment, with the test procedure
-   * - SDC
-     - ``constraints/tcc_port/MODE.sdc``
-     - ``constraints/tcc_top/MODE.sdc``, modes ``func``, ``jtag``,
-       ``mbist``, ``capture`` and ``shift``
-   * - TAP instruction table
-     - none, the partition has no TAP
-     - ``doc/plan.rst``, "Test control and TAP"
+The flow's SDCs count every port budget from the mean arrival of the clock
+at the registers, through a procedure of the sign-off tool. A hand-off SDC is
+that SDC read on the final netlist and SPEF and written with each such delay
+resolved to a number. The reference pin's arrival (late for ``-max``, early
+for ``-min``) is added to an input delay and taken off an output delay, so
+the file counts from the clock's edge at its port and sources nothing. Its
+header lists the arrivals, which differ by corner, and no typical SDC is
+written. The check times every mode and corner with both SDCs and requires
+the worst setup and hold slack over all paths, from inputs and to outputs,
+to agree within 0.1 ps, with the same count of unconstrained endpoints.
 
-The SDCs take the mean clock arrival from the sign-off tool's SDC
-procedures, so they read only where that tool is installed.
+The partition's folder was built from run E's final views and checked: its
+SDCs gave the flow SDCs' worst slack within 0.0005 ps in every mode and
+corner, and its LEF, Liberty and GDS read back (commit ``1fb59e4``). The
+top's folder has run only on earlier top databases. The TAP instruction
+table is in "Production test", section "TAP instructions (``tcc_top``)".
+
+Floorplan and the partition abstract
+------------------------------------
+
+The die is 174.74 x 483.57 um with a core margin of 1.08 um. The south
+strip spans y = 1.08 to 116.37 um, with log macro A mirrored at its west end,
+B at its east end and the top logic between them. ``u_port0`` to ``u_port3``
+stand in R0 at x = 6.912 um and y = 126.36, 217.89, 309.42 and 400.95 um.
+The channels below ``u_port0`` and between the partitions are 9.99 um high,
+and the side channels inside the core 5.83 um wide.
+
+Every copy of the partition has its pins at the same places:
+
+=========================================================  =====  =====  =====  ==========================================
+pins                                                       edge   layer  count  place (x in um from the west edge)
+=========================================================  =====  =====  =====  ==========================================
+``desc_valid``, ``desc_data[127:0]``                       west   M4     129    in bit order over the core height
+``verd_valid``, ``verd_desc[127:0]``, ``verd_code[15:0]``  east   M4     145    in bit order over the core height
+``clk_core``                                               south  M5     1      the slot nearest the middle, about 80.4
+``scan_*``, ``test_mode``, ``bist_*``, ``rst_core_n``      south  M5     118    the slots west of the clock, 44.0 to 80.1
+``cfg_*``, ``ts_value[45:0]``, ``evt_*``, ``ctx_*``        south  M5     222    the slots east of the clock, 80.7 to 151.6
+=========================================================  =====  =====  =====  ==========================================
+
+The south pins stand on the slots that the top's M7 buses reach. A slot is
+every fourth M7 track (M7 pitch 64 nm). The top's M7 straps run in VDD and
+VSS pairs, 0.544 um wide and 0.448 um apart, one pair every 160 M7 tracks
+(10.24 um) from the partition's west edge, and the top places that edge on a
+multiple of four M7 tracks (x = 6.912 um). A slot keeps one track clear of
+each pair and leaves room east of it for the three tracks that the buses from
+the partitions above take, so 32 of every 40 slots are free (498 over the
+edge, 341 used). A bus from a partition above crosses those below it on M7
+and moves over by one track in each channel. The floorplan places each pin
+on the M5 track nearest its slot, at most 24 nm off, which the top's router
+takes up on M6. The partition's signals and supplies end at M6, so M7 and
+above are free over it. The slot x values in the table are computed from the
+floorplan scripts, not read from a written LEF.
+
+The partition's timing views give the latency of ``clk_core`` inside it as
+the minimum and maximum clock tree path at the pin. The top's clock stage
+takes their mean, 233.2 ps at SS and 150.5 ps at FF (run T2, on the views of
+run E's routed, extracted block), and clocks its own registers that much
+after the partition pins. On run T7 without its ECO the four pins receive the
+clock at 251.1 to 269.5 ps at SS and 166.3 to 179.9 ps at FF, and the top's
+``clk_core`` registers have a mean insertion of 496.3 ps at SS, with arrivals
+from -44.7 to +26.8 ps around it. The views are written with ``scan_en`` and
+``test_mode`` free, so they also carry a falling-edge arc from ``clk_core`` to
+each ``scan_out`` (350 ps at SS, 190 ps at FF, run T5's views).
+
+Power grid, supply pins and bumps
+---------------------------------
+
+The partition has M1 and M2 rails, M5 straps at a 2.16 um pitch and
+horizontal M6 straps, 0.288 um wide at a 4.32 um pitch. The top joins the M6
+straps only where its own M7 straps cross them, through V6 arrays, so the
+abstract gives each supply pin as those crossings alone: 285 VDD and 304 VSS
+shapes, each the width of an M7 strap on an M6 strap (run T6's views and
+later). Sign-off draws a hardened block's current at the middle of each pin
+shape, and with the whole straps as pins run T4's top read 4.43% on VDD
+against 0.67% with the crossings ("Top run T5"). A tool that places the
+partition must join its supplies at those crossings.
+
+The top adds rails and M5 and M6 straps for its own cells in the strip and
+the channels, the M7 straps over everything, and M8 and M9 straps 1.6 um
+wide at a 5.0 um pitch, VDD and VSS alternating. The top's supply pins are
+its M9 straps. It is fed from 3 x 9 bumps of 16 um on a 50 um pitch,
+centred on the die, with VDD where column plus row is even. The bump centres
+are at x = 37.37, 87.37 and 137.37 um and y = 41.785 + 50 r um (r = 0 to 8),
+14 VDD and 13 VSS bumps, and each lands on the M9 straps of its net under
+its footprint. Sign-off feeds 224 VDD and 156 VSS points on those straps
+(``power.sources`` in ``signoff/tcc_top.common.toml``, written by ``make
+bump_sources`` from the routed top's DEF).
+
+The chip's bump map must place the block's bumps on exactly these centres.
+Drop ahead of the bumps belongs to the chip. At the parallel MBIST power of
+run T7 without its ECO (315.9 mW) the block draws about 450 mA at 0.7 V, some
+32 mA for each VDD bump. Current density was not checked.
+
+The channels are inside the top's outline. The side channels hold the
+descriptor and verdict port buffers. The channels below and between the
+partitions hold the partition clock trunk (a buffer and a tap in each), top
+registers placed beside the partition pins that they serve (MBIST results,
+log inputs, the TAP's data register), repair buffers and the jogs of the M7
+buses. Over the partitions the top uses M7 to M9 only. The top's abstract
+obstructs M1 to M9 over its whole outline, so the chip routes nothing over
+the block.
 
 Clocks and resets
 -----------------
 
-.. list-table::
-   :header-rows: 1
+============  =========================================================  ==================  ========================
+pin           domain                                                     rate                setup / hold uncertainty
+============  =========================================================  ==================  ========================
+``clk_core``  partitions, summary, log, configuration, timestamp, MBIST  900 MHz (1.111 ns)  35 ps / 10 ps
+``hclk``      AHB-Lite slave                                             300 MHz (3.333 ns)  100 ps / 10 ps
+``tck``       TAP                                                        50 MHz (20 ns)      100 ps / 10 ps
+============  =========================================================  ==================  ========================
 
-   * - pin
-     - domain
-     - rate
-     - setup / hold uncertainty
-   * - ``clk_core``
-     - partitions, summary, log, configuration, MBIST
-     - 900 MHz (1.111 ns)
-     - 35 ps / 10 ps
-   * - ``hclk``
-     - AHB-Lite slave
-     - 300 MHz (3.333 ns)
-     - 100 ps / 10 ps
-   * - ``tck``
-     - TAP
-     - 50 MHz (20 ns)
-     - 100 ps / 10 ps
+The three clocks are asynchronous to each other. In ``shift`` the tester runs
+all three at 100 MHz from one source and in phase. The clock pins are on the
+south edge, ``clk_core`` at its middle. A chip clock with more jitter than
+these uncertainties is outside what was timed.
 
-The three clocks are asynchronous to each other. In ``shift`` mode the tester
-runs all three at 100 MHz from one source and in phase. The clock pins are on
-the south edge, and the four partition clock pins are balanced to within
-10 ps inside the block.
+==============  ============  ===================================  ==================================================================
+pin             assertion     release                              resets
+==============  ============  ===================================  ==================================================================
+``rst_core_n``  asynchronous  synchronized by two flip-flops       checking, summary, log, configuration, timestamp, MBIST results
+``hresetn``     at any time   synchronous to ``hclk``              the AHB-Lite slave
+``trst_n``      asynchronous  asynchronous, with ``tap_tms`` high  the TAP controller, its instruction register, the TDO enable, MODE
+==============  ============  ===================================  ==================================================================
 
-.. list-table::
-   :header-rows: 1
-
-   * - pin
-     - assertion
-     - release
-     - resets
-   * - ``rst_core_n``
-     - asynchronous
-     - asynchronous, synchronized inside by two flip-flops
-     - checking, summary, log, configuration, MBIST results
-   * - ``hresetn``
-     - at any time
-     - synchronous to ``hclk``
-     - the AHB-Lite slave
-   * - ``trst_n``
-     - asynchronous
-     - asynchronous, with ``tap_tms`` high
-     - the TAP controller, its instruction register and MBIST MODE
-
-Each reset acts on its own domain. We need the following from the chip:
+In ``test_mode`` the synchronizer is bypassed and the pin drives the core
+reset directly. Each reset acts on its own domain alone. We need the
+following from the chip:
 
 * At power-up ``rst_core_n`` must be low for at least four ``hclk`` cycles
   while ``hclk`` runs. The AHB request flip-flop and its acknowledge
   synchronizer have no ``hresetn`` reset, so the core reset is what starts
   the handshake from a known state.
 * ``hresetn`` must be low for at least two ``hclk`` edges, because the first
-  edge after an assertion between edges is not timed. It is used directly as
-  a synchronous reset and timed as an ``hclk`` input.
-* ``trst_n`` should be low at power-up. It clears MODE without ``tck``, so
-  MBIST is off and checking starts even while ``tck`` is stopped. In ``func``
-  it stays low. When the TAP is to be used, ``trst_n`` is released while
-  ``tap_tms`` is high, which keeps the controller in Test-Logic-Reset
-  whichever edge sees the release, so the release is not timed.
+  edge after an assertion between edges is not timed.
+* ``trst_n`` must be low at power-up. It clears MODE without ``tck``, so MBIST
+  is off and checking starts even while ``tck`` is stopped. It stays low in
+  ``func``, ``capture`` and ``shift``. To use the TAP, ``trst_n`` is released
+  while ``tap_tms`` is high, which keeps the controller in Test-Logic-Reset
+  whichever edge sees the release, so the release is not timed. A scan may
+  begin at the first rising edge of ``tck`` after it.
 
-When ``rst_core_n`` is sampled high at the end of core cycle ``c0``, the
-first descriptor accepted is the one presented in ``c0 + 2``. During the core
-reset no descriptor is accepted and no verdict is driven. In ``test_mode``
-the synchronizer is bypassed and the pin drives the core reset directly.
+When ``rst_core_n`` is sampled high at the end of core cycle ``c0``, the core
+logic leaves reset in cycle ``c0 + 2``. The descriptor presented in that
+cycle is the first accepted, and the timestamp is 0 in it. An assertion
+reaches the core logic two edges after it is sampled. From then on no
+descriptor is accepted and the verdict outputs are driven low. A core-side
+AHB access during the core reset gets a two-cycle ERROR. One that was
+waiting ends the same way, and its write may or may not have taken effect. No
+core reset, however short, can hang the bus or replay an access.
 
-``hresetn`` resets the slave alone, and checking goes on untouched. A
-transfer in the first ``hclk`` cycle after it rises is taken. If a core-side
-access was cut off by ``hresetn``, the next core-side transfer waits until
-the old one has finished on the core side, so it can see a few extra wait
-states.
+``hresetn`` resets the slave alone, and checking goes on untouched. The slave
+is idle with ``ahb_hreadyout`` high in the next cycle, and a transfer in the
+first ``hclk`` cycle after ``hresetn`` rises is taken. If a core-side access
+was cut off, the next core-side transfer waits until the old one has finished
+on the core side, so it can see a few extra wait states.
 
-Ports and timing budgets
-------------------------
+The fall of ``trst_n`` ends MBIST mode as a load of MBIST_CTRL with MODE
+clear does. A run in progress stops with DONE at 0, the log is emptied and
+the connection state is cleared. Descriptors are accepted again once the
+cleared MODE has crossed into the core domain, a few core cycles after the
+fall, even while ``trst_n`` is still low. The AHB slave, the core-side
+registers and the timestamp are not reset.
 
-Budgets are delays outside the block, counted from the mean arrival of the
-clock at the registers on the port paths. Every minimum delay is 0. Every
-input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+Ports and budgets
+-----------------
 
-.. list-table::
-   :header-rows: 1
+Budgets are delays outside the block in ps, counted from the mean arrival
+of the clock at the block's registers. The hand-off SDCs give them as numbers
+from the clock edge at the port. Every minimum delay is 0. The SDCs model
+every input as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded
+with 10 fF, and a chip net with a slower edge or a larger load is outside
+what was timed.
 
-   * - ports
-     - edge
-     - pins
-     - clock
-     - ``func``, ``jtag``, ``mbist``, ``capture`` (ps)
-     - ``shift`` (ps)
-   * - ``desc{k}_valid``, ``desc{k}_data[127:0]``
-     - west, beside ``u_port{k}``
-     - 4 x 129
-     - ``clk_core``
-     - in 445
-     - in 4000
-   * - ``verd{k}_valid``, ``verd{k}_desc[127:0]``, ``verd{k}_code[15:0]``
-     - east, beside ``u_port{k}``
-     - 4 x 145
-     - ``clk_core``
-     - out 555
-     - out 4000
-   * - AHB-Lite inputs (``ahb_hsel`` to ``ahb_hready``) and ``hresetn``
-     - south
-     - 64
-     - ``hclk``
-     - in 1500
-     - in 4000
-   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
-     - south
-     - 34
-     - ``hclk``
-     - out 1500
-     - out 4000
-   * - ``tap_tms``, ``tap_tdi``
-     - south
-     - 2
-     - ``tck``, rising edge
-     - in 8000
-     - in 4000
-   * - ``tap_tdo``, ``tap_tdo_en``
-     - south
-     - 2
-     - ``tck``, falling edge
-     - out 8000
-     - out 4000
-   * - ``scan_in[7:0]``
-     - south
-     - 8
-     - ``clk_core``
-     - in 444
-     - in 4000
-   * - ``scan_out[7:0]``
-     - south
-     - 8
-     - ``clk_core``
-     - at most 1111 to the pin, no budget
-     - out 4000
-   * - ``rst_core_n``
-     - south
-     - 1
-     - none, or ``clk_core`` in test
-     - at most 1111 to the synchronizer, no hold check, and in 200 in
-       ``capture``
-     - in 4000
-   * - ``trst_n``, ``test_mode``, ``scan_en``
-     - south
-     - 3
-     - none
-     - constant in each mode, not timed
-     - constant, not timed
+==================================================================  =====  =======  ============  =================  ============  ========
+ports                                                               edge   pins     clock         func, jtag, mbist  capture       shift
+==================================================================  =====  =======  ============  =================  ============  ========
+``desc{k}_valid``, ``desc{k}_data[127:0]``                          west   4 x 129  ``clk_core``  in 445             in 445        in 4000
+``verd{k}_valid``, ``verd{k}_desc[127:0]``, ``verd{k}_code[15:0]``  east   4 x 145  ``clk_core``  out 555            out 555       out 4000
+``ahb_hsel`` to ``ahb_hready``, ``hresetn``                         south  64       ``hclk``      in 1500            in 1500       in 4000
+``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``              south  34       ``hclk``      out 1500           out 1500      out 4000
+``tap_tms``, ``tap_tdi``                                            south  2        ``tck``       in 8000            in 8000       in 4000
+``tap_tdo``, ``tap_tdo_en``                                         south  2        ``tck``       out 8000           out 8000      out 4000
+``scan_in[7:0]``                                                    south  8        ``clk_core``  in 444             in 444        in 4000
+``scan_out[7:0]``                                                   south  8        ``clk_core``  at most 1111       at most 1111  out 4000
+``rst_core_n``                                                      south  1        ``clk_core``  at most 1111       in 200        in 4000
+==================================================================  =====  =======  ============  =================  ============  ========
 
-Descriptors and verdicts pass the top through buffers only. The top keeps
-40 ps of each budget, so the partition sees 485 ps and 595 ps. The other
-partition budgets are derived in ``doc/plan.rst`` ("Partition port budgets")
-and set in ``constraints/tcc_port/``. Descriptors carry a valid bit only and
-are never back-pressured.
+Descriptors ``desc{k}_*`` and verdicts ``verd{k}_*`` stand beside
+``u_port{k}``. TDI and TMS are sampled on the rising edge of ``tck`` and TDO
+leaves on the falling edge. Outside ``shift`` nothing samples ``scan_out``,
+so it is bounded to one core period instead of given a budget. Outside
+``capture`` and ``shift`` the core reset is asynchronous and is bounded to one
+core period to its synchronizer, without a hold check. In ``capture`` it
+passes the bypass and has two core periods for setup, as the test procedure
+holds it.
 
-AHB-Lite slave
---------------
+The other three pins are held constant in each mode:
 
-The slave decodes ``ahb_haddr[15:0]`` and serves 32-bit word transfers only.
-Bursts are taken as single transfers and ``ahb_hprot`` is ignored. The
-register map is in ``doc/interface.rst``.
+=======  ==========  =============  ===========
+mode     ``trst_n``  ``test_mode``  ``scan_en``
+=======  ==========  =============  ===========
+func     0           0              0
+jtag     1           0              0
+mbist    1           0              0
+capture  0           1              0
+shift    0           1              1
+=======  ==========  =============  ===========
 
-.. list-table::
-   :header-rows: 1
+Descriptors and verdicts pass the top through buffers only, and they carry a
+valid bit only, never back-pressured. The top keeps 40 ps of each budget, so
+the partition sees 485 ps and 595 ps. The partition's other budgets are
+derived in the specification, section "Partition port budgets", and its
+outputs are loaded with 4 fF. Paths between the three clocks are bounded to
+one period of the receiving clock and not checked for hold (the
+specification, section "Top budgets outside the specification's").
 
-   * - access
-     - response
-   * - ``ID`` or ``HSTATUS`` (``hclk`` domain)
-     - OKAY, no wait state
-   * - any other register or the log (core domain)
-     - OKAY after about six ``hclk`` cycles of wait states
-   * - write to a read-only register
-     - OKAY, ignored
-   * - ``ahb_hsize`` other than 2, or an address that is not word-aligned
-     - two-cycle ERROR, no effect
-   * - unmapped address
-     - two-cycle ERROR, no effect
-   * - core-side access while ``HSTATUS.CORE_RESET`` is 1
-     - two-cycle ERROR
-   * - core-side access waiting when the core enters reset
-     - two-cycle ERROR, and a write may or may not have taken effect
-   * - core-side access waiting across a core reset too short to show in
-       ``HSTATUS``
-     - ERROR, and the access is not performed unless the core side took it
-       before the reset
-   * - log read while MBIST mode is set
-     - two-cycle ERROR
-
-No core reset, however short, can hang the bus or replay an access.
-
-At the full four-port rate of one violation in four descriptors the log
-fills in 256 cycles, and later contexts are discarded until software clears
-it. Each AHB log read delays the log writer by one cycle, so reads during the
-fill can cost contexts. Those are dropped on full partition queues and
-counted in ``LOST[k]``, which saturates at 65,535. Contexts discarded by a
-full log are not counted. ``LOG_STATUS.FULL`` shows that case.
-
-TAP
----
-
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads ``0101`` and a TAP reset selects IDCODE. TDI and TMS are sampled on the
-rising edge of ``tck``. The instruction register and the MBIST_CTRL bits
-update on the falling edge of ``tck`` in Update-IR and Update-DR.
-``tap_tdo`` changes on the falling edge, and ``tap_tdo_en`` is high in
-Shift-IR and Shift-DR to drive an outside tristate. Data registers shift LSB
-first.
-
-.. list-table::
-   :header-rows: 1
-
-   * - code
-     - instruction
-     - data register
-   * - ``0001``
-     - IDCODE
-     - 32 bits, ``0x17CC0001``
-   * - ``1000``
-     - MBIST_CTRL
-     - 2 bits, [0] MODE and [1] START
-   * - ``1001``
-     - MBIST_STATUS
-     - 403 bits, layout in ``doc/plan.rst``
-   * - ``1111`` and every other code
-     - BYPASS
-     - 1 bit
-
-IDCODE carries version 1 and part number ``0x7CC0``, with the manufacturer
-field at zero.
+The slave serves 32-bit word transfers only. A core-side access waits about
+six ``hclk`` cycles (six in the top's bench, run T4). Every response and the
+register map are in "Sioule-TCC interface", section "AHB-Lite slave".
 
 Scan
 ----
 
-The block is full scan with ``SDFHx1`` flip-flops, which have only a QN
-output, so every chain inverts. There are eight chip-level chains. Chain
-``i`` runs from ``scan_in[i]`` through chain ``i`` of ``u_port0`` to
-``u_port3`` in turn, each ended by a ``DLLx1`` lockup latch, and then through
-the top's own chain ``i`` to ``scan_out[i]``. The top's chain has a
-``DLLx1`` wherever its clock changes between ``clk_core``, ``hclk`` and
-``tck``. Lengths are within 2% of each other at each level and the chains are
-ordered by placement. Scan insertion has not been run yet, so chain lengths,
-and with them whether ``scan_out[i]`` is inverted from ``scan_in[i]``, are
-not known.
-
-For shift, ``test_mode`` and ``scan_en`` are 1 and all three clock pins run
-at 100 MHz. For capture, ``scan_en`` is 0 and the clocks run at their
-functional rates, at which ``capture`` is timed. ``scan_en`` also drives the
-SE pin of every clock gate. The TAP controller, its instruction register,
-MODE and the TDO flip-flop are not on the chains. ``trst_n`` is held low
-during shift and capture so that they stay in Test-Logic-Reset and are known
-to the pattern generator.
+The block is full scan with ``SDFHx1`` flip-flops, whose QN output makes
+every chain invert. Chip chain ``i`` enters at ``scan_in[i]``, runs through
+chain ``i`` of ``u_port0`` to ``u_port3``, each ended by a ``DLLx1`` lockup
+latch, then through the top's own segment ``i``, which has a lockup latch
+wherever its clock changes, and leaves at ``scan_out[i]``. For shift,
+``test_mode`` and ``scan_en`` are 1, ``trst_n`` is 0 and all three clock pins
+run at 100 MHz in phase. ``scan_out`` is not gated at the top, so outside
+shift it follows the last flip-flop of the top's segment and must not be used
+as a functional signal. The chain lengths and inversions, the unscanned TAP
+cells and the test procedure are in "Production test", sections "Scan
+chains", "Test procedure" and "Chain definitions".
 
 MBIST
 -----
 
 One March C- engine in each partition tests its 12 register files in
 parallel, and one engine at the top tests both log macros. All five start
-from one TAP instruction:
+from one TAP instruction (codes in "Production test", section "TAP
+instructions (``tcc_top``)"):
 
-#. Release ``trst_n`` as above, then load MBIST_CTRL with MODE and START
-   both set. One Update-DR is enough, because each partition holds the start
+#. Release ``trst_n`` as above, then load MBIST_CTRL with MODE and START both
+   set. One Update-DR is enough, because each partition holds the start
    until its pipeline has drained and its own copy of the mode is set.
 #. Wait about 2,600 core cycles (about 2.9 us, or 150 ``tck`` cycles at
-   50 MHz). The partitions take 1,280 cycles and the log macros 2,560.
-#. Load MBIST_STATUS and shift out its 403 bits. Bit 0 is DONE. Each macro
-   has a fail bit and the row of its first failing read.
+   50 MHz). The partitions take 1,282 cycles and all 50 macros 2,673 through
+   the TAP in the benches (run T4's sign-off).
+#. Load MBIST_STATUS and shift out its 403 bits, laid out as "Production
+   test", section "MBIST_STATUS" gives them. The results are valid only when
+   the same capture shows DONE at 1.
 #. Load MBIST_CTRL with MODE clear, or reset the TAP, to leave MBIST.
 
-Each partition passes ``bist_mode`` through three registers and accepts a
-descriptor only when the mode was 0 in the cycle it is presented and the
-three before. Descriptors already accepted finish with their verdicts. While
-MODE is set, and for a few core cycles after it is cleared, descriptors are
-not accepted and produce no verdict, AHB log reads get ERROR and
-``LOG_STATUS.BIST`` reads 1. Any MODE pulse, even one core cycle long at the
-partitions, clears all connection state and the log, and checking restarts
-with empty state.
+A descriptor is accepted only when MODE, as each partition sees it, was 0 in
+the cycle in which it is presented and the three before, and descriptors
+already accepted finish with their verdicts. While MODE is set, and for a few
+core cycles after, AHB log reads get ERROR and ``LOG_STATUS.BIST`` reads 1.
+Any MODE pulse clears all connection state and the log. A second run needs
+START again with MODE still set, clearing MODE during a run stops it with
+DONE low, and ``rst_core_n`` clears the results.
 
-A second run needs START again with MODE still set. Clearing MODE during a
-run stops it with DONE low. ``rst_core_n`` clears the results.
+IR drop
+-------
 
-Power grid and bumps
---------------------
+Static drop from the bumps to every cell is held to 3% of the supply at
+1.25 times the worse of full-rate traffic and parallel MBIST. Drop scales
+with current, so at each scenario's own power this is 2.4%, shared as 0.5%
+in the partition and 1.9% at the top, and sign-off judges each level at its
+share. Sign-off adds 3 mW to each register file and 6 mW to each log macro on
+top of its Liberty power.
 
-The partition has M1 and M2 rails and M5 and M6 straps, and its supply pins
-are its M6 straps. The top adds M7 straps over everything, then M8 and M9
-straps near their 2 um maximum width. The block is fed from bumps on a
-50 um pitch with VDD and VSS alternating, each bump feeding the straps over
-its own footprint, so the chip's bump map must place the block's bumps on
-that grid.
+====================  ==============  ==========  =====  =====  =====  ====================================================
+level                 scenario        power (mW)  VDD    VSS    limit  run
+====================  ==============  ==========  =====  =====  =====  ====================================================
+``tcc_port``          traffic         65.6        0.29%  0.30%  0.5%   sign-off of run E's block, commit ``80cef44``
+``tcc_port``          parallel MBIST  73.7        0.29%  0.32%  0.5%   MBIST sign-off of run E's block, commit ``80cef44``
+``tcc_top``           traffic         (a)         0.60%  0.96%  1.9%   sign-off of run T7 without its ECO, fed at the bumps
+``tcc_top``           parallel MBIST  315.9       0.60%  1.05%  1.9%   ``--only power,ir`` on run T7 without its ECO
+``tcc_top`` estimate  traffic         292.3       0.61%  1.00%  1.9%   the flow's estimate on run T7's placement
+====================  ==============  ==========  =====  =====  =====  ====================================================
 
-Static drop inside the block, from the bumps to every cell, is held to 3% of
-the supply at 1.25 times the worse of full-rate traffic and parallel MBIST.
-It is shared as 0.5% in the partition and 1.9% at the top at the scenario's
-own power. Drop ahead of the bumps belongs to the chip.
+(a) The committed records give no traffic power for run T7's top. The
+estimate uses run T4's sign-off power, 292.3 mW.
 
-The plan estimates about 60 to 80 mW a partition and 25 mW for the top at
-0.7 V. Sign-off counts 3 mW for each ``fakeregfile_128x64`` and 6 mW for each
-``fakeram7_256x256`` on top of their Liberty power, and MBIST clocks all 50
-macros at once (156 mW of macro power).
+Added on the worse rail, VSS, the two levels read 0.30% + 0.96% = 1.26% in
+traffic and 0.32% + 1.05% = 1.37% in MBIST, against 2.4%. The partition's
+sign-off feeds it over its whole M6 straps. Fed at the top's M7 crossings,
+the flow's estimate on run E's placement reads 0.39% VDD and 0.34% VSS, and
+no sign-off run has that feed ("Drop estimate at placement against
+sign-off").
 
 Known limitations
 -----------------
 
-* The block is not signed off. Both levels are placed and meet ``func`` setup
-  at the slow corner (partition +2.0 ps, top +83.7 ps). Clock trees, routing,
-  GDS, sign-off timing and IR drop have not been run at either level.
-* The top testbench does not pass yet, so the top-level behaviour in these
-  notes (AHB-Lite responses, resets, TAP and MBIST) is specified but not yet
-  shown in simulation. A four-state power-up simulation with ``tck`` stopped
-  and ``trst_n`` low is planned.
-* The arrival of the top's own core registers against the partitions' clock
-  pins is open until the top's clock tree is built. The partition Liberty
-  views have no clock tree, so they carry no insertion delay.
-* The SRAM macros (``fakeregfile_128x64``, ``fakeram7_256x256``) come with a
-  LEF and a typical-only Liberty view and no layout. The GDS will hold them as
-  empty cells, and timing through them uses a 10% derate, so figures that
-  rest on them are estimates.
-* The IDCODE manufacturer field is zero. It is a constant in the RTL and
-  must be set before the final netlist.
-* The TAP has no boundary-scan register and no EXTEST or SAMPLE/PRELOAD. The
-  chip's own TAP must provide those.
+As of the committed records:
+
+* The top is not signed off. Its latest whole sign-off, on run T7 without its
+  ECO (layout at commit ``80cef44``, sign-off started at ``1fb59e4``), fails
+  electrical (22 pins over the 320 ps slew limit at SS, worst 424 ps at
+  ``place7294/A``) and hold slack (-19.4 ps SS, -11.2 ps TT and -5.0 ps FF
+  from ``tap_tdi`` into ``u_tap.ir_shift_q[3]``, and 23 endpoints at FF).
+  Setup is met in every mode and the other checks pass, except DRC, which was
+  still running when the status was written and has no recorded result.
+* Until the ``tap_tdi`` hold is fixed, the chip's TDI must not change sooner
+  than 19.4 ps after the ``tck`` edge at the block's pin at SS. The hand-off
+  SDCs keep the 0 ps minimum.
+* The ECO stage did not finish on run T7. It repairs FF hold (-6.8 ps
+  extracted, 110 hold buffers) and rebalances the partition clock pins, but
+  its routing did not end. The top's final views come from the routed
+  database (``make TOP_FINAL_FROM=6_route``), and a make target that reads
+  them without that setting starts the ECO stage.
+* Flat timing (``make check_flat``, run T7 without its ECO) misses hold in
+  every mode: -19.4 ps SS at ``tap_tdi``, whose ``tck`` leaf is 128 ps later
+  than the mean arrival, and -5.4 ps FF from ``u_port1/ctx_data[70]`` into
+  the log buffer. ``make check_sim`` and ``make check_targets`` pass on the
+  same netlists.
+* ``signoff/pending`` holds two misses: the partition clock pins are 18.4 ps
+  apart at SS and 13.6 ps at FF against 10 ps, and scan-only routed wire is
+  4.04% of the partition's signal wire (run E) and 9.83% of the top's
+  against 3% (both top figures run T7 without its ECO).
+* The top's hand-off folder, its chain file and the chain check have run
+  only on earlier top databases.
+* Margins are thin: partition setup +2.0 ps and hold +1.4 ps, hold buffers
+  7.85% of cell area against 8% (run E). Top mutant 16 survives.
+* The SRAM macros (``fakeregfile_128x64``, ``fakeram7_256x256``) have a LEF
+  and a typical-only Liberty view and no layout. The GDS holds them as empty
+  cells, so DRC and LVS do not see inside them. Timing uses the typical view
+  at every corner with a 10% derate, and power adds 3 or 6 mW to the Liberty
+  figure, so every timing, power and drop figure that rests on them is an
+  estimate.
+* The partition's DRC at sign-off sampled 36 of its 153 windows, with 20,897
+  markers in 12 rules that stock blocks break too (run E).
+* Capture pulses ``clk_core`` only, so paths that end at ``hclk`` and ``tck``
+  registers are not captured. The ``trst_n`` bench case does not prove the
+  instruction register's asynchronous reset, since Test-Logic-Reset reloads
+  IDCODE on the next edge.
+* The TAP has no boundary-scan register, and EXTEST and SAMPLE/PRELOAD select
+  BYPASS. The chip's own TAP must provide boundary scan.
+* The IDCODE manufacturer field is zero. It is a constant in the frozen RTL,
+  so setting it is an RTL change after the freeze and a rebuild of the top.
 * Timestamps are 46 bits of core cycles and wrap after about 21.7 hours.
+* Not run: current density, dynamic drop, the ECO stage's routing and a
+  sign-off of its result, and the top's hand-off on run T7.

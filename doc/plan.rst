@@ -61,8 +61,8 @@ Resets:
   not timed. The slave uses it directly as a synchronous reset and accepts
   a transfer in the first cycle after it rises. It is timed as an ``hclk``
   input with the AHB budget of 1.5 ns.
-* ``trst_n`` resets the TAP controller, its instruction register and the
-  MBIST mode bit asynchronously, so the block comes up in ``func`` with MBIST
+* ``trst_n`` resets the TAP controller, its instruction register, the TDO
+  enable and the MBIST mode bit asynchronously, so the block comes up in ``func`` with MBIST
   off even while ``tck`` is stopped. These are the only asynchronous
   flip-flops and they are not scanned.
 

@@ -326,12 +326,15 @@ fields in its header. In brief:
 * ``# procedure``, ``# waveform`` and ``# window`` lines give the test
   procedure.
 
-The scan shift simulation reads the partition's file with the partition
-netlist, and the top's file alone for the chip, since its lengths and
-parities already count the partitions. On the partition's final netlist and
-on the routed top netlist (``6_route.odb``) with four copies of it, all eight
-chains shifted at the lengths and parities defined, and the chip run captured
-three patterns under the procedure.
+The scan shift simulation reads the chain files that the scan stage writes
+(``build/tcc_port/scan_chains.txt`` and ``build/tcc_top/scan_chains.txt``),
+not these definition files, which ``make check_chains`` holds to the final
+netlists instead. It reads the partition's file with the partition netlist,
+and the top's file alone for the chip, since its lengths and parities already
+count the partitions. On the partition's final netlist and on the routed top
+netlist (``6_route.odb``) with four copies of it, all eight chains shifted at
+the lengths and parities defined, and the chip run captured three patterns
+under the procedure.
 
 ``make check_chains`` reads each file against the final Verilog netlist of
 its level. It checks that every scan input (SI, latch D, partition
