@@ -65,10 +65,20 @@ $(TOP)/6_eco.stamp: $(TOP)/6_route.odb $(TOP)/6_route.spef $(PARTITION_VIEWS) FO
 $(TOP)/6_eco.odb: $(TOP)/6_eco.stamp
 	SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/tcc_top/eco.tcl 2>&1 | tee $(TOP)/6_eco.log
 
+# TOP THRESHOLD-VOLTAGE SWAP
+# The hold misses left on the extracted top are mended by swapping cells to
+# their RVT twins, which needs no routing
+$(TOP)/6_swap.stamp: $(TOP)/6_route.odb $(TOP)/6_route.spef $(PARTITION_VIEWS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/tcc_top/setup.tcl flow/tcc_top/swap.tcl \
+	  $(OPENROAD_VERSION)
+$(TOP)/6_swap.odb: $(TOP)/6_swap.stamp
+	SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/tcc_top/swap.tcl 2>&1 | tee $(TOP)/6_swap.log
+
 # TOP FILL, NETLIST AND PARASITICS
-# TOP_FINAL_FROM=6_route writes the final views from the routed database
-# without the ECO stage, for a sign-off run on the routing alone.
-TOP_FINAL_FROM ?= 6_eco
+# The final views come from the swap stage, since the ECO stage's routing
+# does not finish in a session (runs T7 and T8). TOP_FINAL_FROM=6_eco takes
+# the ECO stage, and 6_route the routed database as it is.
+TOP_FINAL_FROM ?= 6_swap
 $(TOP)/7_final.stamp: $(TOP)/$(TOP_FINAL_FROM).odb $(PARTITION_VIEWS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/tcc_top/setup.tcl flow/tcc_top/final.tcl \
 	  $(OPENROAD_VERSION)

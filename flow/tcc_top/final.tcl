@@ -7,12 +7,11 @@ set_thread_count 6
 
 read_views $macros
 read_partition $partition $partition_dir
-# The final stage reads the ECO stage's database. TCC_FINAL_FROM=6_route
-# writes the same views from the routed database without the ECO, for a
-# sign-off run on the routing alone while the ECO stage is still routing.
-set from [expr {[info exists env(TCC_FINAL_FROM)] ? $env(TCC_FINAL_FROM) : "6_eco"}]
-if {$from ni {6_eco 6_route}} {
-  error "TCC_FINAL_FROM is $from, expected 6_eco or 6_route"
+# The final stage reads the database that TCC_FINAL_FROM names: the swap
+# stage's, the ECO stage's or the routed one
+set from [expr {[info exists env(TCC_FINAL_FROM)] ? $env(TCC_FINAL_FROM) : "6_swap"}]
+if {$from ni {6_swap 6_eco 6_route}} {
+  error "TCC_FINAL_FROM is $from, expected 6_swap, 6_eco or 6_route"
 }
 open_built_stage $stage_dir/$from.odb $sdc_file ""
 set report $stage_dir/7_final.rpt
