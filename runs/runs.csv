@@ -31,3 +31,9 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-23,tcc_top,run T6 global route,9c41e43,global route,-0.0064,-0.0064,0.0036,0,,,,,second global route in a scratch session; reset path to the partitions held from repair; only u_port3/rst_core_n misses
 2026-12-23,tcc_top,run T7 detailed route,80cef44,detailed route,0.0156,0,0.0019,0,0,,,,second global route setup/hold SS +15.6/+7.3 ps FF hold +1.9 ps; 0 router violations in 9167 s (T5 10407 s); extracted before ECO setup +7.7 ps hold FF -6.8 ps; ECO unfinished at session end
 2026-12-23,tcc_top,run T7 final without ECO,80cef44,final,0.0077,0,-0.0068,0,0,,,,final views from 6_route (TOP_FINAL_FROM=6_route); sign-off: setup met in every mode; hold -19.4 ps SS at tap_tdi; 22 slew pins over at SS; ir 0.60/0.96% traffic and 0.60/1.05% MBIST; ECO routing unfinished (runs/2026-12-23-top-eco-routing.rst)
+2026-12-23,tcc_port,run E rebuilt (session 9),da98bfd,final,0.0020,0,0.0014,0,0,3931,,58,SIGNOFF PASS on an empty build folder; runs/signoff.csv unchanged; hand-off SDCs within 0.0005 ps of the flow's
+2026-12-23,tcc_top,run T8 global route,c6f1fa9,global route,0.0153,0,0.0099,0,,,,,second global route; TAP inputs +30 ps hold margin; hold margin 15 ps and slew margin 40% at global route; hold buffers 8.25% (6764 cells); partition pins 10.0 ps apart
+2026-12-23,tcc_top,run T8 detailed route,c6f1fa9,detailed route,0.0204,0,-0.0011,0,0,5977,,,extracted; 0 router violations in 3702 s of the router (detail step 3892 s; T7 9167 s); partition pins 0.8/1.2 ps; 4 slew pins over at SS
+2026-12-23,tcc_top,run T8 ECO,c6f1fa9,ECO,,,,,530,,,,3 cells added 12 nets rerouted; first pass 554 markers (M2/M1 spacing) then 530; DRT-1231 at a log-buffer SE pin; stopped by hand after 41 min
+2026-12-23,tcc_top,run T8 final without ECO,c6f1fa9,final,0.0204,0,-0.0011,0,0,5977,,,SIGNOFF FAIL (sign-off at 425808a): electrical 4 slew pins; slack hold -1.075 ps FF one scan link; DRC and LVS pass
+2026-12-23,tcc_top,run T8 swap and sign-off,bd80c46,final,0.0204,0,0.0054,0,0,5977,,,one flop swapped to RVT; SIGNOFF OPEN: 28 passed, electrical open (signoff/pending); hold +5.4 ps; IR 0.60/0.96% traffic and 0.59/1.05% MBIST
