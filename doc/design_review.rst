@@ -312,11 +312,14 @@ Specification and interface
        about 200 ps of hold buffering. ``ctx_*`` and ``evt_*`` lose the same
        200 ps of setup on the route of about 270 um from ``u_port3``.
      - serious
-     - Open, to be settled at the clock tree stage. Proposed: the top's own
-       core registers are clocked at the partitions' mean register arrival,
-       taken from the partition's Liberty view, so the partition clock pins
-       are fed early by the partition's insertion delay.
-     - top clock tree, flat timing and top hold-buffer area (planned)
+     - Fixed as proposed. The top's clock stage reads the partition's
+       insertion from its Liberty views (233.2 ps SS, 150.5 ps FF) and
+       feeds the four partition pins that much ahead of the top's own
+       registers. On run T8 the pins receive the clock 0.8 ps apart at SS
+       and 1.2 ps at FF, sign-off meets setup (+20.4 ps) and hold (+5.4 ps)
+       in every mode, and flat timing across both levels agrees.
+     - ``make check_targets``, top sign-off and ``make check_flat`` on run
+       T8; top hold buffers 8.25% of cell area against 10%
    * - 24
      - A core-side write waits in the handshake and ``rst_core_n`` gives a
        core reset of two core cycles (2.2 ns), shorter than one ``hclk``

@@ -19,7 +19,7 @@ section "RTL freeze"). Sign-off counts 23,263 cells in each partition after
 synthesis (run E) and 25,076 in the top's own logic (run T4).
 
 The partition signs off on run E's routed block. The top does not sign off
-yet, and its figures below are from run T7 finished without its ECO stage
+yet, and its figures below are from run T8, finished through its swap stage,
 unless another run is named. Formats, rules and the derivation of every
 budget are in the specification. Every port and register is specified cycle
 by cycle in "Sioule-TCC interface", and the TAP, chains and test procedure in
@@ -70,8 +70,9 @@ to agree within 0.1 ps, with the same count of unconstrained endpoints.
 
 The partition's folder was built from run E's final views and checked: its
 SDCs gave the flow SDCs' worst slack within 0.0005 ps in every mode and
-corner, and its LEF, Liberty and GDS read back (commit ``1fb59e4``). The
-top's folder has run only on earlier top databases. The TAP instruction
+corner, and its LEF, Liberty and GDS read back (commit ``1fb59e4``, and
+again on the rebuild at ``da98bfd``). The top's folder was built from run
+T8's closing views and checked the same way. The TAP instruction
 table is in "Production test", section "TAP instructions (``tcc_top``)".
 
 Floorplan and the partition abstract
@@ -114,10 +115,10 @@ The partition's timing views give the latency of ``clk_core`` inside it as
 the minimum and maximum clock tree path at the pin. The top's clock stage
 takes their mean, 233.2 ps at SS and 150.5 ps at FF (run T2, on the views of
 run E's routed, extracted block), and clocks its own registers that much
-after the partition pins. On run T7 without its ECO the four pins receive the
-clock at 251.1 to 269.5 ps at SS and 166.3 to 179.9 ps at FF, and the top's
-``clk_core`` registers have a mean insertion of 496.3 ps at SS, with arrivals
-from -44.7 to +26.8 ps around it. The views are written with ``scan_en`` and
+after the partition pins. On run T8 the four pins receive the clock at 262.7
+to 263.6 ps at SS and 173.1 to 174.3 ps at FF, and the top's ``clk_core``
+registers have a mean insertion of 497.4 ps at SS, with arrivals from -47.7
+to +28.8 ps around it. The views are written with ``scan_en`` and
 ``test_mode`` free, so they also carry a falling-edge arc from ``clk_core`` to
 each ``scan_out`` (350 ps at SS, 190 ps at FF, run T5's views).
 
@@ -147,7 +148,7 @@ bump_sources`` from the routed top's DEF).
 
 The chip's bump map must place the block's bumps on exactly these centres.
 Drop ahead of the bumps belongs to the chip. At the parallel MBIST power of
-run T7 without its ECO (315.9 mW) the block draws about 450 mA at 0.7 V, some
+run T8 (315.9 mW) the block draws about 450 mA at 0.7 V, some
 32 mA for each VDD bump. Current density was not checked.
 
 The channels are inside the top's outline. The side channels hold the
@@ -336,13 +337,10 @@ level                 scenario        power (mW)  VDD    VSS    limit  run
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 ``tcc_port``          traffic         65.6        0.29%  0.30%  0.5%   sign-off of run E's block, commit ``80cef44``
 ``tcc_port``          parallel MBIST  73.7        0.29%  0.32%  0.5%   MBIST sign-off of run E's block, commit ``80cef44``
-``tcc_top``           traffic         (a)         0.60%  0.96%  1.9%   sign-off of run T7 without its ECO, fed at the bumps
-``tcc_top``           parallel MBIST  315.9       0.60%  1.05%  1.9%   ``--only power,ir`` on run T7 without its ECO
+``tcc_top``           traffic         292.0       0.60%  0.96%  1.9%   sign-off of run T8, fed at the bumps
+``tcc_top``           parallel MBIST  315.9       0.59%  1.05%  1.9%   ``--only power,ir`` on run T8 before its swap stage
 ``tcc_top`` estimate  traffic         292.3       0.61%  1.00%  1.9%   the flow's estimate on run T7's placement
 ====================  ==============  ==========  =====  =====  =====  ====================================================
-
-(a) The committed records give no traffic power for run T7's top. The
-estimate uses run T4's sign-off power, 292.3 mW.
 
 Added on the worse rail, VSS, the two levels read 0.30% + 0.96% = 1.26% in
 traffic and 0.32% + 1.05% = 1.37% in MBIST, against 2.4%. The partition's
@@ -356,34 +354,21 @@ Known limitations
 
 As of the committed records:
 
-* The top is not signed off. Its latest whole sign-off, on run T7 without its
-  ECO (layout at commit ``80cef44``, sign-off started at ``1fb59e4``), fails
-  electrical (22 pins over the 320 ps slew limit at SS, worst 424 ps at
-  ``place7294/A``) and hold slack (-19.4 ps SS, -11.2 ps TT and -5.0 ps FF
-  from ``tap_tdi`` into ``u_tap.ir_shift_q[3]``, and 23 endpoints at FF).
-  Setup is met in every mode and the other checks pass, except DRC, which was
-  still running when the status was written and has no recorded result.
-* Until the ``tap_tdi`` hold is fixed, the chip's TDI must not change sooner
-  than 19.4 ps after the ``tck`` edge at the block's pin at SS. The hand-off
-  SDCs keep the 0 ps minimum.
-* The ECO stage did not finish on run T7. It repairs FF hold (-6.8 ps
-  extracted, 110 hold buffers) and rebalances the partition clock pins, but
-  its routing did not end. The top's final views come from the routed
-  database (``make TOP_FINAL_FROM=6_route``), and a make target that reads
-  them without that setting starts the ECO stage.
-* Flat timing (``make check_flat``, run T7 without its ECO) misses hold in
-  every mode: -19.4 ps SS at ``tap_tdi``, whose ``tck`` leaf is 128 ps later
-  than the mean arrival, and -5.4 ps FF from ``u_port1/ctx_data[70]`` into
-  the log buffer. ``make check_sim`` and ``make check_targets`` pass on the
-  same netlists.
-* ``signoff/pending`` holds two misses: the partition clock pins are 18.4 ps
-  apart at SS and 13.6 ps at FF against 10 ps, and scan-only routed wire is
-  4.04% of the partition's signal wire (run E) and 9.83% of the top's
-  against 3% (both top figures run T7 without its ECO).
-* The top's hand-off folder, its chain file and the chain check have run
-  only on earlier top databases.
+* The top is not signed off. Its sign-off on run T8 (layout at commit
+  ``c6f1fa9``, swap stage and sign-off at ``bd80c46``) gives SIGNOFF OPEN:
+  28 checks pass, DRC and LVS among them, setup +20.4 ps and hold +5.4 ps in
+  every mode, and electrical is open with four pins over the 320 ps slew
+  limit at SS (worst 429.6 ps at ``place7108/A``, the first buffer on
+  ``u_port2/ctx_data[89]``, about 160 um from the partition's pin).
+* The ECO stage, which would buffer those nets on the extraction, did not
+  finish its routing on runs T7 and T8. The top's final views come from the
+  swap stage, which mends hold by threshold-voltage swaps without routing.
+* ``signoff/pending`` holds two misses: the four slew pins above, and
+  scan-only routed wire at 4.04% of the partition's signal wire (run E) and
+  9.63% of the top's (run T8) against 3%.
 * Margins are thin: partition setup +2.0 ps and hold +1.4 ps, hold buffers
-  7.85% of cell area against 8% (run E). Top mutant 16 survives.
+  7.85% of cell area against 8% (run E), and the top's hold buffers 8.25%
+  against 10% (run T8). Top mutant 16 survives.
 * The SRAM macros (``fakeregfile_128x64``, ``fakeram7_256x256``) have a LEF
   and a typical-only Liberty view and no layout. The GDS holds them as empty
   cells, so DRC and LVS do not see inside them. Timing uses the typical view
@@ -402,4 +387,4 @@ As of the committed records:
   so setting it is an RTL change after the freeze and a rebuild of the top.
 * Timestamps are 46 bits of core cycles and wrap after about 21.7 hours.
 * Not run: current density, dynamic drop, the ECO stage's routing and a
-  sign-off of its result, and the top's hand-off on run T7.
+  sign-off of its result.

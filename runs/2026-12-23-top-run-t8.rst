@@ -215,3 +215,58 @@ so the walk starts at the driver:
 
 The final views now come from this stage by default (``TOP_FINAL_FROM``
 is ``6_swap``; ``6_eco`` and ``6_route`` stay selectable).
+
+Sign-off and own checks on the closing views
+--------------------------------------------
+
+``signoff run signoff/tcc_top.toml --record`` on the final views from the
+swap stage (commit ``bd80c46``; 27 minutes at twelve cores, DRC the longest
+at 1,624 s) gave:
+
+.. code-block:: text
+
+   OPEN  electrical   16 of 31 items passed, 385 s
+   PASS  slack        90 of 90 items passed, 392 s
+   PASS  drc          3 of 3 items passed, 1624 s
+   SIGNOFF OPEN tcc_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +20.4 ps, hold +5.4 ps and 292.0 mW, and drop 0.60% VDD and
+0.96% VSS. The parallel MBIST drop (``signoff/tcc_top_mbist.toml --only
+power,ir``, run on the views before the swap, which changes one flop's
+threshold voltage) reads 0.59% VDD and 1.05% VSS at 315.9 mW, after the
+partition's MBIST configuration passed whole again (SIGNOFF PASS, 29
+checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - result on run T8
+   * - ``make check_flat``
+     - passed in every mode: setup +13.2 ps SS, hold +13.6 ps SS and
+       +1.4 ps FF (the partition's own hold margin)
+   * - ``make check_targets``
+     - passed against ``signoff/pending``: partition clock pins 0.8 ps SS and
+       1.2 ps FF, hold buffers 8.25%, scan-only wire 9.63% (pending)
+   * - ``make check_sim``
+     - passed: scan shift through all eight chains of the partition's netlist
+       and of the chip (27,033 bits), three captures under the test
+       procedure with ``rst_core_n`` steady at all five pins, MBIST through
+       the TAP from three start offsets (2,664 core cycles), and the
+       four-state reset check on RTL and netlist
+   * - ``make handoff check_handoff_sdc``, ``make check_chains``
+     - passed: both levels' folders built from the closing views and read
+       back; the stand-alone SDCs give the flow SDCs' worst slack within
+       0.0005 ps in every mode at SS and FF at both levels; the chain
+       definition files match both final netlists
+
+What is open
+------------
+
+* Four slew pins. The first buffer of a long partition output should stay
+  near the partition's pin; that is a placement or global-route change, to
+  be judged at global route, since the ECO stage cannot buffer on the routed
+  top in a session.
+* The ECO stage's routing: the cause of the 529 M1 and M2 spacing markers
+  that its first pass leaves, and of the DRT-1231 pin, was not found.
+* Scan share of routed wire (pending), unchanged in kind.

@@ -100,8 +100,16 @@ Closed:
 - Hand-off (`make handoff`): the partition's folder is built from its final
   views and checked (stand-alone SDCs per mode and corner give the flow
   SDCs' worst slack within 0.0005 ps in `sta`; LEF, Liberty and GDS read
-  back). __HANDOFF_TOP__
-- Own checks on run T8's final netlists: __OWN_CHECKS__
+  back), and so is the top's from run T8's closing views (every mode at SS
+  and FF within 0.0005 ps). The chain definition files of both levels match
+  the final netlists (`make check_chains`), and `doc/test.rst` gives the TAP
+  table, MBIST_STATUS and the test procedure.
+- Own checks on run T8's final netlists all pass: `make check_flat` (every
+  mode, setup +13.2 ps SS, hold +1.4 ps FF), `make check_sim` (scan shift
+  through every chain at both levels, three captures under the test
+  procedure, MBIST through the TAP in 2,664 core cycles, the four-state reset
+  check on RTL and netlist) and `make check_targets` against
+  `signoff/pending`.
 
 Open:
 
