@@ -36,14 +36,15 @@ $(PORT)/6_route.spef: $(PORT)/6_route_spef.stamp
 	EXTRACT_STAGE=6_route $(OPENROAD) flow/tcc_port/extract.tcl 2>&1 | tee $(PORT)/6_route_spef.log
 
 $(PORT)/6_eco.stamp: $(PORT)/6_route.odb $(PORT)/6_route.spef FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(PORT_SDC) $(LIB_BACK) flow/tcc_port/setup.tcl flow/tcc_port/eco.tcl \
-	  $(OPENROAD_VERSION)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PORT_SDC) $(LIB_BACK) flow/lib/eco.tcl flow/lib/finish.tcl \
+	  flow/tcc_port/setup.tcl flow/tcc_port/eco.tcl $(OPENROAD_VERSION)
 $(PORT)/6_eco.odb: $(PORT)/6_eco.stamp
 	SDC_FILE=$(PORT_SDC) $(OPENROAD) flow/tcc_port/eco.tcl 2>&1 | tee $(PORT)/6_eco.log
 
 # PARTITION VIEWS AND PARASITICS
 $(PORT)/7_final.stamp: $(PORT)/6_eco.odb FORCE
-	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_BACK) flow/tcc_port/setup.tcl flow/tcc_port/final.tcl $(OPENROAD_VERSION)
+	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_BACK) flow/lib/finish.tcl flow/tcc_port/setup.tcl flow/tcc_port/final.tcl \
+	  $(OPENROAD_VERSION)
 $(PORT)/7_final.odb $(PORT)/7_final.def $(PORT)/7_final.v $(PORT)/7_final.spef $(PORT)/7_final.png &: $(PORT)/7_final.stamp
 	SDC_FILE=$(PORT_SDC) $(OPENROAD) flow/tcc_port/final.tcl 2>&1 | tee $(PORT)/7_final.log
 

@@ -40,14 +40,14 @@ $(TOP)/5_cts.odb: $(TOP)/5_cts.stamp
 # targets of their own, so that a failed detailed route keeps the global
 # database to start from again.
 $(TOP)/6_global.stamp: $(TOP)/5_cts.odb $(PARTITION_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/tcc_top/setup.tcl flow/tcc_top/route.tcl \
-	  $(OPENROAD_VERSION)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/lib/eco.tcl flow/lib/finish.tcl \
+	  flow/tcc_top/setup.tcl flow/tcc_top/route.tcl $(OPENROAD_VERSION)
 $(TOP)/6_global.odb: $(TOP)/6_global.stamp
 	SDC_FILE=$(TOP_SDC) ROUTE_STEP=global $(OPENROAD) flow/tcc_top/route.tcl 2>&1 | tee $(TOP)/6_route_global.log
 
 $(TOP)/6_route.stamp: $(TOP)/6_global.odb $(PARTITION_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/tcc_top/setup.tcl flow/tcc_top/route.tcl \
-	  $(OPENROAD_VERSION)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/lib/eco.tcl flow/lib/finish.tcl \
+	  flow/tcc_top/setup.tcl flow/tcc_top/route.tcl $(OPENROAD_VERSION)
 $(TOP)/6_route.odb: $(TOP)/6_route.stamp
 	SDC_FILE=$(TOP_SDC) ROUTE_STEP=detail $(OPENROAD) flow/tcc_top/route.tcl 2>&1 | tee $(TOP)/6_route_detail.log
 
@@ -60,8 +60,8 @@ $(TOP)/6_route.spef: $(TOP)/6_route_spef.stamp
 	EXTRACT_STAGE=6_route $(OPENROAD) flow/tcc_top/extract.tcl 2>&1 | tee $(TOP)/6_route_spef.log
 
 $(TOP)/6_eco.stamp: $(TOP)/6_route.odb $(TOP)/6_route.spef $(PARTITION_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/tcc_top/setup.tcl flow/tcc_top/eco.tcl \
-	  $(OPENROAD_VERSION)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/lib/eco.tcl flow/lib/finish.tcl \
+	  flow/tcc_top/setup.tcl flow/tcc_top/eco.tcl $(OPENROAD_VERSION)
 $(TOP)/6_eco.odb: $(TOP)/6_eco.stamp
 	SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/tcc_top/eco.tcl 2>&1 | tee $(TOP)/6_eco.log
 
@@ -80,8 +80,8 @@ $(TOP)/6_swap.odb: $(TOP)/6_swap.stamp
 # the ECO stage, and 6_route the routed database as it is.
 TOP_FINAL_FROM ?= 6_swap
 $(TOP)/7_final.stamp: $(TOP)/$(TOP_FINAL_FROM).odb $(PARTITION_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/tcc_top/setup.tcl flow/tcc_top/final.tcl \
-	  $(OPENROAD_VERSION)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/lib/finish.tcl flow/tcc_top/setup.tcl \
+	  flow/tcc_top/final.tcl $(OPENROAD_VERSION)
 $(TOP)/7_final.odb $(TOP)/7_final.def $(TOP)/7_final.v $(TOP)/7_final.spef $(TOP)/7_final.png &: $(TOP)/7_final.stamp
 	TCC_FINAL_FROM=$(TOP_FINAL_FROM) SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/tcc_top/final.tcl 2>&1 | tee $(TOP)/7_final.log
 

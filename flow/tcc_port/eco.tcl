@@ -3,6 +3,8 @@ source flow/lib/openroad.tcl
 source flow/lib/route.tcl
 source flow/lib/region.tcl
 source flow/lib/scan.tcl
+source flow/lib/eco.tcl
+source flow/lib/finish.tcl
 set_thread_count 8
 
 # The routed block is repaired on its own extracted parasitics. Only new and
@@ -23,12 +25,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 remove_fillers
 set block [ord::get_db_block]
 set before [instance_names]
-set masters [dict create]
-set origins [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set origins [$inst getName] [$inst getLocation]
-}
+lassign [placement_record] masters origins
 global_route -start_incremental
 
 # SCAN OUTPUTS
@@ -77,109 +74,27 @@ repair_timing -setup -repair_tns 100 -max_passes 10 -skip_pin_swap
 repair_timing -hold -hold_margin 0
 
 # LEGALIZATION
-# Unchanged cells are locked while the new and resized ones find room
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [lock_unchanged_cells $masters]
 adopt_region_cells update_loop
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins were added, resized or moved lose their wires, and so do
-# the signal nets of their neighbours in the row, whose pins the router must
-# reach again past the new cells (DRT-1231 otherwise)
-set changed {}
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  lassign [$inst getLocation] x y
-  dict lappend rows $y [list $x $inst]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-      && [dict get $origins $name] eq [$inst getLocation]} {
-    continue
-  }
-  lappend changed $inst
-}
-set reach [ord::microns_to_dbu 2.0]
-set rerouted [dict create]
-foreach inst $changed {
-  lassign [$inst getLocation] x y
-  foreach entry [dict get $rows $y] {
-    lassign $entry other_x other
-    if {abs($other_x - $x) > $reach && $other ne $inst} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      if {$other ne $inst && [$net getSigType] eq "CLOCK"} {
-        continue
-      }
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
+# NETS ROUTED AGAIN
+lassign [eco_changes $masters $origins] changed rerouted
 # The first runs of this stage stopped on this pin with DRT-1231
-proc find_pin {name} {
-  set slash [string last / $name]
-  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    return NULL
-  }
-  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-}
 foreach pin [list {w1_state_q\[168\]$_DFF_P_/SI}] {
   set net [[find_pin $pin] getNet]
   dict set rerouted [$net getName] $net
 }
-foreach net [dict values $rerouted] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+remove_wires [dict values $rerouted]
 lassign [added_area $before] added_count added_area
 append_report $report [format "cells added %d, %.1f um2; nets rerouted %d" $added_count $added_area [dict size $rerouted]]
 global_route -end_incremental -congestion_report_file $stage_dir/6_eco_congestion.rpt
 
 # DETAILED ROUTE
-# The router can still find a pin of an untouched net with no access point
-# (DRT-1231) once it works near the changes. That net loses its wires too,
-# and the routing is run again.
-set attempt 0
-while 1 {
-  incr attempt
-  set log $stage_dir/6_eco_route_$attempt.log
-  if {![catch {tee -file $log "detailed_route -output_drc $stage_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1"}]} {
-    break
-  }
-  set handle [open $log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {[llength $pins] == 0 || $attempt == 3} {
-    error "detailed routing after the ECO stopped, see $log"
-  }
-  foreach {line pin} $pins {
-    set iterm [find_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "pin $pin named by the router is not in the block"
-    }
-    set net [$iterm getNet]
-    append_report $report "attempt $attempt: $pin had no access point, net [$net getName] rerouted"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+detailed_route_eco $report
 set markers [detailed_route_num_drvs]
 append_report $report "router violations $markers"
 if {$markers != 0} {
@@ -188,16 +103,7 @@ if {$markers != 0} {
 }
 
 # FILL
-set fill_cells {}
-foreach {vt suffix} $vt_flavours {
-  foreach size {10 6 4 2 1} {
-    lappend fill_cells DECAPx${size}_ASAP7_75t_$suffix
-  }
-  lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
-}
-filler_placement -prefix FILLER_ $fill_cells
-check_placement -verbose
-global_connect
+place_fill
 
 report_hold_buffers $report
 report_runtime $report

@@ -1,6 +1,7 @@
 source flow/tcc_port/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/route.tcl
+source flow/lib/finish.tcl
 set_thread_count 4
 
 read_views $macros
@@ -9,29 +10,10 @@ set report $stage_dir/7_final.rpt
 file delete $report
 
 # DATABASE AND VIEWS
-# extract_parasitics drops the router's patches, so the database and the DEF
-# are written ahead of it.
-write_db $stage_dir/7_final.odb
-write_def $stage_dir/7_final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {![$master isBlock] && ![is_logic_cell $master]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $stage_dir/7_final.v
+write_final_views
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/7_final.spef
-file delete $top.totCap
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/7_final.spef
-}
+extract_final_parasitics
 
 # REPORTS
 report_stage_timing routed $report

@@ -2,6 +2,7 @@ source flow/tcc_top/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/route.tcl
 source flow/lib/top.tcl
+source flow/lib/finish.tcl
 source flow/tcc_top/names.tcl
 set_thread_count 6
 
@@ -19,31 +20,13 @@ file delete $report
 rename_nets_named_as_cells $report
 
 # DATABASE AND NETLIST
-# extract_parasitics drops the router's patches, so the database and the DEF
-# are written ahead of it. The partitions stay instances in the netlist.
-write_db $stage_dir/7_final.odb
-write_def $stage_dir/7_final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {![$master isBlock] && ![is_logic_cell $master]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $stage_dir/7_final.v
+# The partitions stay instances in the netlist
+write_final_views
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners read the same
-# SPEF. M8 and M9 carry only the supply, and set_parasitics has given them
-# the rules' resistance.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/7_final.spef
-file delete $top.totCap
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/7_final.spef
-}
+# M8 and M9 carry only the supply, and set_parasitics has given them the
+# rules' resistance
+extract_final_parasitics
 
 # REPORTS
 set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_macros $partition]]

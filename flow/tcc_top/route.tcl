@@ -3,6 +3,8 @@ source flow/lib/openroad.tcl
 source flow/lib/route.tcl
 source flow/lib/top.tcl
 source flow/lib/mesh.tcl
+source flow/lib/eco.tcl
+source flow/lib/finish.tcl
 # Fourteen threads in both steps, so that a rerun repeats the routes exactly.
 # Detailed routing works over the partitions' whole area on M7, and at eight
 # threads took 4 h 35 min in run T3.
@@ -78,26 +80,9 @@ if {$step eq "global"} {
   # corrected by the difference that the global routes showed. This comes
   # after the repairs, which stop on the parasitics that resizing leaves
   # behind (EST-0104).
-  estimate_parasitics -placement
-  set offsets [dict create]
-  foreach corner {slow fast} {
-    dict set offsets $corner [lmap routed [dict get $routed_latency $corner] \
-      estimated [partition_latencies $partitions $clock_port $corner] {expr {$routed - $estimated}}]
-  }
-  set branch_cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clk_partition_(?:delay|tap)_(\d+)} [$inst getName] -> k]} {
-      dict lappend branch_cells $k $inst
-    }
-  }
-  foreach inst [concat {*}[dict values $branch_cells]] {
-    unset_dont_touch [get_cells [$inst getName]]
-  }
-  set tap_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
-    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  lassign [rebalance_partition_pins $partitions $clock_port $routed_latency] balanced_spread offsets branch_cells
   append_report $report [format "global: partition pins balanced again to %.1f ps, routed less estimated %s ps slow" \
-    [balance_taps $partitions $clock_port $branch_cells $tap_sizes $offsets] \
-    [join [lmap offset [dict get $offsets slow] {format %.1f $offset}] " "]]
+    $balanced_spread [join [lmap offset [dict get $offsets slow] {format %.1f $offset}] " "]]
   global_connect
   foreach inst [concat {*}[dict values $branch_cells]] {
     set_dont_touch [get_cells [$inst getName]]
@@ -119,16 +104,7 @@ if {$step eq "global"} {
   # DECAPS AND FILL
   # Every decap is an even number of sites wide, so the half-site fillers go
   # in with them to close odd gaps (DPL-0002 otherwise)
-  set fill_cells {}
-  foreach {vt suffix} $vt_flavours {
-    foreach size {10 6 4 2 1} {
-      lappend fill_cells DECAPx${size}_ASAP7_75t_$suffix
-    }
-    lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
-  }
-  filler_placement -prefix FILLER_ $fill_cells
-  check_placement -verbose
-  global_connect
+  place_fill
 
   # DETAILED ROUTE
   # Each pass writes its markers, so that the first pass's can be mapped
