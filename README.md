@@ -58,7 +58,7 @@ records only).
 
 Both levels are routed, with GDS. The partition `tcc_port` signs off. The
 top `tcc_top` does not yet: on run T8 (layout from commit `c6f1fa9`, swap
-stage and sign-off at commit `bd80c46`) `signoff run signoff/tcc_top.toml
+stage and sign-off at commit `bd80c46`; figures below from these runs) `signoff run signoff/tcc_top.toml
 --record` gives **SIGNOFF OPEN** (28 checks passed), with electrical the only failing check (four
 pins over the slew limit, listed in `signoff/pending`). Records:
 `runs/2026-12-23-top-run-t8.rst`, `runs/runs.csv`, `runs/signoff.csv`. The
@@ -130,7 +130,18 @@ Open:
   write happens half a cycle early, which forwarding hides). A check on the
   macro clock pins catches it but has to bind into the design, which
   sign-off refuses (`runs/2026-12-21-mutants.rst`, fourth run).
-- Release 1.0 is not made, since the top does not sign off.
+- Release 1.0 is not made, since the top does not sign off, and `make
+  signoff` from an empty build folder has not been timed as a whole. This
+  session's rebuild from an empty folder, with runs side by side, took about
+  an hour for the partition to its views, 1 h 38 min for the top from its
+  floorplan to its routed database, and 27 minutes for the top's sign-off
+  (the partition's ran beside the top's placement).
+- The flow library (commit `794e55f`) holds the ECO, fill and final-view
+  work that both levels repeated. The partition's ECO and final stages and
+  the top's final stage reproduced this session's databases byte for byte
+  with it; the top's routing steps and ECO stage have not run with it, and
+  its changed stamps restart the partition from its ECO stage and the top
+  from its global route.
 - Weaknesses: the flow's own SDCs source `/opt/signoff/sdc.tcl`
   (`at_mean_arrival`; the hand-off SDCs resolve it to numbers); partition
   setup and hold at sign-off have only 2.0 ps and 1.4 ps of margin; the
