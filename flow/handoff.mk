@@ -89,7 +89,7 @@ $(addprefix $(HANDOFF_TOP)/tcc_top,.gds .v .spef) &: $(HANDOFF_WORK)/tcc_top_cop
 $(HANDOFF_WORK)/tcc_top_views.stamp: $(HANDOFF_PORT)/tcc_port.lef $(HANDOFF_PORT)/tcc_port_slow.lib \
   $(HANDOFF_PORT)/tcc_port_typical.lib $(HANDOFF_PORT)/tcc_port_fast.lib FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP)/7_final.odb $(TOP)/7_final.spef $(TOP_SDC) flow/lib/kit.tcl \
-	  flow/lib/openroad.tcl flow/tcc_top/setup.tcl scripts/handoff/top_views.tcl $(OPENROAD_VERSION)
+	  flow/lib/openroad.tcl flow/lib/liberty.tcl flow/tcc_top/setup.tcl scripts/handoff/top_views.tcl $(OPENROAD_VERSION)
 $(addprefix $(HANDOFF_TOP)/tcc_top,.lef _slow.lib _typical.lib _fast.lib) &: $(HANDOFF_WORK)/tcc_top_views.stamp
 	mkdir -p $(HANDOFF_TOP)
 	for view in lef slow typical fast; do \

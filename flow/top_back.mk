@@ -36,18 +36,24 @@ $(TOP)/5_cts.odb: $(TOP)/5_cts.stamp
 	SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/tcc_top/clock.tcl 2>&1 | tee $(TOP)/5_cts.log
 
 # TOP ROUTING
-# Global routing with its repairs, and detailed routing, are sessions and
-# targets of their own, so that a failed detailed route keeps the global
-# database to start from again.
+# Global routing with its repairs, global routing again with a slew repair,
+# and detailed routing are sessions and targets of their own, so that a
+# failed detailed route keeps the global databases to start from again.
 $(TOP)/6_global.stamp: $(TOP)/5_cts.odb $(PARTITION_VIEWS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/lib/eco.tcl flow/lib/finish.tcl \
-	  flow/tcc_top/setup.tcl flow/tcc_top/route.tcl $(OPENROAD_VERSION)
+	  flow/tcc_top/setup.tcl flow/tcc_top/layer_rc.tcl flow/tcc_top/route.tcl $(OPENROAD_VERSION)
 $(TOP)/6_global.odb: $(TOP)/6_global.stamp
 	SDC_FILE=$(TOP_SDC) ROUTE_STEP=global $(OPENROAD) flow/tcc_top/route.tcl 2>&1 | tee $(TOP)/6_route_global.log
 
-$(TOP)/6_route.stamp: $(TOP)/6_global.odb $(PARTITION_VIEWS) FORCE
+$(TOP)/6_slew.stamp: $(TOP)/6_global.odb $(PARTITION_VIEWS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/lib/eco.tcl flow/lib/finish.tcl \
-	  flow/tcc_top/setup.tcl flow/tcc_top/route.tcl $(OPENROAD_VERSION)
+	  flow/tcc_top/setup.tcl flow/tcc_top/layer_rc.tcl flow/tcc_top/route.tcl $(OPENROAD_VERSION)
+$(TOP)/6_slew.odb: $(TOP)/6_slew.stamp
+	SDC_FILE=$(TOP_SDC) ROUTE_STEP=slew $(OPENROAD) flow/tcc_top/route.tcl 2>&1 | tee $(TOP)/6_route_slew.log
+
+$(TOP)/6_route.stamp: $(TOP)/6_slew.odb $(PARTITION_VIEWS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/lib/eco.tcl flow/lib/finish.tcl \
+	  flow/tcc_top/setup.tcl flow/tcc_top/layer_rc.tcl flow/tcc_top/route.tcl $(OPENROAD_VERSION)
 $(TOP)/6_route.odb: $(TOP)/6_route.stamp
 	SDC_FILE=$(TOP_SDC) ROUTE_STEP=detail $(OPENROAD) flow/tcc_top/route.tcl 2>&1 | tee $(TOP)/6_route_detail.log
 
@@ -103,6 +109,14 @@ $(TOP)/7_final.gds: $(TOP)/7_final.def $(TOP)/klayout.lyt $(PORT)/7_final.gds
 # The bump feed points at the end of signoff/tcc_top.common.toml, which both
 # of the top's sign-off configurations include, rewritten from the routed
 # top's DEF. Run it when the die or the M9 straps change.
+# WIRE PARASITICS OF THE TOP
+# The per-layer figures that the top's global-route estimates use, rewritten
+# from the routed top's DEF and extraction. Run it when the floorplan, the
+# supply grid or the routing layers change.
+.PHONY: rc_correlation
+rc_correlation: $(TOP)/7_final.def $(TOP)/7_final.spef
+	python3 scripts/flow/rc_correlation.py $^ --tcl flow/tcc_top/layer_rc.tcl --note "$(RC_NOTE)"
+
 .PHONY: bump_sources
 bump_sources: $(TOP)/7_final.def
 	python3 scripts/flow/bump_sources.py $< --update signoff/tcc_top.common.toml

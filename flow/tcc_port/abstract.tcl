@@ -1,5 +1,6 @@
 source flow/tcc_port/setup.tcl
 source flow/lib/openroad.tcl
+source flow/lib/liberty.tcl
 set_thread_count 4
 
 # Each timing view is written in a session with its corner alone, since with
@@ -100,4 +101,7 @@ if {$view eq "lef"} {
     estimate_parasitics -placement
   }
   write_timing_model -library_name ${top}_$view -cell_name $top build/$top/${top}_$view.lib
+  # The kit's cells have a 320 ps limit at every corner (default_max_transition
+  # of the SS, TT and FF libraries), and each input pin of the block leads to one
+  puts "input pins and buses given a max_transition: [limit_input_transition build/$top/${top}_$view.lib 320]"
 }

@@ -5,25 +5,34 @@ source flow/lib/top.tcl
 source flow/lib/mesh.tcl
 source flow/lib/eco.tcl
 source flow/lib/finish.tcl
-# Fourteen threads in both steps, so that a rerun repeats the routes exactly.
+# Fourteen threads in every step, so that a rerun repeats the routes exactly.
 # Detailed routing works over the partitions' whole area on M7, and at eight
 # threads took 4 h 35 min in run T3.
 set_thread_count 14
 
-# Routing runs in two sessions. The first routes globally, judges the result
-# and repairs on the global routes; the second routes the repaired placement
-# globally again and then in detail. The 3D global router runs only once in a
-# session, and incremental routing after it did not end in 28 minutes.
+# Routing runs in three sessions. The first routes globally, judges the
+# result and repairs on the global routes; the second routes the repaired
+# placement globally again and repairs slew on those routes; the third routes
+# globally once more and then in detail. The 3D global router runs only once
+# in a session, and incremental routing after it did not end in 28 minutes.
 set step $env(ROUTE_STEP)
 read_views $macros
 read_partition $partition $partition_dir
 set report $stage_dir/6_route.rpt
+set step_input [dict get {global 5_cts slew 6_global detail 6_slew} $step]
+open_built_stage $stage_dir/$step_input.odb $sdc_file -placement
 if {$step eq "global"} {
-  open_built_stage $stage_dir/5_cts.odb $sdc_file -placement
   file delete $report
-} else {
-  open_built_stage $stage_dir/6_global.odb $sdc_file -placement
 }
+
+# WIRE PARASITICS
+# The kit's resistance and capacitance per layer are a correlation over other
+# designs. On run T8's routed top, extraction gave M7 30% more capacitance per
+# micron than the kit's figure (the supply mesh on M8 above it, and the
+# crossing buses beside each other), and M3 to M7 5 to 22% more resistance.
+# The global-route estimates take this level's own figures
+# (scripts/flow/rc_correlation.py, make rc_correlation).
+source flow/tcc_top/layer_rc.tcl
 
 # GLOBAL ROUTE
 # Signals end at M7, the only layer that crosses the partitions, and M8 and M9
@@ -95,6 +104,33 @@ if {$step eq "global"} {
   global_connect
   append_report $report "$step: runtime [expr {[clock seconds] - $stage_start}] s"
   write_db $stage_dir/6_global.odb
+} elseif {$step eq "slew"} {
+  # REPAIR ON THE ROUTES THAT DETAILED ROUTING FOLLOWS
+  # The first session's hold repair puts its buffers after the slew repair,
+  # and legalizing moves cells, so the routes of the next global route differ:
+  # run T8's database, routed globally again, had 1,630 slew misses against
+  # the repair's margin, and four pins over the 320 ps limit remained after
+  # detailed routing (429.6 ps at the worst, on a 172 um M3 wire in the east
+  # channel from a partition's output). Slew is therefore repaired again on
+  # these routes, and hold after it, since faster edges shorten hold paths.
+  append_report $report "$step: pins over their slew limit before repair [sta::max_slew_violation_count]"
+  set before_repair [instance_names]
+  repair_design -slew_margin 40
+  repair_timing -setup -repair_tns 100 -max_passes 10
+  if {[catch {repair_timing -hold -hold_margin 15} message]} {
+    append_report $report "hold repair stopped: $message"
+  }
+  lassign [added_area $before_repair] added_count added_area
+  append_report $report [format "cells added at the second global route %d, %.1f um2" $added_count $added_area]
+  report_hold_buffers $report
+
+  # LEGALIZE
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
+  append_report $report "$step: runtime [expr {[clock seconds] - $stage_start}] s"
+  write_db $stage_dir/6_slew.odb
 } else {
   # ANTENNAS
   # The ASAP7 technology LEF has no antenna rules and the library no diode,

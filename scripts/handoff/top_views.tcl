@@ -1,5 +1,6 @@
 source flow/tcc_top/setup.tcl
 source flow/lib/openroad.tcl
+source flow/lib/liberty.tcl
 set_thread_count 2
 
 set view $env(VIEW)
@@ -28,6 +29,8 @@ if {$view eq "lef"} {
   unset_case_analysis [get_ports trst_n]
   read_spef build/$top/7_final.spef
   write_timing_model -library_name ${top}_$view -cell_name $top $folder/${top}_$view.lib
+  # As in the partition's views: the kit's 320 ps limit at every input pin
+  puts "input pins and buses given a max_transition: [limit_input_transition $folder/${top}_$view.lib 320]"
 } else {
   error "view $view not known"
 }
