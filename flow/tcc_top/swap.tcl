@@ -54,6 +54,75 @@ proc driving_cells {iterm} {
   return $cells
 }
 
+# PARTITION CLOCK PINS
+# The four partition pins read 1.3 ps apart on run T9's last global route and
+# 24.7 ps at SS, 22.3 ps at FF on its extraction, u_port1 the earliest and
+# u_port2 the latest, which left u_port2's descriptor inputs short of hold at
+# FF. Each branch cell of one partition alone takes whichever of its LVT, RVT
+# and SLVT twins narrows the spread most at SS and FF, measured on the
+# extraction; the twins share layout and pins, so no wire changes.
+source flow/lib/top.tcl
+proc vt_twins {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $name -> base]} {
+    return {}
+  }
+  set twins {}
+  foreach vt {L R SL} {
+    set twin ${base}_ASAP7_75t_$vt
+    if {$twin ne $name && [[ord::get_db] findMaster $twin] ne "NULL"} {
+      lappend twins $twin
+    }
+  }
+  return $twins
+}
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_macros $partition]]
+foreach corner {slow fast} {
+  append_report $report [format "partition pins %s: %s ps" $corner \
+    [join [lmap t [partition_latencies $partitions $clock_port $corner] {format %.1f $t}] " "]]
+}
+set spread [pin_spread $partitions $clock_port]
+append_report $report [format "partition pins spread %.1f ps" $spread]
+set branch_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clk_partition_(?:delay|tap)_\d+} [$inst getName]]} {
+    lappend branch_cells $inst
+  }
+}
+# The global route left the branch cells dont_touch, so that later repairs
+# keep them; they are released here and held again after
+foreach inst $branch_cells {
+  unset_dont_touch [get_cells [$inst getName]]
+}
+foreach round {1} {
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $branch_cells] {
+    set name [$inst getName]
+    set kept [[$inst getMaster] getName]
+    foreach twin [vt_twins $inst] {
+      replace_cell $name $twin
+      read_extraction
+      set new_spread [pin_spread $partitions $clock_port]
+      if {$new_spread < $spread - 0.05} {
+        append_report $report [format "%s %s to %s: partition pins spread %.1f to %.1f ps" $name $kept $twin $spread $new_spread]
+        set spread $new_spread
+        set kept $twin
+      }
+    }
+    if {[[$inst getMaster] getName] ne $kept} {
+      replace_cell $name $kept
+      read_extraction
+    }
+  }
+}
+foreach inst $branch_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach corner {slow fast} {
+  append_report $report [format "partition pins %s after the swaps: %s ps" $corner \
+    [join [lmap t [partition_latencies $partitions $clock_port $corner] {format %.1f $t}] " "]]
+}
+report_stage_timing balanced $report
+
 proc rvt_twin {inst} {
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_(L|SL)$} $name {_ASAP7_75t_R} twin]} {
@@ -65,45 +134,121 @@ proc rvt_twin {inst} {
   return $twin
 }
 
+# The buffer that drives the clock pin of an endpoint's cell: a register's
+# clock leaf, or a partition's clock tap
+proc capture_clock_driver {iterm} {
+  set inst [$iterm getInst]
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL"} {
+    set clock_iterm [$inst findITerm $::clock_port]
+  }
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    return ""
+  }
+  foreach driver_iterm [[$clock_iterm getNet] getITerms] {
+    if {[$driver_iterm isOutputSignal]} {
+      set driver [$driver_iterm getInst]
+      if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+        return $driver
+      }
+    }
+  }
+  return ""
+}
+
+proc slvt_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} twin]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
 # SWAPS
 # A swap stands only where it mends the path without a setup miss at SS and
-# without a worse hold at FF elsewhere
+# without a worse hold at FF elsewhere. The cells that drive the endpoint
+# take their RVT twin, which delays the data; failing that, the buffer that
+# clocks the endpoint takes its SLVT twin, which brings the capture edge
+# earlier at the cost of setup into that buffer's registers and hold out of
+# them. On run T9 the misses left after the partition pins' balance were scan
+# links between registers on clock leaves up to 42 ps apart at FF, which the
+# launching flop's RVT twin did not mend, and u_port2's and u_port3's
+# descriptor inputs, whose clock taps remained the latest at FF.
 set swaps 0
 set tried [dict create]
-for {set round 0} {$round < 40} {incr round} {
+set unmended [dict create]
+proc hold_slack {pin} {
+  return [get_property $pin slack_min]
+}
+for {set round 0} {$round < 120} {incr round} {
   set hold [worst fast min]
   if {$hold >= 0} {
     break
   }
+  # The worst endpoint over every path group that no earlier round gave up on
+  set pin ""
+  foreach path [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max 0] {
+    if {![dict exists $unmended [get_full_name [$path pin]]]} {
+      set pin [$path pin]
+      break
+    }
+  }
+  if {$pin eq ""} {
+    break
+  }
   set setup [worst slow max]
-  set pin [[lindex [find_timing_paths -path_delay min -corner fast] 0] pin]
   set endpoint [get_full_name $pin]
+  set before [hold_slack $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set candidates {}
+  foreach inst [driving_cells $iterm] {
+    lappend candidates $inst [rvt_twin $inst]
+  }
+  set clock_driver [capture_clock_driver $iterm]
+  if {$clock_driver ne ""} {
+    lappend candidates $clock_driver [slvt_twin $clock_driver]
+  }
   set swapped 0
-  foreach inst [driving_cells [sta::sta_to_db_pin $pin]] {
+  foreach {inst twin} $candidates {
     set name [$inst getName]
-    set twin [rvt_twin $inst]
     if {$twin eq "" || [dict exists $tried $name]} {
       continue
     }
     dict set tried $name 1
     set master [[$inst getMaster] getName]
+    set held [$inst isDoNotTouch]
+    if {$held} {
+      unset_dont_touch [get_cells $name]
+    }
     replace_cell $name $twin
     read_extraction
     set new_hold [worst fast min]
     set new_setup [worst slow max]
-    if {$new_hold > $hold && $new_setup >= min(0.0, $setup)} {
-      append_report $report [format "%s %s to %s at %s: hold FF %.2f to %.2f ps, setup SS %.2f to %.2f ps" \
-        $name $master $twin $endpoint $hold $new_hold $setup $new_setup]
+    set after [hold_slack $pin]
+    # The endpoint gains, the worst hold is no worse, and setup holds
+    if {$after > $before + 0.05 && $new_hold >= $hold - 0.001 && $new_setup >= min(0.0, $setup)} {
+      append_report $report [format "%s %s to %s at %s: hold %.2f to %.2f ps, worst hold FF %.2f to %.2f ps, setup SS %.2f to %.2f ps" \
+        $name $master $twin $endpoint $before $after $hold $new_hold $setup $new_setup]
       incr swaps
       set swapped 1
+    } else {
+      replace_cell $name $master
+      read_extraction
+    }
+    if {$held} {
+      set_dont_touch [get_cells $name]
+    }
+    if {$swapped} {
       break
     }
-    replace_cell $name $master
-    read_extraction
   }
   if {!$swapped} {
-    append_report $report "no swap mends $endpoint"
-    break
+    append_report $report [format "no swap mends %s (%.2f ps)" $endpoint $before]
+    dict set unmended $endpoint 1
   }
 }
 append_report $report "swaps $swaps"
