@@ -108,6 +108,19 @@ include flow/handoff.mk
 # MODEL CHECKING
 include model/murphi/model.mk
 
+# SIGN-OFF OF BOTH LEVELS
+# Builds both levels and runs each level's sign-off with --record (the
+# partition's parallel MBIST configuration before the top, whose MBIST
+# configuration reads it), then the top's drop in the parallel MBIST
+# scenario. Each run writes its own folder under build/signoff.
+SIGNOFF_CORES ?= 12
+.PHONY: signoff
+signoff: all
+	signoff run signoff/tcc_port.toml --record -j $(SIGNOFF_CORES)
+	signoff run signoff/tcc_port_mbist.toml --record -j $(SIGNOFF_CORES)
+	signoff run signoff/tcc_top.toml --record -j $(SIGNOFF_CORES)
+	signoff run signoff/tcc_top_mbist.toml --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/tcc_top_mbist_ir
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Each signoff run gets its own folder, since a run
 # empties the one it writes.

@@ -317,9 +317,15 @@ Specification and interface
        feeds the four partition pins that much ahead of the top's own
        registers. On run T8 the pins receive the clock 0.8 ps apart at SS
        and 1.2 ps at FF, sign-off meets setup (+20.4 ps) and hold (+5.4 ps)
-       in every mode, and flat timing across both levels agrees.
-     - ``make check_targets``, top sign-off and ``make check_flat`` on run
-       T8; top hold buffers 8.25% of cell area against 10%
+       in every mode, and flat timing across both levels agrees. On run T9
+       the pins came out of detailed routing 24.7 ps apart and the swap
+       stage brought them to 12.2 ps at SS and 9.2 ps at FF, a miss listed
+       in ``signoff/pending``, while sign-off met setup (+48.0 ps) and hold
+       (+1.8 ps): the plan's arrival stands, and the branches' change in
+       detailed routing is open.
+     - ``make check_targets``, top sign-off and ``make check_flat`` on runs
+       T8 and T9; top hold buffers 8.25% (T8) and 9.15% (T9) of cell area
+       against 10%
    * - 24
      - A core-side write waits in the handshake and ``rst_core_n`` gives a
        core reset of two core cycles (2.2 ns), shorter than one ``hclk``

@@ -19,7 +19,7 @@ section "RTL freeze"). Sign-off counts 23,263 cells in each partition after
 synthesis (run E) and 25,076 in the top's own logic (run T4).
 
 The partition signs off on run E's routed block. The top does not sign off
-yet, and its figures below are from run T8, finished through its swap stage,
+yet, and its figures below are from run T9, finished through its swap stage,
 unless another run is named. Formats, rules and the derivation of every
 budget are in the specification. Every port and register is specified cycle
 by cycle in "Sioule-TCC interface", and the TAP, chains and test procedure in
@@ -72,7 +72,7 @@ The partition's folder was built from run E's final views and checked: its
 SDCs gave the flow SDCs' worst slack within 0.0005 ps in every mode and
 corner, and its LEF, Liberty and GDS read back (commit ``1fb59e4``, and
 again on the rebuild at ``da98bfd``). The top's folder was built from run
-T8's closing views and checked the same way. The TAP instruction
+T9's closing views and checked the same way. The TAP instruction
 table is in "Production test", section "TAP instructions (``tcc_top``)".
 
 Floorplan and the partition abstract
@@ -115,12 +115,24 @@ The partition's timing views give the latency of ``clk_core`` inside it as
 the minimum and maximum clock tree path at the pin. The top's clock stage
 takes their mean, 233.2 ps at SS and 150.5 ps at FF (run T2, on the views of
 run E's routed, extracted block), and clocks its own registers that much
-after the partition pins. On run T8 the four pins receive the clock at 262.7
-to 263.6 ps at SS and 173.1 to 174.3 ps at FF, and the top's ``clk_core``
-registers have a mean insertion of 497.4 ps at SS, with arrivals from -47.7
-to +28.8 ps around it. The views are written with ``scan_en`` and
+after the partition pins. On run T9 the four pins receive the clock at 264.9
+to 277.1 ps at SS and 171.4 to 180.7 ps at FF (12.2 and 9.2 ps apart, against
+the 10 ps of the requirements; listed as a miss), and the top's ``clk_core``
+registers have a mean insertion of 500.4 ps at SS, with arrivals from -46.7
+to +30.1 ps around it. The views are written with ``scan_en`` and
 ``test_mode`` free, so they also carry a falling-edge arc from ``clk_core`` to
 each ``scan_out`` (350 ps at SS, 190 ps at FF, run T5's views).
+
+Every input pin and input bus of each timing view carries ``max_transition :
+320`` (``flow/lib/liberty.tcl``): the kit's limit at every corner, which the
+cell behind each pin has inside the block. ``write_timing_model`` writes no
+limit, and without one the top neither repaired nor checked the slew it
+delivers to the partitions: on run T8's extracted top, 50 partition pins had
+more than 240 ps at SS and ``u_port3/ctx_credit`` had 441 ps, into a BUFx2
+inside the block. With the limit, the top's repairs and sign-off's electrical
+check hold these pins as they hold the top's own cells. An integrator who
+reads the views holds the same limit. ``test_mode`` has no load inside the
+block; its pin carries the limit too.
 
 Power grid, supply pins and bumps
 ---------------------------------
@@ -148,7 +160,7 @@ bump_sources`` from the routed top's DEF).
 
 The chip's bump map must place the block's bumps on exactly these centres.
 Drop ahead of the bumps belongs to the chip. At the parallel MBIST power of
-run T8 (315.9 mW) the block draws about 450 mA at 0.7 V, some
+run T9 (315.9 mW) the block draws about 450 mA at 0.7 V, some
 32 mA for each VDD bump. Current density was not checked.
 
 The channels are inside the top's outline. The side channels hold the
@@ -337,8 +349,8 @@ level                 scenario        power (mW)  VDD    VSS    limit  run
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 ``tcc_port``          traffic         65.6        0.29%  0.30%  0.5%   sign-off of run E's block, commit ``80cef44``
 ``tcc_port``          parallel MBIST  73.7        0.29%  0.32%  0.5%   MBIST sign-off of run E's block, commit ``80cef44``
-``tcc_top``           traffic         292.0       0.60%  0.96%  1.9%   sign-off of run T8, fed at the bumps
-``tcc_top``           parallel MBIST  315.9       0.59%  1.05%  1.9%   ``--only power,ir`` on run T8 before its swap stage
+``tcc_top``           traffic         292.3       0.66%  0.96%  1.9%   sign-off of run T9, fed at the bumps
+``tcc_top``           parallel MBIST  315.9       0.60%  1.05%  1.9%   ``--only power,ir`` on run T9's final views      
 ``tcc_top`` estimate  traffic         292.3       0.61%  1.00%  1.9%   the flow's estimate on run T7's placement
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 
@@ -354,21 +366,24 @@ Known limitations
 
 As of the committed records:
 
-* The top is not signed off. Its sign-off on run T8 (layout at commit
-  ``c6f1fa9``, swap stage and sign-off at ``bd80c46``) gives SIGNOFF OPEN:
-  28 checks pass, DRC and LVS among them, setup +20.4 ps and hold +5.4 ps in
-  every mode, and electrical is open with four pins over the 320 ps slew
-  limit at SS (worst 429.6 ps at ``place7108/A``, the first buffer on
-  ``u_port2/ctx_data[89]``, about 160 um from the partition's pin).
-* The ECO stage, which would buffer those nets on the extraction, did not
-  finish its routing on runs T7 and T8. The top's final views come from the
-  swap stage, which mends hold by threshold-voltage swaps without routing.
-* ``signoff/pending`` holds two misses: the four slew pins above, and
+* The top is not signed off. Its sign-off on run T9 (layout at commit
+  ``5b78842``, swap stage at ``4e71242``) gives SIGNOFF OPEN: 28 checks
+  pass, DRC, LVS, electrical and slack among them (setup +48.0 ps, hold
+  +1.8 ps in every mode), and clocks is open with one pin over the 60 ps
+  clock slew limit at TT (86.7 ps at ``tap_tdo$_DFF_N_/CLK``, a flop about
+  110 um from the ``tck`` buffer that clocks it).
+* The ECO stage, which could buffer that clock pin on the routed top, did
+  not finish its routing on runs T7 and T8. The top's final views come from
+  the swap stage, which balances the partition clock pins and mends hold by
+  threshold-voltage swaps without routing.
+* ``signoff/pending`` holds three misses: that clock pin; the partition clock
+  pins at 12.2 ps apart at SS and 9.2 ps at FF (run T9) against 10 ps; and
   scan-only routed wire at 4.04% of the partition's signal wire (run E) and
-  9.63% of the top's (run T8) against 3%.
+  9.97% of the top's (run T9) against 3%.
 * Margins are thin: partition setup +2.0 ps and hold +1.4 ps, hold buffers
-  7.85% of cell area against 8% (run E), and the top's hold buffers 8.25%
-  against 10% (run T8). Top mutant 16 survives.
+  7.85% of cell area against 8% (run E), and at the top hold +1.8 ps after
+  40 swaps and hold buffers 9.15% against 10% (run T9). Top mutant 16
+  survives.
 * The SRAM macros (``fakeregfile_128x64``, ``fakeram7_256x256``) have a LEF
   and a typical-only Liberty view and no layout. The GDS holds them as empty
   cells, so DRC and LVS do not see inside them. Timing uses the typical view

@@ -37,3 +37,6 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-23,tcc_top,run T8 ECO,c6f1fa9,ECO,,,,,530,,,,3 cells added 12 nets rerouted; first pass 554 markers (M2/M1 spacing) then 530; DRT-1231 at a log-buffer SE pin; stopped by hand after 41 min
 2026-12-23,tcc_top,run T8 final without ECO,c6f1fa9,final,0.0204,0,-0.0011,0,0,5977,,,SIGNOFF FAIL (sign-off at 425808a): electrical 4 slew pins; slack hold -1.075 ps FF one scan link; DRC and LVS pass
 2026-12-23,tcc_top,run T8 swap and sign-off,bd80c46,final,0.0204,0,0.0054,0,0,5977,,,one flop swapped to RVT; SIGNOFF OPEN: 28 passed, electrical open (signoff/pending); hold +5.4 ps; IR 0.60/0.96% traffic and 0.59/1.05% MBIST
+2026-12-24,tcc_top,run T9 global route,5b78842,global route,0.0450,0,0.0138,0,,,,,third global route (detail step); partition views with 320 ps input max_transition; global-route estimates from the top's own layer RC; second global route repairs slew then hold (15 nets; 222 hold buffers); hold buffers 9.15% (7604 cells); partition pins 1.3 ps apart
+2026-12-24,tcc_top,run T9 detailed route,5b78842,detailed route,0.0480,0,-0.0044,0,0,,,,extracted; 0 router violations in 3483 s of the router (detail step 3603 s); no pin over 280 ps slew at SS; partition pins 24.7 ps SS / 22.3 ps FF apart; hold -4.4 ps FF at u_port2 descriptor inputs and scan links between clock leaves
+2026-12-24,tcc_top,run T9 swap,4e71242,final,0.0480,0,0.0002,0,0,,,,swap stage: 4 branch-cell VT twins (partition pins 10.9 ps) then 40 hold swaps (31 input buffers and 8 scan flops to RVT; clk_partition_tap_2 to SLVT); hold +0.2 ps FF; 1405 s; partition pins 12.2 ps SS / 9.2 ps FF
