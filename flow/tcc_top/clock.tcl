@@ -87,6 +87,73 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# FAR SINKS
+# The tree builder can hang a register far from its leaf buffer: on run T9,
+# tap_tdo, which stands by its port on the south edge, was clocked over
+# 111.6 um of wire with eight TAP flops near y = 112 um, and sign-off read
+# 86.7 ps of clock slew at its pin at TT against 60 ps. The placement
+# estimate of that tree at TT read 92.3 ps there and 81 to 82 ps at six
+# u_tap.dr_q flops 86 to 91 um from their leaf, the only register clock pins
+# over 55 ps. Every register more than far_sink_distance from the buffer that
+# clocks it gets a buffer of its own kind halfway there, one for all such
+# registers of one leaf, ahead of the balancing below, which sees the latency
+# it adds. On run T9's tree this left no register clock pin over 55 ps at TT
+# in the placement estimate (scratch probe).
+set far_sink_distance 80.0
+set far_sinks [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 > $far_sink_distance} {
+      dict lappend far_sinks [$net getName] $iterm
+    }
+  }
+}
+set far_count 0
+dict for {name iterms} $far_sinks {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  set middle [list [expr {($driver_x + $sum_x / $count) / 2000.0}] [expr {($driver_y + $sum_y / $count) / 2000.0}]]
+  set buffer [add_clock_buffer clk_far_sink_$far_count [[[$driver getInst] getMaster] getName] $net $middle]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect [output_net $buffer]
+  }
+  puts "far sinks: [llength $iterms] registers of $name behind [$buffer getName]"
+  incr far_count
+}
+detailed_placement
+estimate_parasitics -placement
+
 # GATED BRANCHES
 # The tree builder leaves the registers behind different clock gates up to
 # 50 ps apart, which scan chains that pass from one gate to the next turn

@@ -120,8 +120,13 @@ Open:
   limit. It appeared with run T9's new placement. A buffer near the flop
   needs routing, which the ECO stage does not finish in a session (its
   first pass covers the die and leaves about 530 M1 and M2 spacing markers,
-  runs T7 and T8). Next: a check after the clock tree that gives any sink
-  far from its driver a buffer of its own, ahead of routing.
+  runs T7 and T8). Commit `CLOCKCOMMIT` adds a step to the top's clock stage
+  that gives every register more than 80 um from its leaf buffer a buffer
+  halfway there; run in a scratch folder on run T9's placement up to the
+  clock tree, it left no register clock pin over 46.3 ps at TT in the
+  placement estimate (`tap_tdo` 27.3 ps, against 92.3 ps before). It has
+  not been routed or signed off: `make` at this commit rebuilds the top from
+  its clock stage, and run T9's databases come from commit `4e71242`.
 - Partition clock pins at the top (`signoff/pending`): 12.2 ps apart at SS,
   9.2 ps at FF on run T9, against 10 ps. They were 1.3 ps apart on the last
   global route and 24.7 ps after detailed routing; why the branches move in
