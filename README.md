@@ -120,7 +120,7 @@ Open:
   limit. It appeared with run T9's new placement. A buffer near the flop
   needs routing, which the ECO stage does not finish in a session (its
   first pass covers the die and leaves about 530 M1 and M2 spacing markers,
-  runs T7 and T8). Commit `CLOCKCOMMIT` adds a step to the top's clock stage
+  runs T7 and T8). Commit `d16028c` adds a step to the top's clock stage
   that gives every register more than 80 um from its leaf buffer a buffer
   halfway there; run in a scratch folder on run T9's placement up to the
   clock tree, it left no register clock pin over 46.3 ps at TT in the
