@@ -56,9 +56,10 @@ The top's sign-off figures (power, slack, areas) are in `runs/signoff.csv`.
 Both levels are routed, with GDS. The partition `tcc_port` signs off. The
 top `tcc_top` does not yet: on run T9 (layout from commit `5b78842`, swap
 stage from `4e71242`; figures below from these runs) `signoff run
-signoff/tcc_top.toml --record` gives **SIGNOFF OPEN** (28 checks passed), with clocks the only failing
-check (one clock pin over the 60 ps clock slew limit at TT, listed in
-`signoff/pending`). Records: `runs/2026-12-24-top-run-t9.rst`,
+signoff/tcc_top.toml --record` gives **SIGNOFF OPEN** (28 checks passed),
+with clocks the only failing check (one clock pin over the 60 ps clock slew limit at TT, listed in
+`signoff/pending`; the sign-off ran on the views of commit `4e71242` with
+the pending rows of `31bd3bc`). Records: `runs/2026-12-24-top-run-t9.rst`,
 `runs/runs.csv`, `runs/signoff.csv`. The RTL is frozen at `24cdf9b`
 (`doc/plan.rst`, "RTL freeze").
 
@@ -107,8 +108,9 @@ Closed:
   `make check_sim` passes (scan shift through every chain at both levels,
   three captures under the test procedure, MBIST through the TAP in 2,664
   core cycles, the four-state reset check on RTL and netlist), `make
-  check_targets` passes against `signoff/pending`, and `make handoff`, `make check_handoff_sdc` (every mode and corner
-  of both levels within 0.0005 ps) and `make check_chains` (both levels)
+  check_targets` passes against `signoff/pending`, and `make handoff`,
+  `make check_handoff_sdc` (every mode and corner of both levels within
+  0.0005 ps) and `make check_chains` (both levels)
   pass.
 
 Open:
@@ -116,8 +118,8 @@ Open:
 - Top clocks (`signoff/pending`): `tap_tdo$_DFF_N_/CLK` has 86.7 ps of
   clock slew at TT against 60 ps. The TAP's output flop stands at the south
   edge by its port, about 110 um from the `tck` buffer that clocks it with
-  eight TAP flops, and nothing in the flow holds clock slew to the 60 ps
-  limit. It appeared with run T9's new placement. A buffer near the flop
+  eight TAP flops, and nothing in run T9's flow held clock slew to the
+  60 ps limit. It appeared with run T9's new placement. A buffer near the flop
   needs routing, which the ECO stage does not finish in a session (its
   first pass covers the die and leaves about 530 M1 and M2 spacing markers,
   runs T7 and T8). Commit `d16028c` adds a step to the top's clock stage
@@ -131,7 +133,8 @@ Open:
   9.2 ps at FF on run T9, against 10 ps. They were 1.3 ps apart on the last
   global route and 24.7 ps after detailed routing; why the branches move in
   detailed routing (18.4 ps on run T7, 0.8 ps on run T8) has not been
-  traced. Top hold at FF is met by only 1.8 ps in sign-off (0.2 ps in the flow's timing), by swaps.
+  traced. Top hold is met by only 1.8 ps in sign-off (0.2 ps at FF in the
+  flow's timing), through swaps.
 - `signoff/pending`: scan-only routed wire is 4.04% of the partition's
   signal wire (run E) and 9.97% of the top's (run T9) against 3%; chain
   ends placed by region have not been tried.
@@ -192,6 +195,6 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 A stage is redone when the content of its inputs changes, not their dates.
 Every OpenROAD stage runs through `scripts/flow/openroad.sh`, which sources
 its script, so that a script edited while a stage runs cannot change that
-run. A clean clone of commit `31bd3bc` with an empty HOME ran `.ci/run` to
-`ci: 6 passed, 0 failed` in 9 min 16 s (later commits change the README
+run. A clean clone of commit `2800efb` with an empty HOME ran `.ci/run` to
+`ci: 6 passed, 0 failed` in 9 min 02 s (later commits change the README
 only).
