@@ -131,9 +131,14 @@ Open:
   its clock stage, and run T9's databases come from commit `4e71242`.
 - Partition clock pins at the top (`signoff/pending`): 12.2 ps apart at SS,
   9.2 ps at FF on run T9, against 10 ps. They were 1.3 ps apart on the last
-  global route and 24.7 ps after detailed routing; why the branches move in
-  detailed routing (18.4 ps on run T7, 0.8 ps on run T8) has not been
-  traced. Top hold is met by only 1.8 ps in sign-off (0.2 ps at FF in the
+  global route and 24.7 ps after detailed routing (18.4 ps on run T7, 0.8
+  ps on run T8). A probe after the run traced it: the trunk's stages are 2
+  to 5 ps faster extracted than estimated (the layer figures are signal-net
+  medians), which leaves `u_port1`'s long branch early, and one trunk wire
+  (`clk_partition_trunk_1_net`) has 9 fF of coupling more than its equal
+  siblings, which holds `u_port2` and `u_port3` back; the hand-built trunk
+  has no non-default rule (`runs/2026-12-24-top-run-t9.rst`). Not yet
+  fixed. Top hold is met by only 1.8 ps in sign-off (0.2 ps at FF in the
   flow's timing), through swaps.
 - `signoff/pending`: scan-only routed wire is 4.04% of the partition's
   signal wire (run E) and 9.97% of the top's (run T9) against 3%; chain
