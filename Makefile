@@ -64,7 +64,8 @@ $(PORT)/3_place.ir: $(PORT)/3_place_ir.stamp
 PORT_VIEW_STAGE ?= 7_final
 PORT_VIEW_FILES := $(PORT)/$(PORT_VIEW_STAGE).odb $(if $(filter 7_final,$(PORT_VIEW_STAGE)),$(PORT)/7_final.spef)
 $(PORT)/abstract.stamp: $(PORT_VIEW_FILES) FORCE
-	@$(STAMP) $@ $(PORT_VIEW_FILES) $(PORT_SDC) $(LIB_OPENROAD) flow/tcc_port/setup.tcl flow/lib/liberty.tcl flow/tcc_port/abstract.tcl \
+	@$(STAMP) $@ $(PORT_VIEW_FILES) $(PORT_SDC) constraints/tcc_top/shared.tcl $(LIB_OPENROAD) flow/tcc_port/setup.tcl flow/lib/liberty.tcl \
+	  flow/tcc_port/abstract.tcl \
 	  $(OPENROAD_VERSION)
 $(PARTITION_VIEWS) &: $(PORT)/abstract.stamp
 	SDC_FILE=$(PORT_SDC) VIEW=lef VIEW_STAGE=$(PORT_VIEW_STAGE) $(OPENROAD) flow/tcc_port/abstract.tcl 2>&1 | tee $(PORT)/abstract_lef.log

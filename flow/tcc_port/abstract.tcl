@@ -73,6 +73,8 @@ proc supply_pins_at_straps {lef} {
 }
 
 set view $env(VIEW)
+# The top's derates, which it applies to the view's delay arcs
+set top_derate_sdc constraints/tcc_top/shared.tcl
 set stage $env(VIEW_STAGE)
 if {$view eq "lef"} {
   read_views $macros
@@ -104,4 +106,67 @@ if {$view eq "lef"} {
   # The kit's cells have a 320 ps limit at every corner (default_max_transition
   # of the SS, TT and FF libraries), and each input pin of the block leads to one
   puts "input pins and buses given a max_transition: [limit_input_transition build/$top/${top}_$view.lib 320]"
+
+  # ARCS FROM THE DERATED TIMING
+  # write_timing_model leaves the clock-gating checks out of the input arcs and
+  # takes no derate inside the block (run T10: bist_mode into u_port3/_39712_
+  # read -5.3 ps flat and +55.7 ps through the view). Each arc is therefore
+  # measured here again with the derates, and only ever made more pessimistic.
+  # Port arrivals count from the edge at clk_core, and the top adds its own
+  # uncertainty.
+  set period [get_property [get_clocks clk_core] period]
+  set data_inputs [all_inputs -no_clocks]
+  set_clock_uncertainty 0 [get_clocks clk_core]
+  set_input_delay -clock clk_core 0 $data_inputs
+
+  # The top derates the view's delay arcs as its own cells, so an output arc
+  # is held to the block's derated clock-to-output divided by the top's
+  # derate. One table serves both checks at a corner: the fast view follows
+  # the earliest output, which hold needs, and the other views the latest.
+  set top_derate_early [sdc_cell_derate $top_derate_sdc early]
+  set top_derate_late [sdc_cell_derate $top_derate_sdc late]
+  puts "top's cell derates from $top_derate_sdc: early $top_derate_early, late $top_derate_late"
+  set load [output_table_load build/$top/${top}_$view.lib]
+  set_load $load [all_outputs]
+
+  # A scalar check is only right at the slew it was measured at, and a pin
+  # driven from across the top arrives slow (bist_mode of u_port3 at SS: the
+  # first buffer behind it took 52 ps flat against 12 ps at an ideal edge).
+  # The checks are therefore tables over the pin's slew, up to its limit.
+  set slews {0 40 80 160 320}
+  set arcs {}
+  foreach slew $slews {
+    set_input_transition $slew $data_inputs
+    foreach port $data_inputs {
+      set name [get_full_name $port]
+      foreach rf {rise fall} {
+        set worst [worst_path -${rf}_from $port -path_delay max]
+        if {$worst ne ""} {
+          dict lappend arcs [list $name setup_rising $rf] [expr {$period - [lindex $worst 0]}]
+        }
+        set worst [worst_path -${rf}_from $port -path_delay min]
+        if {$worst ne ""} {
+          dict lappend arcs [list $name hold_rising $rf] [expr {-[lindex $worst 0]}]
+        }
+      }
+    }
+  }
+  set_input_transition 0 $data_inputs
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      if {$view eq "fast"} {
+        set worst [worst_path -rise_from [get_clocks clk_core] -${rf}_to $port -path_delay min]
+        set factor $top_derate_early
+      } else {
+        set worst [worst_path -rise_from [get_clocks clk_core] -${rf}_to $port -path_delay max]
+        set factor $top_derate_late
+      }
+      if {$worst ne ""} {
+        dict set arcs [list $name rising_edge $rf] [expr {[lindex $worst 1] / $factor}]
+      }
+    }
+  }
+  set direction [expr {$view eq "fast" ? "down" : "up"}]
+  puts "arcs corrected from the derated timing: [correct_arcs build/$top/${top}_$view.lib $arcs $direction $slews]"
 }
