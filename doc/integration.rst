@@ -135,6 +135,23 @@ check hold these pins as they hold the top's own cells. An integrator who
 reads the views holds the same limit. ``test_mode`` has no load inside the
 block; its pin carries the limit too.
 
+The views' arcs are measured again after ``write_timing_model``, in the same
+session (``flow/tcc_port/abstract.tcl``, commit ``b623eb3``).
+``write_timing_model`` gives each input check as one value at an ideal edge,
+leaves the clock-gating checks out, takes no derate inside the block, and
+writes one clock-to-output table per corner close to the latest path. With
+clock uncertainty and input delays at 0, each input's worst path over all
+endpoints, clock-gating checks included, is timed with the SDC's derates at
+pin slews of 0, 40, 80, 160 and 320 ps, and its setup and hold checks become
+tables over that slew, never below the old value. Each output's table is
+moved so that its first point is the earliest (fast view) or latest (slow and
+typical views) derated clock-to-output, divided by the top's own cell derate,
+which the top applies to the view again. Setup at FF through the fast view
+can therefore be optimistic by up to the early-late spread of an output; hold
+at FF and setup at SS are not. Read on run T10's top, both interface paths
+that flat timing failed read 1 to 3 ps more pessimistically through these
+views than flat (``runs/2026-12-24-view-arcs-study.rst``).
+
 Power grid, supply pins and bumps
 ---------------------------------
 

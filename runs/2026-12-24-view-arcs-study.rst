@@ -77,3 +77,73 @@ optimistic by up to the early-late spread, about 14 ps, against more than
 280 ps of margin), leaves the clock pin's slew ideal and the transition
 tables untouched, and raises every input's hold value by 8 to 23 ps, which
 may cost the top hold buffers it does not need.
+
+In the flow
+-----------
+
+Commit ``b623eb3`` carries the prototype into ``flow/tcc_port/abstract.tcl``
+and ``flow/lib/liberty.tcl`` for all three views, with the top's early and
+late cell derates read from its SDC (``constraints/tcc_top/shared.tcl``, an
+error unless it gives exactly one of each) in place of the constants. The
+views of run E's routed partition were written again, one corner a session:
+832 arcs corrected in the slow and typical views, 1,620 in the fast view,
+106 to 133 s a view (``make abstract``).
+
+Read on run T10's routed top (a copy of its final database and SPEF) with
+the new views, one corner a session and each mode's own SDC
+(``/tmp`` probe script, not committed), against ``make check_flat`` on the
+same netlists (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS, views
+     - setup SS, flat
+     - hold FF, views
+     - hold FF, flat
+     - hold FF TNS, views
+     - hold FF TNS, flat
+   * - func
+     - -8.2
+     - -5.3
+     - -8.5
+     - -7.1
+     - -239.7
+     - -138.9
+   * - shift
+     - +568.5
+     - +568.5
+     - -8.5
+     - -7.1
+     - -239.7
+     - -135.6
+   * - capture
+     - -8.2
+     - -5.3
+     - -8.5
+     - -7.1
+     - -239.7
+     - -138.9
+   * - mbist
+     - -1.6
+     - +1.3
+     - -8.5
+     - -7.1
+     - -239.7
+     - -138.9
+   * - jtag
+     - -8.2
+     - -5.3
+     - -8.5
+     - -7.1
+     - -239.7
+     - -138.9
+
+Every mode now reads the two interface paths at least as badly through the
+views as flat timing does, so the top's own repair sees them. Hold at SS
+stays optimistic through the views (func +14.6 against +13.3 flat; shift
++22.1 against +13.3), with margin. Setup at FF can be optimistic by up to the
+early-late spread of an output, since the fast view's single output table
+follows the earliest path; on this top it read +281.6 against +395.7 flat.
+The top is rebuilt on these views from its floorplan in run T11.

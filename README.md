@@ -28,8 +28,8 @@ and commit that gave it.
 | March C- on every macro | at most 4,000 cycles | 1,282 (partition), 2,673 for all 50 through the TAP (2,664 on the final netlist, `make check_sim`) | as above |
 | partition setup, every mode, SS | at least 0 | +2.0 ps | partition sign-off, run E (rebuilt at `5b78842`), `runs/signoff.csv`; `--release` PASS at `a4a8af3` |
 | partition hold, every mode, FF | at least 0 | +1.4 ps | as above |
-| top setup, every mode, SS | at least 0 | +19.6 ps (flat timing: -5.3 ps, pending) | top sign-off, run T10 (layout `c14f3ec`, swap stage `b31cdbb`), `runs/signoff.csv` at `a4a8af3` |
-| top hold, every mode | at least 0 | +0.3 ps (FF; flat timing: -7.1 ps, pending) | as above |
+| top setup, every mode, SS | at least 0 | +19.6 ps through the views it was closed with; -8.2 ps through the corrected views of `b623eb3` (flat timing: -5.3 ps); pending `tcc_top:slack` | top sign-off, run T10 (layout `c14f3ec`, swap stage `b31cdbb`), `runs/signoff.csv` at `a4a8af3`; corrected views: `signoff run signoff/tcc_top.toml --only timing`, session 12 |
+| top hold, every mode | at least 0 | +0.3 ps (FF) through the old views; -8.5 ps at FF, 90 endpoints, through the corrected views (flat timing: -7.1 ps); pending `tcc_top:slack` | as above |
 | top slew at every pin, SS | at most 320 ps | none over (worst 261.4 ps) | as above |
 | top clock slew, TT | at most 60 ps | 44.4 ps at most (`u_tap.u_sync_done.meta_q`) | as above |
 | top IR drop, traffic | at most 1.9% | 0.66% VDD, 0.97% VSS, fed at the bumps (292.4 mW) | as above |
@@ -53,14 +53,19 @@ The top's sign-off figures (power, slack, areas) are in `runs/signoff.csv`.
 
 ## Status
 
-Both levels are routed, with GDS, and both sign off. On run T10 (layout of
-commit `c14f3ec`, swap stage of `b31cdbb`) `signoff run
-signoff/tcc_top.toml --record` gives **SIGNOFF PASS** (29 checks), and the
-release bars pass too (`--release`, 30 checks); `tcc_port` gives SIGNOFF
-PASS on run E's block, with `--release` as well. Our own flat timing across
-both levels does not pass on run T10 (below), so release 1.0 is not made.
-Records: `runs/2026-12-24-top-run-t10.rst`, `runs/runs.csv`,
-`runs/signoff.csv`. The RTL is frozen at `24cdf9b` (`doc/plan.rst`, "RTL
+Both levels are routed, with GDS. `tcc_port` gives SIGNOFF PASS on run E's
+block, with `--release` as well. On run T10 (layout of commit `c14f3ec`,
+swap stage of `b31cdbb`) `signoff run signoff/tcc_top.toml --record` gave
+**SIGNOFF PASS** (29 checks, `--release` 30) through the partition views of
+that time. Those views hid two interface misses that our own flat timing
+found. Since commit `b623eb3` the views are measured again from the derated
+timing, and through them sign-off of run T10 fails on slack alone (setup
+-8.2 ps at SS, hold -8.5 ps at FF; pending row `tcc_top:slack`), 1 to 3 ps
+worse than flat timing. The top has not yet been rebuilt on the corrected
+views: run T11 stopped in its first global-route session
+(`runs/2026-12-24-top-run-t11.rst`). Release 1.0 is not made. Records:
+`runs/2026-12-24-top-run-t10.rst`, `runs/2026-12-24-top-run-t11.rst`,
+`runs/2026-12-24-view-arcs-study.rst`, `runs/runs.csv`, `runs/signoff.csv`. The RTL is frozen at `24cdf9b` (`doc/plan.rst`, "RTL
 freeze").
 
 <img src="doc/images/tcc_port_route.png" alt="tcc_port after routing" width="480">
@@ -70,8 +75,8 @@ Closed:
 - `tcc_port` from synthesis to GDS: SIGNOFF PASS (29 checks with
   `--release`), setup +2.0 ps, hold +1.4 ps, 65.6 mW; the parallel MBIST
   configuration (`signoff/tcc_port_mbist.toml`) also passes, 73.7 mW.
-- `tcc_top`: SIGNOFF PASS on run T10, setup +19.6 ps at SS, hold +0.3 ps
-  at FF in every mode, no pin over the slew limit, clock slew at most
+- `tcc_top` on run T10 through the views of its time (before `b623eb3`):
+  SIGNOFF PASS, setup +19.6 ps at SS, hold +0.3 ps at FF in every mode, no pin over the slew limit, clock slew at most
   44.4 ps at TT, DRC and LVS clean, drop 0.66% VDD and 0.97% VSS fed at
   the bumps (292.4 mW), and 0.60% and 1.05% in parallel MBIST (316.0 mW).
 - Run T9's open clock pin (`tap_tdo`, 86.7 ps at TT): the clock stage gives
@@ -100,21 +105,32 @@ Closed:
 
 Open:
 
-- Flat timing (`make check_flat`, `signoff/pending` row `flat_timing`):
-  -5.3 ps setup at SS from the top's `bist_mode` register into the clock
-  gate `u_port3/_39712_`, and -7.1 ps hold at FF from `u_port0`'s context
-  outputs into the log buffer (TNS -138.9 ps), in every mode. Sign-off
-  reads the partition through its timing views, and `write_timing_model`
-  makes them optimistic here: the input checks are single values at an
-  ideal edge, without the clock-gating checks (for `bist_mode` the gate's
-  path has 43 ps less slack than the worst register path, and the top's
-  slow edge adds about 40 ps), and each corner has one clock-to-output
-  table, close to the latest path (197.9 ps in the fast view against
-  180.4 ps flat). Run T10's faster partition trunk moved both paths 28 ps
-  against the top. A prototype that corrects the views after
-  `write_timing_model` reads both paths 1 to 3 ps more pessimistically than
-  flat on run T10's top (`runs/2026-12-24-view-arcs-study.rst`); it is not
-  in the flow, and the top has not been built on it.
+- Flat timing and the top's slack (`signoff/pending` rows `flat_timing` and
+  `tcc_top:slack`). On run T10, `make check_flat` reads -5.3 ps setup at SS
+  from the top's `bist_mode` register into the clock gate
+  `u_port3/_39712_`, and -7.1 ps hold at FF from `u_port0`'s context
+  outputs into the log buffer (TNS -138.9 ps), in every mode. The cause was
+  in the partition's timing views: `write_timing_model` gives the input
+  checks as single values at an ideal edge, without the clock-gating
+  checks, and one clock-to-output table per corner close to the latest
+  path. `flow/tcc_port/abstract.tcl` now measures every input check again
+  over all endpoints, gating checks included, with the SDC's derates at
+  five pin slews, and moves each output table to the earliest (fast view)
+  or latest derated clock-to-output (`b623eb3`). Sign-off of run T10
+  through these views (`--only timing`) reads setup -8.2 ps at SS (-1.6 ps
+  in mbist, into `u_port3/rst_core_n`) and hold -8.5 ps at FF (90
+  endpoints, TNS -239.7 ps): both paths 1 to 3 ps worse than flat, so the
+  top's own repairs now see them.
+- Run T11, the top on the corrected views, stopped in its first
+  global-route session: after the slew repair resized a register on the
+  leaf net that feeds the far-sink buffer `clk_far_sink_0`, that net's
+  estimate no longer followed its route (146 ps instead of 14 ps of wire at
+  FF), hold read -117.8 ps behind it, and hold repair made no progress in
+  46 minutes. The route step now repairs hold first, on the global routes'
+  parasitics, then slew and setup (`flow/tcc_top/route.tcl`); that order
+  was tried on run T11's clock-stage database, and the figures are in the
+  run record. A detailed route and sign-off on the corrected views are the
+  next step.
 - `signoff/pending`: scan-only routed wire is 4.04% of the partition's
   signal wire (run E) and 9.97% of the top's (run T10) against 3%. Three
   attempts were weighed (`runs/2026-12-24-scan-ends-study.rst`): chain ends
@@ -123,7 +139,7 @@ Open:
   placement alone (run T2) exceed the hold-buffer budget.
 - The ECO stage still does not finish its routing (runs T7 and T8); the top
   is closed by threshold-voltage swaps, without routing.
-- Release 1.0 waits for flat timing. `make signoff` has not been timed from
+- Release 1.0 waits for the top on the corrected views. `make signoff` has not been timed from
   an empty build folder.
 - Weaknesses: the flow's own SDCs source `/opt/signoff/sdc.tcl`
   (`at_mean_arrival`; the hand-off SDCs resolve it to numbers); margins are
