@@ -43,3 +43,7 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-24,tcc_top,run T10 global route,c14f3ec,global route,0.0232,0,0.0100,0,,,,,third global route (detail step); clock stage with far-sink buffers (tap_tdo and six u_tap.dr_q flops) and the partition trunk and branch nets at double spacing; hold buffers 9.25% (7707 cells); partition pins 0.9 ps apart
 2026-12-24,tcc_top,run T10 detailed route,c14f3ec,detailed route,0.0196,0,-0.0081,0,0,,,,extracted; 0 router violations in 58 min 24 s of the router (detail step 3622 s); partition pins 5.9 ps SS / 6.0 ps FF apart; TT clock slew at most 45.2 ps
 2026-12-24,tcc_top,run T10 swap,b31cdbb,final,0.0196,0,0.0003,0,0,,,,swap stage: 2 branch-cell VT twins (partition pins 4.2 ps SS / 4.3 ps FF); 8 launching flops to RVT; TAP inputs timed from each corner's own reference and 20 tck capture-path buffers to SLVT (u_tap.state_q[3] -13.3 -> +1.0 ps FF); 942 s; sign-off PASS, hold +0.3 ps
+2026-12-24,tcc_top,run T11 clock stage,b623eb3,cts,-0.0435,-0.0604,-0.0096,,,,,,first top on the corrected partition views; partition pins 1.5 ps SS / 2.7 ps FF; misses are the paths into the partitions' inputs (u_reset_sync.sync_q and bist_mode into u_port3); hold buffers 3.84%
+2026-12-24,tcc_top,run T11 global route,b623eb3,global route,0.0004,0,-0.0195,0,,,,,before repair; after the slew repair resized bist_results[104] the leaf net to clk_far_sink_0 read 146 ps of wire (estimate artefact) and hold repair started at -117.8 ps and made no progress in 46 min; stopped
+2026-12-24,tcc_top,run T10 on corrected views,b623eb3,final,-0.0082,-0.0099,-0.0085,0,,,,,signoff run --only timing on run T10's final databases with the views of b623eb3: slack FAIL (setup bist_mode into u_port3 SS; mbist -1.6 ps into u_port3/rst_core_n; hold ctx_data into the log buffer FF 90 endpoints TNS -239.7 ps); flat timing -5.3 / -7.1 ps
+2026-12-24,tcc_top,run T11 hold first (scratch),b623eb3,global route,0.0086,0,0.0081,0,,,,,route step with hold repaired before slew and setup in both repair sessions; first session hold repair from -19.5 ps to the 15 ps margin in about 19 min; second global route before its repairs: setup +8.6 SS, hold +22.0 SS / +8.1 FF; hold buffers 8939 cells 10.59% against 10%

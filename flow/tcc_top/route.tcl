@@ -63,6 +63,20 @@ if {$step eq "global"} {
   # The cells that repair adds are placed but not routed, so they count at
   # the next global route.
   set before_repair [instance_names]
+  # Hold read +1.9 ps FF on run T7's second global route after a repair with
+  # 5 ps of margin, and -5.0 ps at sign-off on 23 endpoints: detailed
+  # routing takes about 7 ps. The margin here covers that, at the cost of
+  # hold buffers (3.0% of the top's cell area on run T7, against 10%).
+  # Hold is repaired first, on the global routes' parasitics. A cell that
+  # the slew or setup repair resizes puts each of its nets, its clock net
+  # too, on an estimate that no longer follows the route: on run T11 a
+  # resized register on a leaf net made the wire to the far-sink buffer
+  # clk_far_sink_0 read 146 ps instead of 14 ps at FF, hold -117.8 ps
+  # behind it, and hold repair after the other repairs made no progress in
+  # 46 minutes (runs/2026-12-24-top-run-t11.rst).
+  if {[catch {repair_timing -hold -hold_margin 15} message]} {
+    append_report $report "hold repair stopped: $message"
+  }
   # Detailed routes came out longer than the global ones: 38 input pins were
   # over the 320 ps slew limit at SS after routing, by up to 19% (run T4),
   # with none over at this stage. A margin of 20% still left 22 pins over,
@@ -71,13 +85,6 @@ if {$step eq "global"} {
   # is therefore 40%.
   repair_design -slew_margin 40
   repair_timing -setup -repair_tns 100 -max_passes 10
-  # Hold read +1.9 ps FF on run T7's second global route after a repair with
-  # 5 ps of margin, and -5.0 ps at sign-off on 23 endpoints: detailed
-  # routing takes about 7 ps. The margin here covers that, at the cost of
-  # hold buffers (3.0% of the top's cell area on run T7, against 10%).
-  if {[catch {repair_timing -hold -hold_margin 15} message]} {
-    append_report $report "hold repair stopped: $message"
-  }
   lassign [added_area $before_repair] added_count added_area
   append_report $report [format "cells added at global route %d, %.1f um2" $added_count $added_area]
   report_hold_buffers $report
@@ -112,14 +119,16 @@ if {$step eq "global"} {
   # the repair's margin, and four pins over the 320 ps limit remained after
   # detailed routing (429.6 ps at the worst, on a 172 um M3 wire in the east
   # channel from a partition's output). Slew is therefore repaired again on
-  # these routes, and hold after it, since faster edges shorten hold paths.
+  # these routes. Hold is repaired first here too, on these routes'
+  # parasitics (see the first session), and the 15 ps margin covers the
+  # faster edges that the slew repair after it gives.
   append_report $report "$step: pins over their slew limit before repair [sta::max_slew_violation_count]"
   set before_repair [instance_names]
-  repair_design -slew_margin 40
-  repair_timing -setup -repair_tns 100 -max_passes 10
   if {[catch {repair_timing -hold -hold_margin 15} message]} {
     append_report $report "hold repair stopped: $message"
   }
+  repair_design -slew_margin 40
+  repair_timing -setup -repair_tns 100 -max_passes 10
   lassign [added_area $before_repair] added_count added_area
   append_report $report [format "cells added at the second global route %d, %.1f um2" $added_count $added_area]
   report_hold_buffers $report

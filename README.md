@@ -127,10 +127,12 @@ Open:
   estimate no longer followed its route (146 ps instead of 14 ps of wire at
   FF), hold read -117.8 ps behind it, and hold repair made no progress in
   46 minutes. The route step now repairs hold first, on the global routes'
-  parasitics, then slew and setup (`flow/tcc_top/route.tcl`); that order
-  was tried on run T11's clock-stage database, and the figures are in the
-  run record. A detailed route and sign-off on the corrected views are the
-  next step.
+  parasitics, then slew and setup (`flow/tcc_top/route.tcl`). Tried on
+  run T11's clock-stage database through both repair sessions, hold repair
+  ran its usual course, and the second global route read setup +8.6 ps at
+  SS and hold +8.1 ps at FF before its repairs, but the hold buffers came
+  to 10.59% of cell area against 10% (run T10: 9.25%). That, then a
+  detailed route and sign-off on the corrected views, are the next step.
 - `signoff/pending`: scan-only routed wire is 4.04% of the partition's
   signal wire (run E) and 9.97% of the top's (run T10) against 3%. Three
   attempts were weighed (`runs/2026-12-24-scan-ends-study.rst`): chain ends
@@ -173,7 +175,7 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 | `make ci` | the test command, which `.ci/run` calls: function checks, coverage and mutants of both levels, the flow through placement of `tcc_port` and the top's synthesis, the early constraint checks and the partition's floorplan check |
 | `make` | both levels from the RTL to their routed databases and GDS, with the partition's views |
 | `make signoff` | both levels built, then `signoff run --record` on the partition, its parallel MBIST configuration and the top, and the top's drop in the parallel MBIST scenario (`SIGNOFF_CORES`, default 12) |
-| `make build/tcc_top/6_slew.odb` | the top's second global route: slew, setup and hold repaired again on the routes that detailed routing follows (the first, `6_global.odb`, repairs after the clock tree; the detail step, `6_route.odb`, routes globally a third time) |
+| `make build/tcc_top/6_slew.odb` | the top's second global route: hold, then slew and setup, repaired again on the routes that detailed routing follows (the first, `6_global.odb`, repairs after the clock tree; the detail step, `6_route.odb`, routes globally a third time) |
 | `make build/tcc_top/7_final.gds` | the top's final views and GDS from the swap stage (`build/tcc_top/6_swap.odb`), which balances the partition clock pins and mends the last hold misses of the routed top by threshold-voltage swaps, without routing; `TOP_FINAL_FROM=6_eco` takes the ECO stage instead, whose routing does not finish in a session, and `TOP_FINAL_FROM=6_route` the routed database as it is |
 | `make rc_correlation` | the per-layer wire resistance and capacitance that the top's global-route estimates use (`flow/tcc_top/layer_rc.tcl`), from the routed top's DEF and extraction (`RC_NOTE` names the run) |
 | `make tcc_port_back` | the partition from synthesis to its routed, extracted database and GDS (`build/tcc_port/7_final.*`) |
