@@ -114,8 +114,37 @@ corrected views give sign-off what flat timing sees, 1 to 3 ps worse.
 Next
 ----
 
-* Bring the hold buffers under 10%: find which endpoints take them (the
-  shift paths' SI pins lead the list) and whether the margin they get is
-  needed there; then route in detail, swap, and sign off.
+* Bring the hold buffers under 10%, then route in detail, swap, and sign
+  off. Each hold buffer was followed forward to the first cell that is not
+  a hold buffer (scratch probe on the second global route's databases; a
+  chain counts once per buffer):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - first load
+       - run T11, hold first
+       - run T10
+     * - register SI (scan shift)
+       - 4,586
+       - 4,629
+     * - register D
+       - 2,347
+       - 1,991
+     * - BUFx2 input
+       - 943
+       - 541
+     * - partition ``desc_data`` pins
+       - 159
+       - 0
+     * - other cells and pins
+       - the rest
+       - the rest
+
+  The growth is at register D pins, at buffers, and at the partitions'
+  descriptor inputs, whose hold checks the corrected views raised; the scan
+  shift paths hold about half of all hold buffers at both runs, and are the
+  place to look for the 0.6 points (the 15 ps margin, or chains that cross
+  clock-gate groups at skew).
 * Whether the estimate artefact added hold buffers on run T10 has not been
   checked.
