@@ -141,7 +141,9 @@ Open:
   placement alone (run T2) exceed the hold-buffer budget.
 - The ECO stage still does not finish its routing (runs T7 and T8); the top
   is closed by threshold-voltage swaps, without routing.
-- Release 1.0 waits for the top on the corrected views. `make signoff` has not been timed from
+- Release 1.0 waits for the top on the corrected views. `make handoff`,
+  `make check_flat` and the partition's Liberty in the hand-off folder have
+  not been rebuilt since the views changed (`b623eb3`). `make signoff` has not been timed from
   an empty build folder.
 - Weaknesses: the flow's own SDCs source `/opt/signoff/sdc.tcl`
   (`at_mean_arrival`; the hand-off SDCs resolve it to numbers); margins are
