@@ -81,8 +81,11 @@ route step as the flow runs them, 14 threads):
   hold paths at the partitions' outputs, and the 15 ps margin applies to
   every endpoint, the scan shift paths included. This is not yet settled.
 
-Detailed routing, the swap stage and sign-off on the corrected views were
-not run in the session (the route alone takes about an hour).
+``make build/tcc_top/6_slew.odb`` at commit ``57cab4f`` then rebuilt the
+top from its floorplan through both sessions and gave the same figures to
+the digit (clock stage 217 s, second session 51 s). Detailed routing, the
+swap stage and sign-off on the corrected views were not run in the session
+(the route alone takes about an hour).
 
 Sign-off of run T10 with the corrected views
 --------------------------------------------
