@@ -576,9 +576,7 @@ report_stage_timing tree $report
 # Hold is repaired with both corners loaded. The margin covers the few
 # picoseconds that hold inside a partition loses in flat timing.
 repair_timing -setup -repair_tns 100 -max_passes 10
-if {[catch {repair_timing -hold -hold_margin 5} message]} {
-  append_report $report "hold repair stopped: $message"
-}
+repair_hold_with_delay_cells 5 $report
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -53,12 +53,26 @@ if {$overflow > 0} {
 set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_macros $partition]]
 append_report $report [format "%s: partition pins spread %.1f ps" $step [pin_spread $partitions $clock_port]]
 
-if {$step eq "global"} {
-  set routed_latency [dict create]
-  foreach corner {slow fast} {
-    dict set routed_latency $corner [partition_latencies $partitions $clock_port $corner]
-  }
+# The partition pins' latencies on these routes, for the balancing after the
+# repairs of the first two sessions
+set routed_latency [dict create]
+foreach corner {slow fast} {
+  dict set routed_latency $corner [partition_latencies $partitions $clock_port $corner]
+}
 
+# Each branch's cells are balanced on the placement estimate, each pin
+# corrected by the difference that these routes showed, and held again.
+proc balance_partition_pins_on_routes {step report partitions clock_port routed_latency} {
+  lassign [rebalance_partition_pins $partitions $clock_port $routed_latency] balanced_spread offsets branch_cells
+  append_report $report [format "%s: partition pins balanced again to %.1f ps, routed less estimated %s ps slow" \
+    $step $balanced_spread [join [lmap offset [dict get $offsets slow] {format %.1f $offset}] " "]]
+  global_connect
+  foreach inst [concat {*}[dict values $branch_cells]] {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+if {$step eq "global"} {
   # REPAIR ON GLOBAL ROUTES
   # The cells that repair adds are placed but not routed, so they count at
   # the next global route.
@@ -74,9 +88,7 @@ if {$step eq "global"} {
   # clk_far_sink_0 read 146 ps instead of 14 ps at FF, hold -117.8 ps
   # behind it, and hold repair after the other repairs made no progress in
   # 46 minutes (runs/2026-12-24-top-run-t11.rst).
-  if {[catch {repair_timing -hold -hold_margin 15} message]} {
-    append_report $report "hold repair stopped: $message"
-  }
+  repair_hold_with_delay_cells 15 $report
   # Detailed routes came out longer than the global ones: 38 input pins were
   # over the 320 ps slew limit at SS after routing, by up to 19% (run T4),
   # with none over at this stage. A margin of 20% still left 22 pins over,
@@ -96,13 +108,7 @@ if {$step eq "global"} {
   # corrected by the difference that the global routes showed. This comes
   # after the repairs, which stop on the parasitics that resizing leaves
   # behind (EST-0104).
-  lassign [rebalance_partition_pins $partitions $clock_port $routed_latency] balanced_spread offsets branch_cells
-  append_report $report [format "global: partition pins balanced again to %.1f ps, routed less estimated %s ps slow" \
-    $balanced_spread [join [lmap offset [dict get $offsets slow] {format %.1f $offset}] " "]]
-  global_connect
-  foreach inst [concat {*}[dict values $branch_cells]] {
-    set_dont_touch [get_cells [$inst getName]]
-  }
+  balance_partition_pins_on_routes $step $report $partitions $clock_port $routed_latency
 
   # LEGALIZE
   detailed_placement
@@ -124,14 +130,19 @@ if {$step eq "global"} {
   # faster edges that the slew repair after it gives.
   append_report $report "$step: pins over their slew limit before repair [sta::max_slew_violation_count]"
   set before_repair [instance_names]
-  if {[catch {repair_timing -hold -hold_margin 15} message]} {
-    append_report $report "hold repair stopped: $message"
-  }
+  repair_hold_with_delay_cells 15 $report
   repair_design -slew_margin 40
   repair_timing -setup -repair_tns 100 -max_passes 10
   lassign [added_area $before_repair] added_count added_area
   append_report $report [format "cells added at the second global route %d, %.1f um2" $added_count $added_area]
   report_hold_buffers $report
+
+  # PARTITION PINS ON THESE ROUTES
+  # The first session's balancing holds on its own routes only: run T12's
+  # second global route read the pins 8.7 ps apart after 2.8 ps at the end
+  # of the first session, as the branches were routed again. They are
+  # balanced again here, on the routes that detailed routing follows.
+  balance_partition_pins_on_routes $step $report $partitions $clock_port $routed_latency
 
   # LEGALIZE
   detailed_placement
