@@ -60,6 +60,25 @@ foreach corner {slow fast} {
   dict set routed_latency $corner [partition_latencies $partitions $clock_port $corner]
 }
 
+# The figures that flow/tcc_top/layer_rc.tcl gives each layer, as
+# {resistance capacitance}
+proc read_layer_rc {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set figures [dict create]
+  foreach {match layer resistance capacitance} [regexp -all -inline \
+      {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+    dict set figures $layer [list $resistance $capacitance]
+  }
+  foreach layer {M3 M4 M5 M6} {
+    if {![dict exists $figures $layer]} {
+      error "$path gives no figures for $layer"
+    }
+  }
+  return $figures
+}
+
 # Each branch's cells are balanced on the placement estimate, each pin
 # corrected by the difference that these routes showed, and held again.
 proc balance_partition_pins_on_routes {step report partitions clock_port routed_latency} {
@@ -131,7 +150,25 @@ if {$step eq "global"} {
   append_report $report "$step: pins over their slew limit before repair [sta::max_slew_violation_count]"
   set before_repair [instance_names]
   repair_hold_with_delay_cells 15 $report
+  # The detail step routes globally once more, and its router may move a run
+  # to another layer of the same direction. On run T12 the 139 um vertical
+  # runs of net6933 and net7093 in the east channel lay on M5 in this
+  # session's routes and on M3 in the detail step's, and place6932/A read
+  # 343 ps at SS against the 320 ps limit after detailed routing, the only
+  # pin over it. Slew is therefore repaired here as if every M5 run lay on M3
+  # and every M6 run on M4, the slower layer of each direction in the strip
+  # and the channels. M7, the only layer over the partitions, keeps its own
+  # figures.
+  set layer_rc [read_layer_rc flow/tcc_top/layer_rc.tcl]
+  foreach {layer slower} {M5 M3 M6 M4} {
+    lassign [dict get $layer_rc $slower] resistance capacitance
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  estimate_parasitics -global_routing
+  append_report $report "$step: pins over their slew limit with M5 and M6 taken as M3 and M4 [sta::max_slew_violation_count]"
   repair_design -slew_margin 40
+  source flow/tcc_top/layer_rc.tcl
+  estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100 -max_passes 10
   lassign [added_area $before_repair] added_count added_area
   append_report $report [format "cells added at the second global route %d, %.1f um2" $added_count $added_area]
