@@ -9,8 +9,12 @@ set_thread_count 4
 # path takes the slower RVT twin of its LVT or SLVT master, whose layout and
 # pins are the same, so the wires stay as they are. The ECO stage, which
 # buffers, did not finish its routing in a session (runs T7 and T8).
-read_views $macros
-read_partition $partition $partition_dir
+# Sign-off times hold at SS, TT and FF, so the typical corner is loaded too:
+# on run T12 its only hold miss was at TT, from tap_tms into
+# u_tap.state_q[3] (-5.7 ps), where SS and FF were met.
+set corners {slow typical fast}
+read_views $macros $corners
+read_partition $partition $partition_dir $corners
 open_built_stage $stage_dir/6_route.odb $sdc_file ""
 set report $stage_dir/6_swap.rpt
 file delete $report
@@ -19,7 +23,7 @@ rename_nets_named_as_cells $report
 # replace_cell drops the parasitics of the cell's nets, so the extraction is
 # read again after each swap
 proc read_extraction {} {
-  foreach corner {slow fast} {
+  foreach corner $::corners {
     read_spef -corner $corner $::stage_dir/6_route.spef
   }
 }
@@ -185,7 +189,7 @@ proc hold_slack {pin} {
   return [get_property $pin slack_min]
 }
 proc worst_hold {} {
-  return [expr {min([worst slow min], [worst fast min])}]
+  return [tcl::mathfunc::min {*}[lmap corner $::corners {worst $corner min}]]
 }
 
 # One endpoint a round, the worst at the corner named, until it is met or no
@@ -264,6 +268,112 @@ proc mend_hold {corner depth} {
     }
   }
 }
+# REGISTER ARRIVALS
+# The requirements keep every register's clock within 5% of the period of
+# its clock's mean arrival. On run T12 the MBIST result registers on two
+# leaf buffers of clk_core arrived up to 56.7 ps before the mean at SS,
+# against 55.6 ps. A leaf buffer with a register beyond the window takes its
+# RVT twin where the register is early, or its SLVT twin where it is late;
+# the twins share layout and pins, so no wire changes. A swap stands where
+# the registers come nearer the mean, no hold at any corner gets worse below
+# 0 and setup at SS holds.
+proc arrival_offsets {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [sta::time_sta_ui [dict get $means $corner]]
+  set offsets [dict create]
+  dict for {pin by_corner} $pins {
+    if {[dict exists $by_corner $corner]} {
+      dict set offsets $pin [expr {[sta::time_sta_ui [dict get $by_corner $corner]] - $mean}]
+    }
+  }
+  return $offsets
+}
+# The most that a register lies beyond the window, and how many lie beyond
+# it, at SS and FF
+proc arrival_excess {clock window} {
+  set excess 0.0
+  set outside 0
+  foreach corner {slow fast} {
+    dict for {pin offset} [arrival_offsets $clock $corner] {
+      set excess [expr {max($excess, abs($offset) - $window)}]
+      if {abs($offset) > $window} {
+        incr outside
+      }
+    }
+  }
+  return [list $excess $outside]
+}
+# How far the registers of one leaf buffer reach beyond the window, at SS or FF
+proc leaf_excess {clock window leaf_name} {
+  set excess -1e9
+  foreach corner {slow fast} {
+    dict for {pin offset} [arrival_offsets $clock $corner] {
+      set leaf [leaf_buffer $pin]
+      if {$leaf ne "" && [$leaf getName] eq $leaf_name} {
+        set excess [expr {max($excess, abs($offset) - $window)}]
+      }
+    }
+  }
+  return $excess
+}
+proc leaf_buffer {pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+}
+set window [expr {0.05 * [get_property [get_clocks $clock_port] period]}]
+lassign [arrival_excess $clock_port $window] excess outside
+append_report $report [format "%s registers beyond %.1f ps of the mean: %d, by %.1f ps at most" $clock_port $window $outside $excess]
+set leaves [dict create]
+foreach corner {slow fast} {
+  dict for {pin offset} [arrival_offsets $clock_port $corner] {
+    if {abs($offset) > $window} {
+      set leaf [leaf_buffer $pin]
+      if {$leaf ne "" && [regexp {^BUF} [[$leaf getMaster] getName]]} {
+        dict set leaves [$leaf getName] [expr {$offset < 0 ? "early" : "late"}]
+      }
+    }
+  }
+}
+dict for {name side} $leaves {
+  set inst [[ord::get_db_block] findInst $name]
+  set twin [expr {$side eq "early" ? [rvt_twin $inst] : [slvt_twin $inst]}]
+  if {$twin eq ""} {
+    append_report $report "$name: its registers are $side and it has no twin to take"
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set setup [worst slow max]
+  set hold [worst_hold]
+  set own [leaf_excess $clock_port $window $name]
+  replace_cell $name $twin
+  read_extraction
+  set new_own [leaf_excess $clock_port $window $name]
+  lassign [arrival_excess $clock_port $window] new_excess new_outside
+  set new_setup [worst slow max]
+  set new_hold [worst_hold]
+  # A leaf's own registers must come nearer the mean, and fewer registers lie
+  # beyond the window. Moving some registers moves the mean a little, so the
+  # worst of the others may move by a fraction of a picosecond.
+  if {$new_own < $own - 0.05 && $new_outside < $outside && $new_hold >= min(0.0, $hold) - 0.001 \
+      && $new_setup >= min(0.0, $setup)} {
+    append_report $report [format "%s %s to %s (%s registers): its registers beyond the window by %.1f to %.1f ps; registers beyond %d to %d, by %.1f to %.1f ps at most; worst hold %.2f to %.2f ps, setup SS %.2f to %.2f ps" \
+      $name $master $twin $side $own $new_own $outside $new_outside $excess $new_excess $hold $new_hold $setup $new_setup]
+    set excess $new_excess
+    set outside $new_outside
+    incr swaps
+  } else {
+    append_report $report [format "%s %s to %s (%s registers) not kept: its registers beyond the window by %.1f to %.1f ps; registers beyond %d to %d, by %.1f to %.1f ps at most; worst hold %.2f to %.2f ps, setup SS %.2f to %.2f ps" \
+      $name $master $twin $side $own $new_own $outside $new_outside $excess $new_excess $hold $new_hold $setup $new_setup]
+    replace_cell $name $master
+    read_extraction
+  }
+}
+append_report $report [format "%s registers beyond the window after the swaps: %d, by %.1f ps at most" $clock_port $outside $excess]
+
 mend_hold fast 1
 
 # TAP INPUTS AT EACH CORNER'S OWN REFERENCE
@@ -298,7 +408,7 @@ proc corner_reference {clock corner} {
   return $best
 }
 set tap_inputs [get_ports {tap_tms tap_tdi}]
-foreach corner {fast slow} {
+foreach corner {fast slow typical} {
   set reference [corner_reference tck $corner]
   append_report $report "TAP inputs at $corner timed from [get_full_name $reference]"
   set_input_delay -clock tck -reference_pin $reference -min 0 $tap_inputs
@@ -307,5 +417,13 @@ foreach corner {fast slow} {
 
 append_report $report "swaps $swaps"
 report_stage_timing swapped $report
+# The loop above leaves the last corner's reference on every corner. Each
+# corner is read again with its own, as sign-off times it.
+foreach corner $corners {
+  set reference [corner_reference tck $corner]
+  set_input_delay -clock tck -reference_pin $reference -min 0 $tap_inputs
+  append_report $report [format "%-8s setup WNS %.1f ps, hold WNS %.1f ps, the TAP inputs from %s" \
+    $corner [worst $corner max] [worst $corner min] [get_full_name $reference]]
+}
 report_runtime $report
 write_db $stage_dir/6_swap.odb
