@@ -321,11 +321,12 @@ Specification and interface
        the pins came out of detailed routing 24.7 ps apart (12.2 ps at SS
        after the swap stage), traced to coupling on the hand-built trunk.
        With the trunk routed at double spacing, run T10's pins are 4.2 ps
-       apart at SS and 4.3 ps at FF, and the top signs off (setup +19.6 ps,
-       hold +0.3 ps).
+       apart at SS and 4.3 ps at FF. On run T13, built on the corrected
+       partition views, they are 2.2 and 4.1 ps apart, the top signs off
+       (setup +5.3 ps, hold +1.2 ps) and flat timing passes.
      - ``make check_targets``, top sign-off and ``make check_flat`` on runs
-       T8, T9 and T10; top hold buffers 8.25% (T8), 9.15% (T9) and 9.25%
-       (T10) of cell area against 10%
+       T8, T9, T10 and T13; top hold buffers 8.25% (T8), 9.15% (T9), 9.25%
+       (T10) and 7.92% (T13, the kit's delay cells) of cell area against 10%
    * - 24
      - A core-side write waits in the handshake and ``rst_core_n`` gives a
        core reset of two core cycles (2.2 ns), shorter than one ``hclk``

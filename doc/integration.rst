@@ -18,7 +18,7 @@ are frozen with the RTL at commit ``24cdf9b``: the partition is
 section "RTL freeze"). Sign-off counts 23,263 cells in each partition after
 synthesis (run E) and 25,076 in the top's own logic (run T4).
 
-The partition signs off on run E's routed block, and the top on run T10,
+The partition signs off on run E's routed block, and the top on run T13,
 finished through its swap stage. Figures below are from these runs unless
 another run is named. Formats, rules and the derivation of every
 budget are in the specification. Every port and register is specified cycle
@@ -72,7 +72,7 @@ The partition's folder was built from run E's final views and checked: its
 SDCs gave the flow SDCs' worst slack within 0.0005 ps in every mode and
 corner, and its LEF, Liberty and GDS read back (commit ``1fb59e4``, and
 again on the rebuild at ``da98bfd``). The top's folder was built from run
-T10's closing views and checked the same way. The TAP instruction
+T13's closing views and checked the same way. The TAP instruction
 table is in "Production test", section "TAP instructions (``tcc_top``)".
 
 Floorplan and the partition abstract
@@ -115,10 +115,10 @@ The partition's timing views give the latency of ``clk_core`` inside it as
 the minimum and maximum clock tree path at the pin. The top's clock stage
 takes their mean, 233.2 ps at SS and 150.5 ps at FF (run T2, on the views of
 run E's routed, extracted block), and clocks its own registers that much
-after the partition pins. On run T10 the four pins receive the clock at 240.9
-to 245.1 ps at SS and 157.1 to 161.4 ps at FF (4.2 and 4.3 ps apart, against
+after the partition pins. On run T13 the four pins receive the clock at 234.1
+to 236.3 ps at SS and 151.8 to 155.9 ps at FF (2.2 and 4.1 ps apart, against
 the 10 ps of the requirements), and the top's ``clk_core`` registers have a
-mean insertion of 506.6 ps at SS, with arrivals from -51.3 to +26.8 ps
+mean insertion of 504.7 ps at SS, with arrivals from -54.5 to +36.9 ps
 around it. The partition trunk and branch nets are routed at twice the
 layers' spacing. The views are written with ``scan_en`` and
 ``test_mode`` free, so they also carry a falling-edge arc from ``clk_core`` to
@@ -150,7 +150,9 @@ which the top applies to the view again. Setup at FF through the fast view
 can therefore be optimistic by up to the early-late spread of an output; hold
 at FF and setup at SS are not. Read on run T10's top, both interface paths
 that flat timing failed read 1 to 3 ps more pessimistically through these
-views than flat (``runs/2026-12-24-view-arcs-study.rst``).
+views than flat (``runs/2026-12-24-view-arcs-study.rst``). Run T13 was built
+on these views, and flat timing of it passes in every mode (setup +5.3 ps at
+SS, hold +1.4 ps at FF).
 
 Power grid, supply pins and bumps
 ---------------------------------
@@ -178,7 +180,7 @@ bump_sources`` from the routed top's DEF).
 
 The chip's bump map must place the block's bumps on exactly these centres.
 Drop ahead of the bumps belongs to the chip. At the parallel MBIST power of
-run T10 (316.0 mW) the block draws about 450 mA at 0.7 V, some
+run T13 (316.0 mW) the block draws about 450 mA at 0.7 V, some
 32 mA for each VDD bump. Current density was not checked.
 
 The channels are inside the top's outline. The side channels hold the
@@ -367,12 +369,12 @@ level                 scenario        power (mW)  VDD    VSS    limit  run
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 ``tcc_port``          traffic         65.6        0.29%  0.30%  0.5%   sign-off of run E's block, commit ``80cef44``
 ``tcc_port``          parallel MBIST  73.7        0.29%  0.32%  0.5%   MBIST sign-off of run E's block, commit ``80cef44``
-``tcc_top``           traffic         292.4       0.66%  0.97%  1.9%   sign-off of run T10, fed at the bumps
-``tcc_top``           parallel MBIST  316.0       0.60%  1.05%  1.9%   ``--only power,ir`` on run T10's final views     
+``tcc_top``           traffic         292.3       0.60%  0.96%  1.9%   sign-off of run T13, fed at the bumps
+``tcc_top``           parallel MBIST  316.0       0.59%  1.05%  1.9%   ``--only power,ir`` on run T13's final views     
 ``tcc_top`` estimate  traffic         292.3       0.61%  1.00%  1.9%   the flow's estimate on run T7's placement
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 
-Added on the worse rail, VSS, the two levels read 0.30% + 0.97% = 1.27% in
+Added on the worse rail, VSS, the two levels read 0.30% + 0.96% = 1.26% in
 traffic and 0.32% + 1.05% = 1.37% in MBIST, against 2.4%. The partition's
 sign-off feeds it over its whole M6 straps. Fed at the top's M7 crossings,
 the flow's estimate on run E's placement reads 0.39% VDD and 0.34% VSS, and
@@ -384,28 +386,25 @@ Known limitations
 
 As of the committed records:
 
-* The top signs off on run T10 (layout at commit ``c14f3ec``, swap stage at
-  ``b31cdbb``): SIGNOFF PASS, 29 checks, setup +19.6 ps and hold +0.3 ps in
-  every mode. The hold margin comes from threshold-voltage swaps on the
-  routed top: 28 of them, 20 on the ``tck`` clock path of the TAP's state
-  register, whose input from ``tap_tms`` was 13.3 ps short at FF before.
+* The top signs off on run T13 (layout at commit ``13e151e``, swap stage at
+  ``2005839``): SIGNOFF PASS, 29 checks, setup +5.3 ps at SS and hold +5.6
+  ps at SS, +1.2 ps at TT and +5.6 ps at FF in every mode. The TAP inputs'
+  hold comes from threshold-voltage swaps on the routed top: three ``tck``
+  clock buffers took their SLVT twins, and ``tap_tms`` into
+  ``u_tap.state_q[3]`` was 5.7 ps short at TT before (run T12).
 * The ECO stage, which could buffer on the routed top, did not finish its
   routing on runs T7 and T8. The top's final views come from the swap stage,
   which balances the partition clock pins and mends hold by
   threshold-voltage swaps without routing.
-* ``signoff/pending`` holds two misses. Flat timing across both levels
-  (``make check_flat``) reads setup -5.3 ps at SS from ``bist_mode`` into a
-  clock gate of ``u_port3`` and hold -7.1 ps at FF from ``u_port0``'s
-  context outputs into the log buffer, where the partition's timing views
-  read +55.7 ps and +0.3 ps: the views' input checks leave out the
-  clock-gating checks and the pin's slew, and their clock-to-output tables
-  follow the latest path at every corner. An integrator timing the block
-  through these views should add that margin at the partition ports, or
-  time it flat. Scan-only routed wire is 4.04% of the partition's signal
-  wire (run E) and 9.97% of the top's (run T10) against 3%.
+* ``signoff/pending`` holds one miss: scan-only routed wire is 4.04% of the
+  partition's signal wire (run E) and 9.98% of the top's (run T13) against
+  3%.
 * Margins are thin: partition setup +2.0 ps and hold +1.4 ps, hold buffers
-  7.85% of cell area against 8% (run E), and at the top hold +0.3 ps after
-  the swaps and hold buffers 9.25% against 10% (run T10).
+  7.85% of cell area against 8% (run E); at the top hold +1.2 ps at TT after
+  the swaps, setup +5.3 ps at SS and clock slew 55.8 ps against 60 ps at TT
+  (run T13). All but 30 of the top's 7,821 hold buffers are the kit's delay
+  cells ``HB1xp67`` to ``HB4xp67``, which the platform's dont_use list otherwise bars, 7.92% of
+  cell area against 10%.
 * The SRAM macros (``fakeregfile_128x64``, ``fakeram7_256x256``) have a LEF
   and a typical-only Liberty view and no layout. The GDS holds them as empty
   cells, so DRC and LVS do not see inside them. Timing uses the typical view
@@ -414,8 +413,8 @@ As of the committed records:
   estimate.
 * The partition's DRC at sign-off sampled 36 of its 153 windows, with 20,897
   markers in 12 rules that stock blocks break too (run E).
-* The top's DRC at sign-off sampled 177 of its 882 windows, with 223,264
-  markers in 19 rules that stock blocks break too (run T10).
+* The top's DRC at sign-off sampled 177 of its 882 windows, with 225,192
+  markers in 19 rules that stock blocks break too (run T13).
 * Capture pulses ``clk_core`` only, so paths that end at ``hclk`` and ``tck``
   registers are not captured. The ``trst_n`` bench case does not prove the
   instruction register's asynchronous reset, since Test-Logic-Reset reloads

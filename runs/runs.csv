@@ -47,3 +47,9 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-24,tcc_top,run T11 global route,b623eb3,global route,0.0004,0,-0.0195,0,,,,,before repair; after the slew repair resized bist_results[104] the leaf net to clk_far_sink_0 read 146 ps of wire (estimate artefact) and hold repair started at -117.8 ps and made no progress in 46 min; stopped
 2026-12-24,tcc_top,run T10 on corrected views,b623eb3,final,-0.0082,-0.0099,-0.0085,0,,,,,signoff run --only timing on run T10's final databases with the views of b623eb3: slack FAIL (setup bist_mode into u_port3 SS; mbist -1.6 ps into u_port3/rst_core_n; hold ctx_data into the log buffer FF 90 endpoints TNS -239.7 ps); flat timing -5.3 / -7.1 ps
 2026-12-24,tcc_top,run T11 hold first (scratch),b623eb3,global route,0.0086,0,0.0081,0,,,,,route step with hold repaired before slew and setup in both repair sessions; first session hold repair from -19.5 ps to the 15 ps margin in about 19 min; second global route before its repairs: setup +8.6 SS, hold +22.0 SS / +8.1 FF; hold buffers 8939 cells 10.59% against 10%
+2026-12-24,tcc_top,run T12 clock stage,7a2f595,cts,-0.0435,-0.0604,-0.0049,,,,,,hold repaired with the kit's delay cells HB1xp67-HB4xp67 one call per cell; hold buffers 1812 2.21% (run T11 3.84%); partition pins 2.7 ps
+2026-12-24,tcc_top,run T12 second global route,7a2f595,global route,0.0152,0,0.0068,0,,5970.1,,,before its repairs; hold buffers 7821 473.1 um2 7.92% against 10% (run T11 10.59%); partition pins 8.7 ps balanced again to 1.3 ps; first session 387-483 s (run T11 about 30 min)
+2026-12-24,tcc_top,run T12 detail,7a2f595,detail route,0.0112,0,-0.0085,0,0,,,,router 1 h 15 min 03 s at 14 threads passes 12235 2201 1521 46 5 3 3 0; extracted setup +11.2 SS hold -8.5 SS (TAP input) +1.3 FF
+2026-12-24,tcc_top,run T12 sign-off,7a2f595,final,0.0112,0,-0.0057,0,0,5970.2,,,signoff run --record: SIGNOFF FAIL on electrical (place6932/A 343.1 ps at SS: its 139 um channel run moved from M5 to M3 at the detail step's global route) and slack (hold TT -5.7 ps tap_tms into u_tap.state_q[3]); check_targets: clk_core registers -56.7 ps against 55.6 ps
+2026-12-24,tcc_top,run T13 detail,13e151e,detail route,0.0053,0,-0.0098,0,0,5976.4,38082,,slew repaired with M5 as M3 and M6 as M4 at the second global route (29 nets buffered); router 56 min 33 s passes 12095 2239 1625 39 3 3 0; extracted hold from the flow SDC's TAP reference
+2026-12-24,tcc_top,run T13 sign-off,2005839,final,0.0053,0,0.0012,0,0,5976.4,38082,58.11,swap stage with TT loaded: 6 swaps (3 clk_core leaf buffers to RVT, 3 tck buffers to SLVT); signoff run --record SIGNOFF PASS 29 checks: setup +5.3 SS hold +5.6 SS +1.2 TT +5.6 FF slew worst 242.5 ps clock slew 55.8 ps IR 0.60/0.96% 292.3 mW; MBIST IR 0.59/1.05% 316.0 mW; check_flat +5.3/+1.4 ps; check_sim check_targets pass

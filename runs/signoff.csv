@@ -41,17 +41,17 @@ tcc_top,bench_mbist_start_ns,1285
 tcc_top,bench_mpps,900
 tcc_top,bench_workload_end_ns,2358
 tcc_top,bench_workload_start_ns,62
-tcc_top,cell_area_um2,6071.08
+tcc_top,cell_area_um2,5976.41
 tcc_top,core_area_um2,83083.7
 tcc_top,die_area_um2,84501
 tcc_top,excepted_endpoints,5412
 tcc_top,exceptions,37
-tcc_top,hold_slack_ns,0.000326
+tcc_top,hold_slack_ns,0.001153
 tcc_top,max_delays_ns,24.444
 tcc_top,multicycles,3
 tcc_top,period_ns,1.111
-tcc_top,power_mw,292.39
-tcc_top,setup_slack_ns,0.019593
+tcc_top,power_mw,292.251
+tcc_top,setup_slack_ns,0.005348
 tcc_top,synth_cells,25076
 tcc_top,timed_endpoints,97933
-tcc_top,wire_length_um,426023
+tcc_top,wire_length_um,426033
