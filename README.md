@@ -26,7 +26,7 @@ and commit that gave it.
 | throughput | at least 596 Mpps | 900 Mpps at both levels | sign-off bench, each level, run T13 and run E |
 | latency | at most 10 cycles | 5 at both levels | as above |
 | March C- on every macro | at most 4,000 cycles | 1,282 (partition), 2,673 for all 50 through the TAP (2,664 on the final netlist, `make check_sim`) | as above |
-| partition setup, every mode, SS | at least 0 | +2.0 ps | partition sign-off, run E (rebuilt at `5b78842`), `runs/signoff.csv`; `--release` PASS at `a4a8af3` |
+| partition setup, every mode, SS | at least 0 | +2.0 ps | partition sign-off, run E (rebuilt at `5b78842`), `runs/signoff.csv`; `--release` PASS on the release 1.0 build |
 | partition hold, every mode, FF | at least 0 | +1.4 ps | as above |
 | top setup, every mode, SS | at least 0 | +5.3 ps (mbist +30.1 ps, shift +533.7 ps); flat timing +5.3 ps | top sign-off, run T13 (layout `13e151e`, swap stage `2005839`), `runs/signoff.csv`; flat: `make check_flat` on run T13 |
 | top hold, every mode | at least 0 | +5.6 ps SS, +1.2 ps TT, +5.6 ps FF (shift +5.3 ps FF); flat timing +1.4 ps FF | as above |
@@ -59,7 +59,9 @@ commit `13e151e`, swap stage of `2005839`): `signoff run
 signoff/tcc_top.toml --record -j 12` gave SIGNOFF PASS, 29 checks. The
 partition is run E's block, SIGNOFF PASS with its parallel MBIST
 configuration too. Flat timing across both levels, the scan and MBIST
-simulations and the targets pass on run T13's final netlists. RELEASE_LINE
+simulations and the targets pass on run T13's final netlists. Release 1.0
+is made from this build: `--release` gives SIGNOFF PASS at both levels
+(section "Release 1.0").
 Records: `runs/2026-12-24-top-run-t12.rst` (runs T12 and T13),
 `runs/runs.csv`, `runs/signoff.csv`. The RTL is frozen at `24cdf9b`
 (`doc/plan.rst`, "RTL freeze").
@@ -102,7 +104,9 @@ Closed:
 - Own checks on run T13's final netlists: `make check_sim` (scan shift
   through every chain at both levels, three captures, MBIST through the TAP
   in 2,664 cycles, four-state reset on RTL and netlist), `make
-  check_targets` against `signoff/pending`, `make check_flat`, HANDOFF_LINE
+  check_targets` against `signoff/pending`, `make check_flat`, `make check_chains`, and `make handoff` with `make
+  check_handoff_sdc` (every mode and corner of both levels within 0.0005 ps
+  of the flow's SDCs) pass.
 - The top's detailed routing took 56 min 33 s at fourteen threads on run
   T13 (1 h 15 min on run T12, with the same first pass; the difference was
   not traced).
@@ -139,6 +143,40 @@ Open:
   the register-file model's clock check sees only its own two clocks, so it
   misses a shift of both gates of a bank together; the top's DRC at
   sign-off samples 177 of 882 windows.
+
+## Release 1.0
+
+Release 1.0 is the block as built from commit `2005839`: the RTL frozen at
+`24cdf9b`, the partition `tcc_port` from run E's routed block with its
+views of `b623eb3`, and the top `tcc_top` from run T13 (layout of
+`13e151e`, swap stage of `2005839`). Its records and these notes are in
+the commit that follows that build (`runs/2026-12-24-top-run-t12.rst`,
+`runs/signoff.csv`).
+
+It contains, per level, `make handoff` (`build/handoff/LEVEL`): GDS,
+abstract LEF, Liberty at the slow, typical and fast corners, the final
+netlist, SPEF, one stand-alone SDC per mode and corner, the scan-chain
+definitions and the TAP or test-port table ("Production test").
+
+Sign-off verdicts as printed, on that build:
+
+    signoff run signoff/tcc_top.toml --release
+    SIGNOFF PASS tcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff run signoff/tcc_port.toml --release
+    SIGNOFF PASS tcc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/tcc_port_mbist.toml --release
+    SIGNOFF PASS tcc_port_mbist: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and `signoff run signoff/tcc_top.toml --record` before them: SIGNOFF PASS
+tcc_top: 29 passed. Own checks on the same netlists: `make check_flat`,
+`make check_sim`, `make check_targets`, `make check_chains` and `make
+check_handoff_sdc` pass.
+
+Open rows: `scan_wirelength_share` in `signoff/pending` (the project's own
+row; scan-only routed wire 4.04% and 9.98% against 3%, three attempts
+weighed). Not done for this release: `make signoff` timed from an empty
+build folder; the ECO stage's routing. The weaknesses listed under "Open"
+above apply to it.
 
 ## Tools
 
