@@ -215,6 +215,7 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 A stage is redone when the content of its inputs changes, not their dates.
 Every OpenROAD stage runs through `scripts/flow/openroad.sh`, which sources
 its script, so that a script edited while a stage runs cannot change that
-run. A clean clone of commit `e8b1b4b` with an empty HOME ran `.ci/run` to
-`ci: 6 passed, 0 failed` in 9 min 50 s (later commits change the README
-only).
+run. A clean clone of the release-notes commit `0b90365` with an empty HOME
+ran `.ci/run` to `ci: 6 passed, 0 failed` in about 20 minutes, started
+beside a sign-off run (alone, on `e8b1b4b`: 9 min 50 s). Later commits
+change the README only.
