@@ -57,7 +57,7 @@ if {$from eq "6_eco"} {
   }
   close $eco
 } else {
-  append_report $report "written from 6_route.odb: no ECO stage"
+  append_report $report "written from $from.odb: no ECO stage"
 }
 report_runtime $report
 save_routed_layout $stage_dir/7_final.png

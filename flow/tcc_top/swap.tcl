@@ -416,14 +416,20 @@ foreach corner {fast slow typical} {
 }
 
 append_report $report "swaps $swaps"
-report_stage_timing swapped $report
 # The loop above leaves the last corner's reference on every corner. Each
-# corner is read again with its own, as sign-off times it.
+# corner is read again with its own, as sign-off times it, and its paths are
+# reported under that reference: setup at the slow corner, hold at the fast.
 foreach corner $corners {
   set reference [corner_reference tck $corner]
   set_input_delay -clock tck -reference_pin $reference -min 0 $tap_inputs
   append_report $report [format "%-8s setup WNS %.1f ps, hold WNS %.1f ps, the TAP inputs from %s" \
     $corner [worst $corner max] [worst $corner min] [get_full_name $reference]]
+  if {$corner eq "slow"} {
+    tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -scenes slow \
+      -fields {slew capacitance fanout} -digits 1}
+  } elseif {$corner eq "fast"} {
+    tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -scenes fast -digits 1}
+  }
 }
 report_runtime $report
 write_db $stage_dir/6_swap.odb
