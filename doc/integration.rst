@@ -49,8 +49,8 @@ every file back (``HANDOFF_LEVELS=tcc_port`` for the partition alone). ``LEVEL``
   set of extraction rules, so one SPEF serves every corner. OpenSTA links the
   netlist with the kit's Liberty and the macro and partition views and
   requires every loaded net to be annotated.
-* ``LEVEL_MODE_CORNER.sdc``, one stand-alone SDC for each mode at the slow
-  and fast corners, read by OpenSTA in ``make check_handoff_sdc``. The
+* ``LEVEL_MODE_CORNER.sdc``, one stand-alone SDC for each mode at the slow,
+  typical and fast corners, read by OpenSTA in ``make check_handoff_sdc``. The
   partition's modes are ``func``, ``capture``, ``shift`` and ``mbist``, the
   top's ``func``, ``jtag``, ``mbist``, ``capture`` and ``shift``.
 * ``LEVEL_chains.txt``, the chain definitions from the final database, at
@@ -63,8 +63,7 @@ that SDC read on the final netlist and SPEF and written with each such delay
 resolved to a number. The reference pin's arrival (late for ``-max``, early
 for ``-min``) is added to an input delay and taken off an output delay, so
 the file counts from the clock's edge at its port and sources nothing. Its
-header lists the arrivals, which differ by corner, and no typical SDC is
-written. The check times every mode and corner with both SDCs and requires
+header lists the arrivals, which differ by corner. The check times every mode and corner with both SDCs and requires
 the worst setup and hold slack over all paths, from inputs and to outputs,
 to agree within 0.1 ps, with the same count of unconstrained endpoints.
 

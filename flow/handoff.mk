@@ -10,7 +10,7 @@ HANDOFF_TOP := $(HANDOFF)/tcc_top
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_TEST_DIR ?= build/test
 HANDOFF_LEVELS ?= tcc_port tcc_top
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow typical fast
 HANDOFF_JOBS ?= 2
 HANDOFF_STA := /usr/bin/time -f "elapsed %e s" sta -no_init -no_splash -exit
 STA_VERSION := --command 'sta -version'
@@ -102,7 +102,7 @@ $(HANDOFF_WORK)/tcc_top_sdc.stamp: FORCE
 	@$(STAMP) $@ $(foreach mode,$(HANDOFF_MODES_tcc_top),constraints/tcc_top/$(mode).sdc) scripts/handoff/design.tcl \
 	  scripts/handoff/sdc.tcl flow/lib/kit.tcl $(STA_VERSION)
 $(call handoff_sdcs,tcc_top) &: $(HANDOFF_WORK)/tcc_top_sdc.stamp $(HANDOFF_TOP)/tcc_top.v $(HANDOFF_TOP)/tcc_top.spef \
-  $(HANDOFF_PORT)/tcc_port_slow.lib $(HANDOFF_PORT)/tcc_port_fast.lib
+  $(HANDOFF_PORT)/tcc_port_slow.lib $(HANDOFF_PORT)/tcc_port_typical.lib $(HANDOFF_PORT)/tcc_port_fast.lib
 	$(call handoff_write_sdcs,tcc_top,$(call handoff_sessions,tcc_top))
 
 $(HANDOFF_TOP)/tcc_top_chains.txt: $(HANDOFF_TEST_DIR)/tcc_top_chains.txt

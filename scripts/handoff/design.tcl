@@ -3,16 +3,16 @@ source flow/lib/kit.tcl
 set level $env(HANDOFF_LEVEL)
 set corner $env(HANDOFF_CORNER)
 set folder $env(HANDOFF_DIR)
-if {$level ni {tcc_port tcc_top} || $corner ni {slow fast}} {
+if {$level ni {tcc_port tcc_top} || $corner ni {slow typical fast}} {
   error "level $level or corner $corner not known"
 }
 
 # LIBRARIES
 # One corner per session, as sign-off times it. The macros have only a
-# typical view, which serves both corners. The top reads the partition as its
+# typical view, which serves every corner. The top reads the partition as its
 # hand-off Liberty view, as sign-off does.
 suppress_msg 1212
-foreach lib [kit_libs [dict get {slow SS fast FF} $corner]] {
+foreach lib [kit_libs [dict get {slow SS typical TT fast FF} $corner]] {
   read_liberty $lib
 }
 if {$level eq "tcc_port"} {

@@ -41,16 +41,20 @@ if {$unannotated > 0} {
 # FIGURES
 # Worst slack over all paths, and over the paths from inputs and to outputs,
 # whose delays the hand-off SDC resolves. None means no such path.
+# find_timing_paths gives one path for each path group, in the order of the
+# groups, so the worst is the least of them.
 proc worst {check args} {
-  set ends [find_timing_paths -path_delay $check {*}$args -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $ends] == 0} {
-    return none
+  set worst none
+  foreach end [find_timing_paths -path_delay $check {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack]} {
+      error "slack $slack not understood"
+    }
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
   }
-  set slack [get_property [lindex $ends 0] slack]
-  if {![string is double -strict $slack]} {
-    error "slack $slack not understood"
-  }
-  return [format %.4f $slack]
+  return [expr {$worst eq "none" ? $worst : [format %.4f $worst]}]
 }
 
 sta::redirect_string_begin
