@@ -326,16 +326,6 @@ fields in its header. In brief:
 * ``# procedure``, ``# waveform`` and ``# window`` lines give the test
   procedure.
 
-The scan shift simulation reads the chain files that the scan stage writes
-(``build/tcc_port/scan_chains.txt`` and ``build/tcc_top/scan_chains.txt``),
-not these definition files, which ``make check_chains`` holds to the final
-netlists instead. It reads the partition's file with the partition netlist,
-and the top's file alone for the chip, since its lengths and parities already
-count the partitions. On the partition's final netlist and on the routed top
-netlist (``6_route.odb``) with four copies of it, all eight chains shifted at
-the lengths and parities defined, and the chip run captured three patterns
-under the procedure.
-
 ``make check_chains`` reads each file against the final Verilog netlist of
 its level. It checks that every scan input (SI, latch D, partition
 ``scan_in``, ``scan_out``) is fed by the element listed before it, through
@@ -347,6 +337,84 @@ listed once, on a chain or as unscanned. ``make check_chains_fault`` runs the
 check on two broken copies, one with two flip-flops of partition chain 3
 swapped and one with chains 2 and 3 crossed at ``u_port1``, and requires it
 to fail on exactly those pins.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make check_scan_sim_port`` and ``make check_scan_sim_top`` run
+``tb/gate/scan_shift_tb.sv`` in Verilator on the final netlists with the
+chain definitions of the hand-off (``build/handoff/tcc_port/tcc_port_chains.txt``
+and ``build/handoff/tcc_top/tcc_top_chains.txt``), so the files that go to
+chip integration are read back by a simulation. The top run also reads the
+partition's file, which lists the cells of the four partition segments. The
+bench reads every line. A header must name exactly the fields that the bench
+expects, and a line that is neither a comment nor a known record fails the
+run.
+
+A probe is bound into every flip-flop and latch cell of the kit, so the bench
+sees each cell by its instance name. The run then checks that:
+
+* every listed flip-flop, lockup latch and unscanned cell is in the netlist
+  with its master, and every flip-flop and latch of the netlist is listed
+  once,
+* each cell takes the CLOCK and EDGE (OPEN for a latch) of its line when each
+  clock port is pulsed alone with ``scan_en`` at its shift value,
+* a flush of random bits leaves every chain after LENGTH cycles at PARITY,
+  and at the top leaves each partition at the LAST position of its segment,
+* after each of three loads every flip-flop holds its bit as LOAD gives it,
+  and in the unload that follows the capture ``scan_out`` shows every
+  captured value as UNLOAD gives it,
+* a gate holds its pin at 0 while ``scan_en`` is away from its LEVEL,
+* ``rst_core_n`` is steady at the level port and, at the top, at every
+  partition pin, from the settling time before the first capture pulse until
+  ``scan_en`` is 1 again.
+
+The clocks, periods, pulse widths, ``scan_en`` values, setup values and the
+settling time come from the procedure and waveform lines, and the bench fails
+on an entry that it does not follow. A shift cycle starts at the clock rise.
+``scan_in`` changes INPUT_BY later, and ``scan_out`` is strobed at
+OUTPUT_FROM and again just before the next rise, where it must not have
+changed. At the top the partition's procedure lines must agree with the
+top's. BUFFERS is read but not simulated, since buffers change no value, so
+``make check_chains`` alone holds it to the netlist.
+
+The fault targets must fail, each on one broken input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - broken input
+     - the run must name
+   * - ``check_scan_sim_fault``
+     - partition netlist with flip-flop 100 of chain 3 bypassed
+     - chain 3 and no other
+   * - ``check_scan_sim_reset_fault``
+     - ``rst_core_n`` toggled within the settling time, and between the last
+       capture pulse and the rise of ``scan_en``
+     - every reset pin, and no chain
+   * - ``check_scan_sim_chains_fault``
+     - partition definitions with LENGTH of chain 5 two more, and with the
+       LOAD of flip-flop 300 of chain 2 flipped
+     - chain 5 alone, and chain 2 alone
+
+The scan stage's own chain files (``build/tcc_port/scan_chains.txt`` and
+``build/tcc_top/scan_chains.txt``) have another format, which the bench does
+not read. For the scan-stage netlists, ``chain_file.tcl`` writes definitions
+in the hand-off format from the same databases
+(``build/checks_sim/tcc_port/4_scan_chains.txt`` and
+``build/checks_sim/tcc_top/4_scan_chains.txt``), and ``PORT_SIM_CHAINS`` and
+``TOP_SIM_CHAINS`` name them, as the head of ``flow/checks_sim.mk`` shows.
+
+On run T13's final netlists with the hand-off definitions, the partition run
+found all 4,583 flip-flops and latches of the netlist listed, and the chip run
+all 27,087, among them the 16 unscanned TAP cells. Every cell took its defined
+clock port and edge, and every chain shifted at its defined length and
+parity. After each of the three loads, the 4,575 chain flip-flops of the
+partition and the 27,033 of the chip held their bits as LOAD gives them, and
+each unload showed the captured values as UNLOAD gives them. The three fault
+targets failed as the table requires. The probes add to the Verilator builds,
+which took 69 s for the partition and 400 s for the top in this run.
 
 Open points
 -----------

@@ -3,20 +3,18 @@
 # commands. Each check prints PASSED or FAILED, and a failure stops make.
 SIM := build/checks_sim
 
-# NETLISTS
-# The final netlists by default. Earlier ones can stand in, for example
-#   make check_sim PORT_SIM_NETLIST=build/checks_sim/tcc_port/4_scan.v TOP_SIM_NETLIST=build/checks_sim/tcc_top/4_scan.v
+# NETLISTS AND CHAIN DEFINITIONS
+# The final netlists, and the chain definitions of the hand-off, by default.
+# Earlier ones can stand in, for example
+#   make check_sim PORT_SIM_NETLIST=build/checks_sim/tcc_port/4_scan.v TOP_SIM_NETLIST=build/checks_sim/tcc_top/4_scan.v \
+#     PORT_SIM_CHAINS=build/checks_sim/tcc_port/4_scan_chains.txt TOP_SIM_CHAINS=build/checks_sim/tcc_top/4_scan_chains.txt
 #   make check_mbist_sim PORT_SIM_NETLIST=build/tcc_port/1_synth.v TOP_SIM_NETLIST=build/tcc_top/1_synth.v
-# and TOP_SIM_CHAINS= leaves the top's own segment out of the chip chains
-# for a top netlist that has none.
+# The scan bench reads the hand-off format only, not the scan stage's own
+# chain files, so the scan-stage definitions are written in that format below.
 PORT_SIM_NETLIST ?= $(PORT)/7_final.v
 TOP_SIM_NETLIST ?= $(TOP)/7_final.v
-PORT_SIM_CHAINS ?= $(PORT)/scan_chains.txt
-TOP_SIM_CHAINS ?= $(TOP)/scan_chains.txt
-CHIP_SIM_CHAINS := $(PORT_SIM_CHAINS) $(PORT_SIM_CHAINS) $(PORT_SIM_CHAINS) $(PORT_SIM_CHAINS) $(TOP_SIM_CHAINS)
-comma := ,
-empty :=
-space := $(empty) $(empty)
+PORT_SIM_CHAINS ?= build/handoff/tcc_port/tcc_port_chains.txt
+TOP_SIM_CHAINS ?= build/handoff/tcc_top/tcc_top_chains.txt
 
 # Verilator builds take three threads, so the checks run one after another.
 # With --x-initial unique a run can start every flop and memory at zeros,
@@ -34,11 +32,13 @@ TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_
 
 .PHONY: check_sim check_sim_faults
 .PHONY: check_scan_sim_port check_scan_sim_top check_mbist_sim check_reset_x_sim check_reset_x_sim_netlist
-.PHONY: check_scan_sim_fault check_scan_sim_reset_fault check_mbist_sim_fault check_reset_x_sim_fault
+.PHONY: check_scan_sim_fault check_scan_sim_reset_fault check_scan_sim_chains_fault check_mbist_sim_fault
+.PHONY: check_reset_x_sim_fault
 .NOTPARALLEL: check_sim check_sim_faults
 
 check_sim: check_scan_sim_port check_scan_sim_top check_mbist_sim check_reset_x_sim check_reset_x_sim_netlist
-check_sim_faults: check_scan_sim_fault check_scan_sim_reset_fault check_mbist_sim_fault check_reset_x_sim_fault
+check_sim_faults: check_scan_sim_fault check_scan_sim_reset_fault check_scan_sim_chains_fault check_mbist_sim_fault \
+  check_reset_x_sim_fault
 
 # CELL MODELS
 $(SIM)/cells.stamp: FORCE
@@ -47,13 +47,21 @@ $(SIM_CELLS): $(SIM)/cells.stamp
 	TCC_CELLS=$@ $(YOSYS) -c scripts/check/sim/cells.tcl
 
 # SCAN-STAGE NETLISTS
-# Written like the final ones, for work before routing
+# Written like the final ones, for work before routing, each with its chain
+# definitions written as the hand-off's are
 $(SIM)/tcc_port/4_scan.v: $(PORT)/4_scan.odb scripts/check/sim/write_netlist.tcl
 	@mkdir -p $(@D)
 	TCC_CHECK_DB=$< TCC_NETLIST=$@ $(OPENROAD) scripts/check/sim/write_netlist.tcl
 $(SIM)/tcc_top/4_scan.v: $(TOP)/4_scan.odb scripts/check/sim/write_netlist.tcl
 	@mkdir -p $(@D)
 	TCC_CHECK_DB=$< TCC_NETLIST=$@ $(OPENROAD) scripts/check/sim/write_netlist.tcl
+$(SIM)/tcc_port/4_scan_chains.txt: $(PORT)/4_scan.odb scripts/test/chain_file.tcl
+	@mkdir -p $(@D)
+	TCC_LEVEL=tcc_port TCC_CHAIN_DB=$< TCC_CHAIN_FILE=$@ $(OPENROAD) scripts/test/chain_file.tcl
+$(SIM)/tcc_top/4_scan_chains.txt: $(TOP)/4_scan.odb $(SIM)/tcc_port/4_scan_chains.txt scripts/test/chain_file.tcl
+	@mkdir -p $(@D)
+	TCC_LEVEL=tcc_top TCC_CHAIN_DB=$< TCC_PORT_CHAINS=$(SIM)/tcc_port/4_scan_chains.txt TCC_CHAIN_FILE=$@ \
+	  $(OPENROAD) scripts/test/chain_file.tcl
 
 # VERILATOR BUILDS
 # Each build NAME has its files in SIM_FILES_NAME, its bench in SIM_TOP_NAME
@@ -89,32 +97,55 @@ $(SIM)/%/obj/sim: $(SIM)/%.stamp
 	@tail -1 $(SIM)/$*/build.log
 
 # SCAN SHIFT
-# A pattern goes through all eight chains at once, and each chain's delay and
-# inversion must match its definitions. At the top every chip chain runs
-# through the four partitions and then the top's own segment, and three
-# patterns are captured as the test procedure in the top's chain definitions
-# gives it, with rst_core_n held at the top port and every partition pin.
+# The bench follows the test procedure of the chain definitions, and fails on
+# any line of them that it does not read. A top run reads the partition's
+# definitions as well, for the cells of the partition segments.
 check_scan_sim_port: $(SIM)/scan_port/obj/sim $(PORT_SIM_CHAINS)
-	$< +chain_files=$(PORT_SIM_CHAINS) $(RANDOM_START) 2>&1 | tee $(SIM)/scan_port.log
+	$< +chains=$(PORT_SIM_CHAINS) $(RANDOM_START) 2>&1 | tee $(SIM)/scan_port.log
 	grep -q '^SCAN SHIFT PASSED' $(SIM)/scan_port.log
 
-check_scan_sim_top: $(SIM)/scan_top/obj/sim $(CHIP_SIM_CHAINS)
-	$< +chain_files=$(subst $(space),$(comma),$(strip $(CHIP_SIM_CHAINS))) $(RANDOM_START) 2>&1 | tee $(SIM)/scan_top.log
+check_scan_sim_top: $(SIM)/scan_top/obj/sim $(TOP_SIM_CHAINS) $(PORT_SIM_CHAINS)
+	$< +chains=$(TOP_SIM_CHAINS) +partition_chains=$(PORT_SIM_CHAINS) $(RANDOM_START) 2>&1 | tee $(SIM)/scan_top.log
 	grep -q '^SCAN SHIFT PASSED' $(SIM)/scan_top.log
 
-# The partition netlist loses flop 100 of chain 3, and the chain file does
-# not change, so the check must name chain 3.
+# The partition netlist loses flop 100 of chain 3, and the definitions do
+# not change, so the check must name chain 3 and no other.
 $(SIM)/fault/tcc_port_scan.stamp: $(PORT_SIM_NETLIST) $(PORT_SIM_CHAINS) FORCE
 	@$(STAMP) $@ $(PORT_SIM_NETLIST) $(PORT_SIM_CHAINS) scripts/check/sim/netlist_fault.tcl flow/checks_sim.mk
 $(SIM)/fault/tcc_port_scan.v: $(SIM)/fault/tcc_port_scan.stamp
 	tclsh scripts/check/sim/netlist_fault.tcl $(PORT_SIM_NETLIST) $@ bypass $(PORT_SIM_CHAINS) 3 100
 
 check_scan_sim_fault: $(SIM)/scan_fault/obj/sim $(PORT_SIM_CHAINS)
-	! $< +chain_files=$(PORT_SIM_CHAINS) $(RANDOM_START) > $(SIM)/scan_fault.log 2>&1
+	! $< +chains=$(PORT_SIM_CHAINS) $(RANDOM_START) > $(SIM)/scan_fault.log 2>&1
 	grep '^FAIL' $(SIM)/scan_fault.log
-	grep -q '^FAIL chain 3: ' $(SIM)/scan_fault.log
+	grep -q '^FAIL chain 3: length' $(SIM)/scan_fault.log
+	test -z "$$(grep '^FAIL' $(SIM)/scan_fault.log | grep -v '^FAIL chain 3: ')"
 	grep -q '^SCAN SHIFT FAILED' $(SIM)/scan_fault.log
 	@echo "scan shift check fails on the broken netlist, as it must"
+
+# Copies of the partition's definitions: one gives chain 5 two flops more
+# than it has, the other flips the LOAD of flop 300 on chain 2. Each run must
+# fail in simulation and name that chain alone.
+check_scan_sim_chains_fault: $(SIM)/scan_port/obj/sim $(PORT_SIM_CHAINS)
+	@mkdir -p $(SIM)/fault
+	awk '$$1 == "chain" { chain = $$2; if (chain == 5) $$5 += 2 } { print }' $(PORT_SIM_CHAINS) \
+	  > $(SIM)/fault/tcc_port_length.txt
+	! cmp -s $(PORT_SIM_CHAINS) $(SIM)/fault/tcc_port_length.txt
+	! $< +chains=$(SIM)/fault/tcc_port_length.txt $(RANDOM_START) > $(SIM)/scan_length_fault.log 2>&1
+	grep '^FAIL' $(SIM)/scan_length_fault.log
+	grep -q '^FAIL chain 5: length [0-9]* parity [01], the definitions give length' $(SIM)/scan_length_fault.log
+	test -z "$$(grep '^FAIL' $(SIM)/scan_length_fault.log | grep -v '^FAIL chain 5: ')"
+	grep -q '^SCAN SHIFT FAILED' $(SIM)/scan_length_fault.log
+	awk '$$1 == "chain" { chain = $$2 } chain == 2 && $$1 == 300 { $$6 = 1 - $$6 } { print }' $(PORT_SIM_CHAINS) \
+	  > $(SIM)/fault/tcc_port_load.txt
+	! cmp -s $(PORT_SIM_CHAINS) $(SIM)/fault/tcc_port_load.txt
+	! $< +chains=$(SIM)/fault/tcc_port_load.txt $(RANDOM_START) > $(SIM)/scan_load_fault.log 2>&1
+	grep '^FAIL' $(SIM)/scan_load_fault.log
+	grep -q '^FAIL chain 2: .* after load 1 from the pattern as LOAD gives it, first position 300 ' \
+	  $(SIM)/scan_load_fault.log
+	test -z "$$(grep '^FAIL' $(SIM)/scan_load_fault.log | grep -v '^FAIL chain 2: ')"
+	grep -q '^SCAN SHIFT FAILED' $(SIM)/scan_load_fault.log
+	@echo "scan shift check fails on both broken chain definitions, as it must"
 
 # The top bench toggles rst_core_n twice within the settling time before the
 # first capture pulse, and in a second run once between the last pulse and
@@ -122,14 +153,14 @@ check_scan_sim_fault: $(SIM)/scan_fault/obj/sim $(PORT_SIM_CHAINS)
 # still pass.
 RESET_PINS := rst_core_n u_port0/rst_core_n u_port1/rst_core_n u_port2/rst_core_n u_port3/rst_core_n
 
-check_scan_sim_reset_fault: $(SIM)/scan_top/obj/sim $(CHIP_SIM_CHAINS)
-	! $< +chain_files=$(subst $(space),$(comma),$(strip $(CHIP_SIM_CHAINS))) $(RANDOM_START) +reset_fault=settle \
+check_scan_sim_reset_fault: $(SIM)/scan_top/obj/sim $(TOP_SIM_CHAINS) $(PORT_SIM_CHAINS)
+	! $< +chains=$(TOP_SIM_CHAINS) +partition_chains=$(PORT_SIM_CHAINS) $(RANDOM_START) +reset_fault=settle \
 	  > $(SIM)/scan_reset_settle.log 2>&1
 	grep -m 5 '^FAIL' $(SIM)/scan_reset_settle.log
 	for pin in $(RESET_PINS); do grep -q "^FAIL $$pin changed at .* settling time" $(SIM)/scan_reset_settle.log || exit 1; done
 	! grep -q '^FAIL chain' $(SIM)/scan_reset_settle.log
 	grep -q '^SCAN SHIFT FAILED' $(SIM)/scan_reset_settle.log
-	! $< +chain_files=$(subst $(space),$(comma),$(strip $(CHIP_SIM_CHAINS))) $(RANDOM_START) +reset_fault=window \
+	! $< +chains=$(TOP_SIM_CHAINS) +partition_chains=$(PORT_SIM_CHAINS) $(RANDOM_START) +reset_fault=window \
 	  > $(SIM)/scan_reset_window.log 2>&1
 	grep -m 5 '^FAIL' $(SIM)/scan_reset_window.log
 	for pin in $(RESET_PINS); do grep -q "^FAIL $$pin changed to .* before scan_en rose" $(SIM)/scan_reset_window.log || exit 1; done
