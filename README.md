@@ -40,7 +40,7 @@ and commit that gave it.
 | SLVT share | at most 32% | 12.45% partition, 6.68% top | as above |
 | hold buffers | under 8% partition, 10% top | 7.85%, 7.92% | as above |
 | scan chains | 8 per level, within 2% | 571 to 572 flops, 0.18% (partition); 1,091 to 1,092, 0.09% (top) | as above |
-| scan share of signal wirelength | under 3% | scan-only routed wire 4.04% partition, 9.98% top (pending); by half perimeter 4.92%, 10.78% | as above; attempts in `runs/2026-12-24-scan-ends-study.rst` |
+| scan share of signal wirelength | under 3% | scan-only routed wire 4.04% partition, 9.98% top (pending); by half perimeter 4.92%, 10.78% | as above; attempts in `runs/2026-12-24-scan-ends-study.rst` and `runs/2026-12-24-top-scan-order-study.rst` |
 | clock arrivals at registers | within 5% of the period of the mean | partition -18.0 to +44.4 ps; top clk_core -54.5 to +36.9 ps SS, -24.1 to +47.8 ps FF, insertion 504.7 ps | as above, extracted |
 | macro clock pins | 55 ps of hold at every corner | register files -17.9 to +18.3 ps, log macros -47.3 to -10.7 ps from the mean | as above |
 | partition clock pins at the top | within 10 ps | 2.2 ps SS, 4.1 ps FF | as above |
@@ -107,6 +107,20 @@ Closed:
   check_targets` against `signoff/pending`, `make check_flat`, `make check_chains`, and `make handoff` with `make
   check_handoff_sdc` (every mode and corner of both levels within 0.0005 ps
   of the flow's SDCs) pass.
+- Hand-off (`534ab28`): one SDC per mode at SS, TT and FF. The SDC check
+  used to take the first path group's worst slack, not the worst over all
+  groups (the top's `func` setup at SS read +307.1 ps, from the `scan_out`
+  group). It now takes the least over every group and gives sign-off's
+  figures (+5.35 ps). On run T13's views every mode and corner of both
+  levels agrees within 0.0005 ps, and the fault case still fails.
+- The scan shift simulation reads the hand-off chain definitions
+  (`a18390d`). It checks every listed cell, its clock and edge, LOAD and
+  UNLOAD after three loads, and the procedure and waveforms against the
+  netlist, and fails on any line it does not read. It passes on run T13's
+  final netlists at both levels, and a new fault target fails on broken
+  definitions.
+- The swap stage reports each corner's paths under that corner's own TAP
+  reference, and the final stage names the database it reads (`cda5dfc`).
 - The top's detailed routing took 56 min 33 s at fourteen threads on run
   T13 (1 h 15 min on run T12, with the same first pass; the difference was
   not traced).
@@ -118,7 +132,12 @@ Open:
   attempts were weighed (`runs/2026-12-24-scan-ends-study.rst`): chain ends
   by region in the partition and links across the channels gain 0.2 and
   0.4 points at placement and were not taken further; the top's chains by
-  placement alone (run T2) exceed the hold-buffer budget.
+  placement alone (run T2) exceed the hold-buffer budget. A fourth
+  (`runs/2026-12-24-top-scan-order-study.rst`, scan stage only) keeps each
+  clock gate's flops whole on one chain: 8.96% to 7.16% of half perimeter
+  on run T13's placement, not routed. The log buffers' beat registers sit
+  bit by bit across twelve gate groups a port, so no order of the top's
+  flops reaches 3% on that placement.
 - The ECO stage still does not finish its routing (runs T7 and T8); the top
   is closed by threshold-voltage swaps, without routing.
 - `make signoff` has not been timed from an empty build folder (about five
@@ -128,17 +147,12 @@ Open:
   setup +5.3 ps at SS; clock slew 55.8 ps against 60 ps at TT; partition
   setup +2.0 ps and hold +1.4 ps, hold buffers 7.85% against 8%); the
   flow's own SDCs source `/opt/signoff/sdc.tcl` (`at_mean_arrival`; the
-  hand-off SDCs resolve it to numbers); the swap stage's summary line
-  "swapped" times every corner from the last corner's TAP reference (the
-  per-corner lines after it are right), and the final stage's report says
-  "written from 6_route.odb" although it reads the swap stage's database;
-  the scan capture procedure pulses only `clk_core`, so paths into `hclk`
+  hand-off SDCs resolve it to numbers); the scan capture procedure pulses only `clk_core`, so paths into `hclk`
   and `tck` registers are not captured (`doc/test.rst`); the `trst_n` case
   does not prove the instruction register's asynchronous reset, since
-  Test-Logic-Reset reloads IDCODE on the next edge; the scan shift
-  simulation reads the scan stage's chain files, not the hand-off chain
-  definitions; the hand-off has one SPEF for every corner and no typical
-  SDC; the top's layer figures for the global-route estimate come from one
+  Test-Logic-Reset reloads IDCODE on the next edge; the hand-off has one
+  SPEF for every corner, since the kit has one set of extraction rules; the
+  scan simulation bench parses an indented `#   ` line as a comment; the top's layer figures for the global-route estimate come from one
   routed run (T8) and are not refreshed by `make` (`make rc_correlation`);
   the register-file model's clock check sees only its own two clocks, so it
   misses a shift of both gates of a bank together; the top's DRC at
