@@ -148,3 +148,72 @@ proc rebalance_partition_pins {partitions clock measured} {
   set spread [balance_taps $partitions $clock $branch_cells $tap_sizes $offsets]
   return [list $spread $offsets $branch_cells]
 }
+
+# SLEW BY DRIVE STRENGTH
+# The driver of every input pin whose slew is within the margin (percent) of
+# the limit is upsized by one drive step, for a few rounds. Nothing is
+# buffered, so hold buffers already on a net stay where they are.
+proc next_drive {master} {
+  global dont_use
+  if {![regexp {^(.+?)x(p?)(\d+)f?(_ASAP7_75t_\w+)$} $master -> stem point digits suffix]} {
+    return ""
+  }
+  set drive [expr {$point eq "p" ? "0.$digits" : $digits}]
+  set best ""
+  foreach cell [get_lib_cells -quiet */${stem}x*${suffix}] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {+ \\+} $stem]x(p?)(\\d+)f?${suffix}\$" $name -> other_point other_digits]} {
+      continue
+    }
+    set skip 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    set other [expr {$other_point eq "p" ? "0.$other_digits" : $other_digits}]
+    if {$skip || $other <= $drive} {
+      continue
+    }
+    if {$best eq "" || $other < $best_drive} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+proc upsize_slew_drivers {limit margin rounds} {
+  set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
+  set upsized 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $threshold} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [llength [get_property $pin clocks]] > 0} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set inst [get_cells $name]
+      set next [next_drive [get_property $inst ref_name]]
+      if {$next ne ""} {
+        replace_cell $inst $next
+        incr changed
+      }
+    }
+    incr upsized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $upsized
+}

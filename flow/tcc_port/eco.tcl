@@ -67,11 +67,20 @@ for {set index 0} {$index < 8} {incr index} {
 global_connect
 
 # REPAIR
+# On the extraction, repair_design counts a net as repaired a few picoseconds
+# under the limit where sign-off reads it over: a rebuild of run E left 13
+# pins at up to 349 ps, behind INVx1 drivers whose long nets had taken a hold
+# buffer. With a slew margin of its own it buffered such nets again and took
+# their hold buffers off (hold -21.5 ps at FF), so their drivers are upsized
+# instead, to 10% under the kit's 320 ps.
 repair_design
+set upsized [upsize_slew_drivers 320 10 3]
+append_report $report "drivers upsized for slew $upsized, pins over the limit [sta::max_slew_violation_count]"
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_pin_swap
-# Sign-off reads hold met on the routed block, and every hold buffer counts
-# against the 8% share, so only misses are repaired here
-repair_timing -hold -hold_margin 0
+# Every hold buffer counts against the 8% share, so only misses are repaired
+# here, with 1 ps for the nets that are routed again (the same rebuild missed
+# by 0.06 ps at FF with no margin)
+repair_timing -hold -hold_margin 1
 
 # LEGALIZATION
 set locked [lock_unchanged_cells $masters]
