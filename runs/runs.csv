@@ -53,3 +53,8 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-24,tcc_top,run T12 sign-off,7a2f595,final,0.0112,0,-0.0057,0,0,5970.2,,,signoff run --record: SIGNOFF FAIL on electrical (place6932/A 343.1 ps at SS: its 139 um channel run moved from M5 to M3 at the detail step's global route) and slack (hold TT -5.7 ps tap_tms into u_tap.state_q[3]); check_targets: clk_core registers -56.7 ps against 55.6 ps
 2026-12-24,tcc_top,run T13 detail,13e151e,detail route,0.0053,0,-0.0098,0,0,5976.4,38082,,slew repaired with M5 as M3 and M6 as M4 at the second global route (29 nets buffered); router 56 min 33 s passes 12095 2239 1625 39 3 3 0; extracted hold from the flow SDC's TAP reference
 2026-12-24,tcc_top,run T13 sign-off,2005839,final,0.0053,0,0.0012,0,0,5976.4,38082,58.11,swap stage with TT loaded: 6 swaps (3 clk_core leaf buffers to RVT, 3 tck buffers to SLVT); signoff run --record SIGNOFF PASS 29 checks: setup +5.3 SS hold +5.6 SS +1.2 TT +5.6 FF slew worst 242.5 ps clock slew 55.8 ps IR 0.60/0.96% 292.3 mW; MBIST IR 0.59/1.05% 316.0 mW; check_flat +5.3/+1.4 ps; check_sim check_targets pass
+2026-12-24,tcc_port,run F (make signoff from empty),cda5dfc,final,0.0020,0,-0.00006,0,0,3935.8,,59,SIGNOFF FAIL: slew 13 pins (worst 349.4 ps SS) and hold -0.055 ps FF; clock stage differs from run E through optimize_mirroring; droute 1793 s; runs/2026-12-24-make-signoff-timed.rst
+2026-12-24,tcc_port,run F with slew-margin ECO probe,cda5dfc+probe,final,0.0110,0,-0.0215,0,0,3942.9,,59,repair_design -slew_margin 20 removed hold buffers; not kept
+2026-12-24,tcc_port,run F with upsizing ECO,a81266d,final,0.0026,0,0.0007,0,0,3938.6,,59,signoff run signoff/tcc_port.toml: SIGNOFF PASS 29; 42 drivers upsized; hold buffers 7.96%
+2026-12-24,tcc_top,run T14 (make signoff from empty),cda5dfc,final,0.0096,0,0.0006,0,0,5974.2,,77,on run F's failing views; signoff run signoff/tcc_top.toml -j 6: 28 passed, only levels failed; hold buffers 7.78%; droute 3112 s router
+2026-12-24,tcc_port,run E with upsizing ECO,a81266d,final,0.0029,0,0.0013,0,0,3931.9,,59,run E's routed block through the ECO stage of a81266d: 15 drivers upsized; signoff run signoff/tcc_port.toml: SIGNOFF PASS 29; not the release block

@@ -66,6 +66,19 @@ Records: `runs/2026-12-24-top-run-t12.rst` (runs T12 and T13),
 `runs/runs.csv`, `runs/signoff.csv`. The RTL is frozen at `24cdf9b`
 (`doc/plan.rst`, "RTL freeze").
 
+`make signoff` was run once from an empty build folder on a clean clone of
+`cda5dfc` (`runs/2026-12-24-make-signoff-timed.rst`). It built both levels
+in 2 h 47 min 32 s, then stopped at the partition's sign-off: SIGNOFF FAIL
+on slew (13 pins, worst 349.4 ps at SS) and hold (-0.055 ps at FF). The
+build does not repeat exactly, because OpenROAD's `optimize_mirroring`
+varies from run to run, and this draw of the partition (run F) found that
+the ECO stage left no slew or hold margin. With the ECO stage of `a81266d`,
+run F's partition gives SIGNOFF PASS (29 checks, setup +2.6 ps, hold
++0.7 ps), and so does run E's routed block (setup +2.9 ps, hold +1.3 ps). The top that `make signoff` built on run F's first views (run
+T14) passes every check of its own (setup +9.6 ps, hold +0.6 ps at FF); only
+`levels`, which reads the partition's report, failed. A passing `make
+signoff` has not been timed.
+
 <img src="doc/images/tcc_port_route.png" alt="tcc_port after routing" width="480">
 
 Closed:
@@ -140,9 +153,16 @@ Open:
   flops reaches 3% on that placement.
 - The ECO stage still does not finish its routing (runs T7 and T8); the top
   is closed by threshold-voltage swaps, without routing.
-- `make signoff` has not been timed from an empty build folder (about five
-  hours of building is expected on this machine; not run in a session
-  that also closed the top).
+- `make signoff` from an empty build folder (`cda5dfc`) built both levels
+  in 2 h 47 min 32 s and failed at the partition's sign-off (slew and
+  hold). The ECO stage is fixed (`a81266d`) and passes on that partition,
+  but `make signoff` has not been run again from empty at that commit, so
+  no passing time exists.
+- Builds do not repeat: `optimize_mirroring` gives a different result from
+  one run to the next on the same input (five runs of the partition's clock
+  stage gave four databases, also with address randomisation off and with
+  one thread). Run E and run T13 were one draw; `make` rebuilds a close
+  variant, not the same layout.
 - Weaknesses: margins are thin (top hold +1.2 ps at TT on `tap_tms`,
   setup +5.3 ps at SS; clock slew 55.8 ps against 60 ps at TT; partition
   setup +2.0 ps and hold +1.4 ps, hold buffers 7.85% against 8%); the
@@ -188,8 +208,12 @@ check_handoff_sdc` pass.
 
 Open rows: `scan_wirelength_share` in `signoff/pending` (the project's own
 row; scan-only routed wire 4.04% and 9.98% against 3%, three attempts
-weighed). Not done for this release: `make signoff` timed from an empty
-build folder; the ECO stage's routing. The weaknesses listed under "Open"
+weighed). Not done for this release: a passing `make signoff` from an
+empty build folder (the one run, at `cda5dfc`, failed at the partition's
+sign-off on another draw of the layout, since the build does not repeat);
+the top ECO stage's routing. From `a81266d` on, the partition's ECO stage
+differs from the one that made run E, so `make` does not rebuild the
+release's partition. The weaknesses listed under "Open"
 above apply to it.
 
 ## Tools
@@ -207,7 +231,7 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: function checks, coverage and mutants of both levels, the flow through placement of `tcc_port` and the top's synthesis, the early constraint checks and the partition's floorplan check |
 | `make` | both levels from the RTL to their routed databases and GDS, with the partition's views |
-| `make signoff` | both levels built, then `signoff run --record` on the partition, its parallel MBIST configuration and the top, and the top's drop in the parallel MBIST scenario (`SIGNOFF_CORES`, default 12) |
+| `make signoff` | both levels built, then `signoff run --record` on the partition, its parallel MBIST configuration and the top, and the top's drop in the parallel MBIST scenario (`SIGNOFF_CORES`, default 12); from empty, building took 2 h 47 min at `cda5dfc`, and that run stopped at the partition's sign-off |
 | `make build/tcc_top/6_slew.odb` | the top's second global route: hold, then slew and setup, repaired again on the routes that detailed routing follows (the first, `6_global.odb`, repairs after the clock tree; the detail step, `6_route.odb`, routes globally a third time) |
 | `make build/tcc_top/7_final.gds` | the top's final views and GDS from the swap stage (`build/tcc_top/6_swap.odb`), which balances the partition clock pins and mends the last hold misses of the routed top by threshold-voltage swaps, without routing; `TOP_FINAL_FROM=6_eco` takes the ECO stage instead, whose routing does not finish in a session, and `TOP_FINAL_FROM=6_route` the routed database as it is |
 | `make rc_correlation` | the per-layer wire resistance and capacitance that the top's global-route estimates use (`flow/tcc_top/layer_rc.tcl`), from the routed top's DEF and extraction (`RC_NOTE` names the run) |
