@@ -188,6 +188,8 @@ package tcc_ref_pkg;
     bit          est;
     logic [29:0] rwnd;
     logic [31:0] offset;
+    logic [31:0] last_offset;
+    logic [31:0] seq_end;
     bit          in_win;
     bit          chk_win;
     logic [31:0] ack_diff;
@@ -210,12 +212,15 @@ package tcc_ref_pkg;
     ackf = desc.flags[4];
     data = desc.len != 0;
     seglen = {1'b0, desc.len} + 17'(syn) + 17'(fin);
+    seq_end = desc.seq + 32'(seglen);
     synack = syn && ackf && !rst && !fin;
     est = st >= ST_ESTABLISHED;
 
+    // first or last sequence number in the window
     rwnd = 30'(peer.wnd) << tcc_scale(state, o);
     offset = desc.seq - peer.hack;
-    in_win = offset < {2'b00, rwnd};
+    last_offset = seq_end - 32'd1 - peer.hack;
+    in_win = offset < {2'b00, rwnd} || last_offset < {2'b00, rwnd};
     chk_win = !syn && !rst && (est || (st == ST_SYN_RCVD && d == 1'b0));
     ack_diff = own.hack - desc.ack;
     retx = seglen != 0 && !rst && tcc_sent_syn(st, d) && tcc_lt(desc.seq, own.nxt);
@@ -242,7 +247,7 @@ package tcc_ref_pkg;
     // retransmission
     rules[RULE_RETRANSMIT] = retx;
     rules[RULE_RETX_LIMIT] = retx && own.rtx >= 4'd8;
-    rules[RULE_DATA_AFTER_FIN] = tcc_fin_seen(st, d) && seglen != 0 && !tcc_lt(desc.seq, own.nxt);
+    rules[RULE_DATA_AFTER_FIN] = tcc_fin_seen(st, d) && seglen != 0 && tcc_lt(own.nxt, seq_end);
 
     // state transition
     rules[RULE_SYN_ON_OPEN] = syn && tcc_sent_syn(st, d) && !syn_retx;
@@ -354,7 +359,7 @@ package tcc_ref_pkg;
       else if (dup_cand)
         side.dup = (own.dup == 3'd7) ? 3'd7 : own.dup + 3'd1;
       side.wnd = desc.win;
-      if (d)
+      if (d && !syn)
         next.wsyn = 1'b0;
       if (retx)
         side.rtx = (own.rtx == 4'd15) ? 4'd15 : own.rtx + 4'd1;
@@ -367,7 +372,7 @@ package tcc_ref_pkg;
     end
 
     // observer state
-    if (!(fin && tcc_lt(desc.seq, own.nxt))) begin
+    if (!fin || tcc_lt(own.nxt, seq_end)) begin
       case (st)
         ST_SYN_RCVD:
           if (d == 1'b0 && ackf && desc.ack == state.side1.nxt)

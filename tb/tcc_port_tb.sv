@@ -46,6 +46,7 @@ class tcc_port_bench;
   longint           cycle;
   int               errors;
   string            test_name;
+  logic [15:0]      case_verdicts [$];  // verdicts of the case file, in order of presentation
 
   tcc_port_model    model;
   tcc_context_queue queue;
@@ -188,6 +189,12 @@ class tcc_port_bench;
       latency_lowest = int'(cycle - expect_cycle);
     if (int'(cycle - expect_cycle) > latency_highest)
       latency_highest = int'(cycle - expect_cycle);
+    if (case_verdicts.size() != 0) begin
+      if (port.verd_code !== case_verdicts[0])
+        fail($sformatf("verd_code %h, the case file gives %h for descriptor %h",
+                       port.verd_code, case_verdicts[0], expect_desc));
+      void'(case_verdicts.pop_front());
+    end
     verdict_count++;
     rules_seen |= port.verd_code;
     if (expect_lost)
@@ -730,9 +737,9 @@ class tcc_port_bench;
     send_gap(data_desc(conn, 1'b0, 30, FLAG_ACK | FLAG_PSH, 1'b1), gap);
     send_gap(data_desc(conn, 1'b1, 30, FLAG_ACK | FLAG_PSH, 1'b1), gap);
 
-    // a FIN on retransmitted data moves no state, so data may follow
+    // a FIN below nxt moves no state, so data may follow
     send_gap(data_desc(conn, 1'b0, 60), gap);
-    send_gap(retransmit_desc(conn, 1'b0, 60, FLAG_ACK | FLAG_FIN), gap);
+    send_gap(retransmit_desc(conn, 1'b0, 30, FLAG_ACK | FLAG_FIN), gap);
     expect_rules(1'b0, RULE_RETRANSMIT);
     send_gap(data_desc(conn, 1'b0, 20), gap);
     expect_rules(1'b1);
@@ -1302,30 +1309,67 @@ class tcc_port_bench;
     "tests/cases/fin_orders.hex",
     "tests/cases/rst_crossing.hex",
     "tests/cases/rst_window_zero.hex",
-    "tests/cases/synack_window_scale.hex"
+    "tests/cases/synack_window_scale.hex",
+    "tests/cases/synack_retransmit_window.hex",
+    "tests/cases/fin_straddle.hex",
+    "tests/cases/left_edge_straddle.hex",
+    "tests/cases/fin_data_straddle.hex"
   };
 
+  // Every descriptor line follows a comment that gives its verdict under the
+  // reset configuration ("verdict 0000"), and the partition is held to it.
+  task read_case(string path, output logic [127:0] descs [$], output logic [15:0] verdicts [$]);
+    int          file;
+    string       line;
+    logic [127:0] desc;
+    logic [15:0] code;
+    bit          code_seen;
+    descs.delete();
+    verdicts.delete();
+    code_seen = 1'b0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//") begin
+        for (int i = 2; i + 11 < line.len(); i++)
+          if (line.substr(i, i + 7) == "verdict " && $sscanf(line.substr(i + 8, i + 11), "%h", code) == 1) begin
+            code_seen = 1'b1;
+            break;
+          end
+      end else if ($sscanf(line, "%h", desc) == 1) begin
+        if (!code_seen)
+          fail($sformatf("%s: no verdict given for descriptor %h", path, desc));
+        descs.push_back(desc);
+        verdicts.push_back(code);
+        code_seen = 1'b0;
+      end
+    end
+    $fclose(file);
+  endtask
+
   task run_cases();
-    logic [127:0] lines [0:255];
-    int           count;
+    logic [127:0] descs [$];
+    logic [15:0]  verdicts [$];
     int           replayed;
     replayed = 0;
     foreach (case_files[f]) begin
-      for (int i = 0; i < 256; i++)
-        lines[i] = '1;
-      $readmemh(case_files[f], lines);
-      count = 0;
-      while (count < 256 && lines[count] != '1)
-        count++;
-      if (count == 0) begin
+      read_case(case_files[f], descs, verdicts);
+      if (descs.size() == 0) begin
         fail({"no descriptor read from ", case_files[f]});
         continue;
       end
       for (int gap = 0; gap <= 4; gap += 4) begin
         reset_dut(2);
-        for (int i = 0; i < count; i++)
-          send_gap(lines[i], gap);
+        case_verdicts = verdicts;
+        foreach (descs[i])
+          send_gap(descs[i], gap);
         drain();
+        if (case_verdicts.size() != 0)
+          fail($sformatf("%s: %0d verdicts missing", case_files[f], case_verdicts.size()));
+        case_verdicts.delete();
       end
       replayed++;
     end

@@ -33,6 +33,7 @@ module tcc_port_check
   logic [3:0]  scale;
   logic [29:0] receive_window;
   logic [31:0] window_offset;
+  logic [31:0] last_offset;
   logic        in_window;
   logic        check_window;
 
@@ -83,13 +84,16 @@ module tcc_port_check
 
     // RECEIVE WINDOW
     // Side 1's window from its SYN-ACK is never scaled, so side 0's data is
-    // held to it unscaled until side 1 sends again.
+    // held to it unscaled until side 1 sends without SYN.
     scale = (!state.wsok || (from_opener && state.wsyn)) ? 4'd0
           : (other.wsc == 4'd15) ? 4'd14
           : other.wsc;
     receive_window = {14'd0, other.wnd} << scale;
+    // A segment is in the window when its first or its last sequence number
+    // is. seq_end + ~hack is seq_end - 1 - hack in one adder.
     window_offset = desc.seq - other.hack;
-    in_window = window_offset < {2'b00, receive_window};
+    last_offset = terms.seq_end + ~other.hack;
+    in_window = (window_offset < {2'b00, receive_window}) || (last_offset < {2'b00, receive_window});
     check_window = !syn && !rst && session_open;
 
     // SEQUENCE AND ACK COMPARES
@@ -124,7 +128,7 @@ module tcc_port_check
     rules[DUP_ACK_3] = dup_candidate && (mine.dup == 3'd2);
     rules[RETRANSMIT] = retx;
     rules[RETX_LIMIT] = retx && mine.rtx[3];
-    rules[DATA_AFTER_FIN] = fin_seen_mine && terms.has_length && !seq_behind;
+    rules[DATA_AFTER_FIN] = fin_seen_mine && terms.has_length && end_ahead;
     rules[SYN_ON_OPEN] = syn && sent_syn_mine && !syn_retx;
     rules[ILLEGAL_FLAGS] = terms.illegal_flags;
     rules[NO_HANDSHAKE] = st_closed && !syn;
@@ -147,7 +151,8 @@ module tcc_port_check
 
     // OBSERVER STATE AFTER AN ORDINARY SEGMENT
     st_normal = state.st;
-    if (!(fin && seq_behind)) begin
+    // A FIN below nxt was seen before and moves no state
+    if (!fin || end_ahead) begin
       case (state.st)
         SYN_RCVD: begin
           if (from_opener && ackf && ack_is_other_nxt)
@@ -186,10 +191,11 @@ module tcc_port_check
                 : connect ? desc.wscale_present
                 : answer  ? state.wsok && desc.wscale_present
                 : state.wsok;
-    update.wsyn = !accept         ? state.wsyn
-                : rst || connect  ? 1'b0
-                : answer          ? state.wsok && desc.wscale_present
-                : direction[2]    ? 1'b0
+    // A retransmitted SYN-ACK stores another unscaled window, so it keeps wsyn
+    update.wsyn = !accept              ? state.wsyn
+                : rst || connect       ? 1'b0
+                : answer               ? state.wsok && desc.wscale_present
+                : direction[2] && !syn ? 1'b0
                 : state.wsyn;
     update.st = !accept ? state.st
               : rst     ? CLOSED
