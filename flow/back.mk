@@ -61,3 +61,9 @@ $(PORT)/7_final.gds: $(PORT)/7_final.def $(PORT)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -rd design_name=tcc_port -rd in_def=$(PORT)/7_final.def \
 	  -rd in_files="$(PORT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(PORT)/klayout.lyt -rd layer_map= \
 	  -r $(ORFS_UTILS)/def2stream.py 2>&1 | tee $(PORT)/7_final_gds.log
+
+# The partition's sign-off feed points, at the crossings of the top's M7
+# straps; rerun when the partition's grid or flow/lib/grid.tcl changes.
+.PHONY: crossing_sources
+crossing_sources: $(PORT)/7_final.def
+	python3 scripts/flow/crossing_sources.py $< --update signoff/tcc_port.common.toml
