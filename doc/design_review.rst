@@ -501,7 +501,7 @@ Model checking
        unflagged until side 1 sent again.
      - serious
      - Fixed. The ``wsyn`` bit keeps that window unscaled and rule 2 off for
-       side 1 until side 1 sends again.
+       side 1 until side 1 sends a segment without SYN.
      - Murphi observer model; ``synack_window_scale.hex`` in
        ``tcc_port_tb test=cases``
    * - 39

@@ -231,7 +231,7 @@ modulo 2^32, and ``lt(a, b)`` is true when bit 31 of ``a - b`` is set.
    syn, fin, rst, ackf        the SYN, FIN, RST and ACK flags
    data      = (len != 0)
    seglen    = len + syn + fin                       17 bits
-   seq_end   = seq + seglen
+   seq_end   = seq + seglen                          one past the last sequence number
    pure_syn  = syn & !ackf & !rst & !fin
    synack    = syn &  ackf & !rst & !fin
 
@@ -243,7 +243,8 @@ modulo 2^32, and ``lt(a, b)`` is true when bit 31 of ``a - b`` is set.
    scale(x)  = (wsok & !(x == 1 & wsyn)) ? min(wsc[x], 14) : 0
    rwnd      = wnd[o] << scale(o)                    receiver's window, 30 bits
    left      = hack[o]                               receiver's highest ACK
-   in_win    = (seq - left) < rwnd                   32-bit unsigned compare
+   in_win    = (seq - left) < rwnd                   first number in the window,
+               | (seq_end - 1 - left) < rwnd         or the last (unsigned compares)
    chk_win   = !syn & !rst & (est | (st == SYN_RCVD & d == 0))
    ack_diff  = hack[d] - ack
    retx      = (seglen != 0) & !rst & sent_syn(d) & lt(seq, nxt[d])
@@ -312,7 +313,7 @@ segment unacceptable to the receiver, and the state is then left unchanged.
      - no
    * - 9
      - DATA_AFTER_FIN
-     - ``fin_seen(d) & (seglen != 0) & !lt(seq, nxt[d])``
+     - ``fin_seen(d) & (seglen != 0) & lt(nxt[d], seq_end)``: the segment reaches ``nxt[d]`` or beyond
      - yes
    * - 10
      - SYN_ON_OPEN
@@ -363,19 +364,21 @@ When ``accept`` is false the word is written back unchanged. When it is true:
   ``hack[1] = ack``, ``wnd[1] = win``, ``wsc[1] = wsp ? wsv : 0``,
   ``wsok = wsok & wsp``, ``wsyn = wsok & wsp``, ``st = SYN_RCVD``; side 0
   unchanged. The window of a SYN segment is never scaled, so ``wsyn`` keeps
-  side 1's window unscaled until side 1 sends again.
+  side 1's window unscaled until side 1 sends a segment without SYN.
 * Otherwise the fields of side ``d`` are updated and side ``o`` is unchanged:
 
   - ``nxt[d] = lt(nxt[d], seq_end) ? seq_end : nxt[d]``
   - ``hack[d] = ack`` if ``ackf & (!ack_seen(d) | lt(hack[d], ack))``
   - ``dup[d] = 0`` if ``hack[d]`` moved, else ``min(dup[d] + 1, 7)`` if ``dup_cand``, else unchanged
-  - ``wnd[d] = win``, and ``wsyn = 0`` when ``d == 1``
+  - ``wnd[d] = win``, and ``wsyn = 0`` when ``d == 1 & !syn`` (a retransmitted
+    SYN-ACK keeps ``wsyn``)
   - ``rtx[d] = min(rtx[d] + 1, 15)`` if ``retx``, else 0 if ``data & seq == nxt[d]``, else unchanged
   - ``st``: SYN_RCVD goes to ESTABLISHED when ``d == 0 & ackf & ack == nxt[1]``,
     and to FIN_0 instead when ``fin`` is also set; ESTABLISHED goes to FIN_0
     or FIN_1 on a FIN from side 0 or 1; FIN_0 goes to CLOSING on a FIN from
-    side 1 and FIN_1 on a FIN from side 0. A retransmitted FIN
-    (``lt(seq, nxt[d])``) changes no state. Otherwise ``st`` is unchanged.
+    side 1 and FIN_1 on a FIN from side 0. A segment whose FIN is not new
+    (``fin & !lt(nxt[d], seq_end)``) changes no state. Otherwise ``st`` is
+    unchanged.
 
 Verdict: ``verdict = rules & ~cfg_rule_mask`` when ``cfg_enable`` is 1, and
 zero when it is 0. A descriptor is a violation when its verdict is nonzero.
@@ -626,8 +629,9 @@ ones.
    also shifted into ``rwnd``, so data from side 0 up to ``2^scale`` times
    beyond side 1's real window went unflagged until side 1 sent again.
    ``wsyn`` now keeps that window unscaled and rule 2 off for side 1 until
-   side 1 sends again. Side 0 needs no bit, because its first window after
-   the SYN comes in SYN_RCVD, where rule 2 is not evaluated.
+   side 1 sends a segment without SYN. Side 0 needs no bit, because its
+   first window after the SYN comes in SYN_RCVD, where rule 2 is not
+   evaluated.
 3. A reset got WINDOW_SHRINK. An RST with the ACK flag and a smaller window
    field than the last one (resets often carry 0) failed rule 2. It was
    still accepted and closed the connection. Rule 2 now requires ``!rst``.

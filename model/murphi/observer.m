@@ -173,6 +173,7 @@ var
   d: Side;
   o: Side;
   seglen: 0..4;
+  seq_end: Seq;
   data: boolean;
   pure_syn: boolean;
   synack: boolean;
@@ -191,6 +192,7 @@ begin
   o := 1 - d;
   data := s.len != 0;
   seglen := s.len + (s.syn ? 1 : 0) + (s.fin ? 1 : 0);
+  seq_end := add(s.seq, seglen);
   pure_syn := s.syn & !s.ackf & !s.rst & !s.fin;
   synack := s.syn & s.ackf & !s.rst & !s.fin;
   est := w.st >= ESTABLISHED;
@@ -200,7 +202,9 @@ begin
   else
     rwnd := w.side[o].wnd * (scale(w, o) = 1 ? 2 : 1);
   end;
-  in_win := sub(s.seq, w.side[o].hack) < rwnd;
+  -- first or last sequence number in the window
+  in_win := sub(s.seq, w.side[o].hack) < rwnd
+            | sub(sub(seq_end, 1), w.side[o].hack) < rwnd;
   chk_win := !s.syn & !s.rst & (est | (w.st = SYN_RCVD & d = 0));
   ack_diff := sub(w.side[d].hack, s.ack);
   retx := seglen != 0 & !s.rst & sent_syn(w, d) & lt(s.seq, w.side[d].nxt);
@@ -223,7 +227,7 @@ begin
   r[6] := dup_cand & w.side[d].dup = 2;
   r[7] := retx;
   r[8] := retx & w.side[d].rtx >= 8;
-  r[9] := fin_seen(w, d) & seglen != 0 & !lt(s.seq, w.side[d].nxt);
+  r[9] := fin_seen(w, d) & seglen != 0 & lt(w.side[d].nxt, seq_end);
   r[10] := s.syn & sent_syn(w, d) & !syn_retx;
   r[11] := (s.syn & s.fin) | (s.syn & s.rst) | (s.rst & s.fin)
            | !(s.ackf | s.rst | s.syn | s.fin);
@@ -323,7 +327,8 @@ begin
     n.side[d].dup := w.side[d].dup + 1;
   end;
   n.side[d].wnd := s.win;
-  if d = 1 then
+  -- a retransmitted SYN-ACK leaves the stored window unscaled
+  if d = 1 & !s.syn then
     n.wsyn := false;
   end;
   retx := seglen != 0 & sent_syn(w, d) & lt(s.seq, w.side[d].nxt);
@@ -335,15 +340,15 @@ begin
     n.side[d].rtx := 0;
   end;
 
-  -- observer state
-  if w.st = SYN_RCVD & d = 0 & s.ackf & s.ack = w.side[1].nxt then
-    n.st := s.fin ? FIN_0 : ESTABLISHED;
-  elsif s.fin & !lt(s.seq, w.side[d].nxt) then
-    if w.st = ESTABLISHED then
+  -- observer state, which a FIN below nxt leaves alone
+  if !s.fin | lt(w.side[d].nxt, seq_end) then
+    if w.st = SYN_RCVD & d = 0 & s.ackf & s.ack = w.side[1].nxt then
+      n.st := s.fin ? FIN_0 : ESTABLISHED;
+    elsif s.fin & w.st = ESTABLISHED then
       n.st := d = 0 ? FIN_0 : FIN_1;
-    elsif w.st = FIN_0 & d = 1 then
+    elsif s.fin & w.st = FIN_0 & d = 1 then
       n.st := CLOSING;
-    elsif w.st = FIN_1 & d = 0 then
+    elsif s.fin & w.st = FIN_1 & d = 0 then
       n.st := CLOSING;
     end;
   end;
