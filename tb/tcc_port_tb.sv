@@ -1313,7 +1313,8 @@ class tcc_port_bench;
     "tests/cases/synack_retransmit_window.hex",
     "tests/cases/fin_straddle.hex",
     "tests/cases/left_edge_straddle.hex",
-    "tests/cases/fin_data_straddle.hex"
+    "tests/cases/fin_data_straddle.hex",
+    "tests/cases/small_window_straddle.hex"
   };
 
   // Every descriptor line follows a comment that gives its verdict under the
