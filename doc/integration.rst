@@ -210,7 +210,7 @@ these uncertainties is outside what was timed.
 ==============  ============  ===================================  ==================================================================
 pin             assertion     release                              resets
 ==============  ============  ===================================  ==================================================================
-``rst_core_n``  asynchronous  synchronized by two flip-flops       checking, summary, log, configuration, timestamp, MBIST results
+``rst_core_n``  asynchronous  synchronized by two flip-flops       checking, summary, log, configuration, timestamp, MBIST DONE
 ``hresetn``     at any time   synchronous to ``hclk``              the AHB-Lite slave
 ``trst_n``      asynchronous  asynchronous, with ``tap_tms`` high  the TAP controller, its instruction register, the TDO enable, MODE
 ==============  ============  ===================================  ==================================================================
@@ -238,14 +238,20 @@ cycle is the first accepted, and the timestamp is 0 in it. An assertion
 reaches the core logic two edges after it is sampled. From then on no
 descriptor is accepted and the verdict outputs are driven low. A core-side
 AHB access during the core reset gets a two-cycle ERROR. One that was
-waiting ends the same way, and its write may or may not have taken effect. No
-core reset, however short, can hang the bus or replay an access.
+waiting ends the same way, and its write may or may not have taken effect,
+but a write answered with ERROR never takes effect after the reset. Every
+core reset, however short, shows in ``HSTATUS``, and none can hang the bus or
+replay an access.
 
 ``hresetn`` resets the slave alone, and checking goes on untouched. The slave
 is idle with ``ahb_hreadyout`` high in the next cycle, and a transfer in the
-first ``hclk`` cycle after ``hresetn`` rises is taken. If a core-side access
-was cut off, the next core-side transfer waits until the old one has finished
-on the core side, so it can see a few extra wait states.
+first ``hclk`` cycle after ``hresetn`` rises is taken. A core-side write cut
+off by ``hresetn`` is performed once, with its own address and data, or not
+at all. Its data is taken at the end of its first data-phase cycle, so
+``ahb_hwdata`` must stay valid until the first ``hclk`` edge after
+``hresetn`` falls. If a core-side access was cut off, the next core-side
+transfer waits until the old one has finished on the core side, so it can
+see a few extra wait states.
 
 The fall of ``trst_n`` ends MBIST mode as a load of MBIST_CTRL with MODE
 clear does. A run in progress stops with DONE at 0, the log is emptied and
@@ -351,7 +357,8 @@ already accepted finish with their verdicts. While MODE is set, and for a few
 core cycles after, AHB log reads get ERROR and ``LOG_STATUS.BIST`` reads 1.
 Any MODE pulse clears all connection state and the log. A second run needs
 START again with MODE still set, clearing MODE during a run stops it with
-DONE low, and ``rst_core_n`` clears the results.
+DONE low, and ``rst_core_n`` clears DONE but leaves the fail and row bits of
+the last run until the next start.
 
 IR drop
 -------

@@ -173,7 +173,9 @@ Core reset at the top: when ``rst_core_n`` is sampled 1 at the end of cycle
 ``c0`` after being 0, the core logic leaves reset in cycle ``c0 + 2``. The
 descriptor presented in cycle ``c0 + 2`` is the first accepted, and
 ``ts_value`` is 0 in that cycle. Assertion reaches the core logic two edges
-after it is sampled, and from then on no descriptor is accepted.
+after it is sampled, and from then on no descriptor is accepted. The core
+reset clears DONE in MBIST_STATUS, while the fail and row bits keep the
+results of the last run until the next start.
 
 TAP reset at the top: ``trst_n`` alone resets the TAP controller, its
 instruction register, the TDO enable and MODE, and nothing else. It needs no
@@ -211,17 +213,19 @@ AHB-Lite slave
   access holds ``ahb_hreadyout`` low until the core side has acknowledged it,
   about six ``hclk`` cycles, and then answers OKAY.
 * While the core domain is in reset (``HSTATUS.CORE_RESET`` = 1), a transfer
-  to a core-side address gets a two-cycle ERROR response. A core reset too
-  short to show in ``HSTATUS`` ends a waiting core-side transfer with ERROR
-  as well, without performing it, if the core side had not yet taken it. A core-side transfer
-  that is waiting when the core domain enters reset ends with a two-cycle
-  ERROR, and its write may or may not have taken effect; the core reset then
-  returns every core register to its reset value in any case.
+  to a core-side address gets a two-cycle ERROR response. Every core reset,
+  however short, sets ``CORE_RESET`` for at least four cycles. A core-side
+  transfer that is waiting when the core domain enters reset ends with a
+  two-cycle ERROR, and its write may or may not have taken effect; the core
+  reset then returns every core register to its reset value in any case. A
+  write that ends with ERROR never takes effect after the core reset.
 * ``hresetn`` low returns the slave to idle with ``ahb_hreadyout`` high and
   ``ahb_hresp`` OKAY in the next cycle. A transfer in the first cycle after
-  ``hresetn`` rises is taken. If a core-side access was in flight, a new
-  core-side transfer waits until the old one has finished on the core side;
-  the old one is never repeated and never mixed with the new one.
+  ``hresetn`` rises is taken. A core-side transfer whose data phase is cut by
+  ``hresetn`` is performed once with its own address and write data, or not
+  at all. If it is still in flight on the core side, a new core-side transfer
+  waits until it has finished there. The old access is never repeated and
+  never mixed with the new one.
 
 Register map (byte addresses, 32-bit registers; bits not listed read 0):
 

@@ -832,10 +832,14 @@ request and acknowledge handshake:
 
 * The ``hclk`` side captures address, write flag and write data into holding
   flip-flops that have no reset and change only when a new request starts, and
-  raises a request level. The core side synchronizes it, performs the access
-  once, and raises an acknowledge level, which the ``hclk`` side synchronizes
-  before it lowers the request. A four-phase cycle completes before the next
-  request starts.
+  raises a request level. The core side synchronizes the request, performs the
+  access once, and raises an acknowledge level, which the ``hclk`` side
+  synchronizes before it lowers the request. A four-phase cycle completes
+  before the next request starts.
+* The write data is registered at the end of the first data-phase cycle, and
+  a request starts on registered signals only, so at an edge where
+  ``hresetn`` is asserted the request and every holding flip-flop take the
+  same decision.
 * ``hresetn`` never lowers a request that is already raised: the request
   stays up until the core side acknowledges it or is seen in reset, so the
   core side performs it exactly once with its own data, at any clock ratio. A
@@ -843,12 +847,19 @@ request and acknowledge handshake:
   the acknowledge synchronizer therefore have no ``hresetn`` reset, and at
   power-up ``rst_core_n`` must be low for at least four ``hclk`` cycles while
   ``hclk`` runs.
-* The core side acts only on a request that it has seen low since its own
-  reset, so a request raised before a core reset is never replayed after it.
-  A request that is already high when the core side leaves reset is
-  acknowledged with an error flag and not performed, so a core reset too
-  short for the ``hclk`` side to see it can neither hang the bus nor replay
-  the access: that transfer ends with ERROR.
+* After its reset the core side keeps its ready level low until the
+  ``hclk`` side's synchronized copy, sent back as an echo, has been seen low,
+  and then until the request has been seen low. So every core reset reaches
+  the ``hclk`` side, which ends a waiting transfer with ERROR and drops its
+  request. A request that was raised before the ``hclk`` side saw the reset
+  reaches the core side before the core side arms, and is acknowledged with an
+  error flag and not performed, or is dropped first. A write that ends with
+  ERROR therefore never takes effect after the reset, and no core reset can
+  hang the bus or replay an access.
+* The ``hclk`` side takes ready as high only after four high samples in a
+  row. A ready pulse cut short by a second core reset can reach it after the
+  core side has armed on an echo that predates the pulse, and such a pulse is
+  at most two samples long at any clock ratio.
 * The core domain's reset state is synchronized into ``hclk``. While it
   shows the core in reset, a transfer to a core-side address gets a two-cycle
   ERROR response, and a transfer already waiting ends the same way.
@@ -954,7 +965,10 @@ Data registers shift LSB first. The MBIST mode and start cross from ``tck``
 into the core domain through synchronizers (the start as a toggle). The core
 side drives ``bist_mode`` and ``bist_start`` to the partitions and to the log
 MBIST engine. DONE is synchronized into ``tck``; the fail and row bits are
-stable while DONE is 1 and are captured directly. The TAP reset (``trst_n``
+stable while DONE is 1 and are captured directly. They are registered in the
+core domain from a start until DONE rises, so they keep the run's results
+through a core reset, which clears DONE, until the next start. A start clears
+DONE a cycle before the results can change. The TAP reset (``trst_n``
 asynchronously, or Test-Logic-Reset) clears MODE. While the core domain is in
 reset, the core side's copy of the start toggle follows the synchronized
 value, so a core reset never starts a run.

@@ -22,6 +22,7 @@ module tcc_ahb_slave (
   output logic [14:2] hold_addr,
   output logic        hold_write,
   output logic [31:0] hold_wdata,
+  output logic        ready_echo,
   input  logic        core_ack,          // clk_core
   input  logic        core_ready,        // clk_core
   input  logic [31:0] core_read_data,    // clk_core, held while core_ack is high
@@ -34,8 +35,10 @@ module tcc_ahb_slave (
   // Neither has a reset. The acknowledge must show the core side's real level
   // straight after hresetn, because a request raised before the reset is still
   // being served. The ready level makes HSTATUS true from the first cycle.
-  logic ack_sync;
-  logic ready_sync;
+  logic       ack_sync;
+  logic       ready_sync;
+  logic [2:0] ready_history_q;
+  logic       ready_ok;
 
   tcc_sync u_sync_ack (
     .clk      (hclk),
@@ -50,6 +53,17 @@ module tcc_ahb_slave (
     .async_in (core_ready),
     .sync_out (ready_sync)
   );
+
+  // Ready counts only after four high samples in a row. A high pulse that a
+  // core reset cut before this side could see it may still arrive after the
+  // core has re-armed on an older low echo, and such a pulse is at most two
+  // samples long whatever the clock ratio.
+  always_ff @(posedge hclk) begin
+    ready_history_q <= {ready_history_q[1:0], ready_sync};
+  end
+
+  assign ready_ok   = ready_sync & (&ready_history_q);
+  assign ready_echo = ready_sync;
 
   // ADDRESS DECODE
   logic transfer;
@@ -82,13 +96,18 @@ module tcc_ahb_slave (
   logic        hresp_q;
   logic [31:0] hrdata_q;
   logic        waiting_q;      // core access in its data phase
+  logic        first_q;        // its first data-phase cycle
   logic        issued_q;       // its request has been raised
   logic        request_q;
   logic        accept;
   logic        start;
 
   assign accept = transfer & hreadyout_q;
-  assign start  = hresetn & waiting_q & !issued_q & !request_q & !ack_sync & ready_sync;
+
+  // start takes registered signals only. hresetn is asserted between edges,
+  // so the request and the holding flops, which keep their values across it,
+  // must not sample it: they take one decision at that edge.
+  assign start  = waiting_q & !first_q & !issued_q & !request_q & !ack_sync & ready_ok;
 
   // A core access waits until the previous four-phase cycle has ended, which
   // may be one raised before hresetn, then waits for its acknowledge. It ends
@@ -99,8 +118,10 @@ module tcc_ahb_slave (
       hresp_q     <= 1'b0;
       hrdata_q    <= '0;
       waiting_q   <= 1'b0;
+      first_q     <= 1'b0;
       issued_q    <= 1'b0;
     end else if (waiting_q) begin
+      first_q     <= 1'b0;
       if (issued_q && ack_sync) begin
         waiting_q   <= 1'b0;
         issued_q    <= 1'b0;
@@ -122,17 +143,18 @@ module tcc_ahb_slave (
       if (!word_ok || !(is_id || is_hstatus || is_core)) begin
         hreadyout_q <= 1'b0;
         hresp_q     <= 1'b1;
-      end else if (is_core && !ready_sync) begin
+      end else if (is_core && !ready_ok) begin
         hreadyout_q <= 1'b0;
         hresp_q     <= 1'b1;
       end else if (is_core) begin
         hreadyout_q <= 1'b0;
         hresp_q     <= 1'b0;
         waiting_q   <= 1'b1;
+        first_q     <= 1'b1;
       end else begin
         hresp_q     <= 1'b0;
         if (!ahb_hwrite) begin
-          hrdata_q <= is_id ? ID_VALUE : {31'b0, !ready_sync};
+          hrdata_q <= is_id ? ID_VALUE : {31'b0, !ready_ok};
         end
       end
     end else begin
@@ -157,8 +179,11 @@ module tcc_ahb_slave (
   // HOLDING REGISTERS
   // Neither set has a reset. The hold set changes only when a request starts,
   // so the core side reads the request it saw raised even across hresetn.
+  // The write data is taken at the end of the first data-phase cycle, so a
+  // request raised at the edge where hresetn is asserted carries its own data.
   logic [14:2] phase_addr_q;
   logic        phase_write_q;
+  logic [31:0] phase_wdata_q;
   logic [14:2] hold_addr_q;
   logic        hold_write_q;
   logic [31:0] hold_wdata_q;
@@ -171,10 +196,16 @@ module tcc_ahb_slave (
   end
 
   always_ff @(posedge hclk) begin
+    if (first_q) begin
+      phase_wdata_q <= ahb_hwdata;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
     if (start) begin
       hold_addr_q  <= phase_addr_q;
       hold_write_q <= phase_write_q;
-      hold_wdata_q <= ahb_hwdata;
+      hold_wdata_q <= phase_wdata_q;
     end
   end
 

@@ -8,6 +8,7 @@ module tcc_core_regs (
   input  logic [14:2]          hold_addr,       // hclk, held while ahb_request is high
   input  logic                 hold_write,      // hclk, held while ahb_request is high
   input  logic [31:0]          hold_wdata,      // hclk, held while ahb_request is high
+  input  logic                 ready_echo,      // hclk, ready as the slave sees it
   output logic                 ack,
   output logic                 ready,
   output logic [31:0]          read_data,
@@ -33,8 +34,10 @@ module tcc_core_regs (
 
   // REQUEST
   logic       request_sync;
+  logic       echo_sync;
   logic [1:0] settle_q;       // request_sync holds a real sample
-  logic       armed_q;        // request seen low since reset
+  logic       echo_low_q;     // echo seen low since reset
+  logic       armed_q;        // request seen low after that
   logic       execute_q;      // access cycle
   logic       finish_q;       // read data cycle
   logic       ack_q;
@@ -52,24 +55,40 @@ module tcc_core_regs (
     .sync_out (request_sync)
   );
 
-  // A request still high once the synchronizer holds real samples was raised
-  // before the reset. It is acknowledged with the error flag and not carried
-  // out, so a core reset too short for the slave to see cannot hang the bus.
+  // Ready stays low after a core reset until the slave is seen to have taken
+  // the low level, so every core reset shows in HSTATUS and ends the slave's
+  // waiting transfer. A request the slave raised before it saw the low then
+  // reaches request_sync before echo_low_q sets, one register later than the
+  // echo, and is refused or dropped, never carried out. Like the request, the
+  // echo resets to 1, so only a real low sample counts.
+  tcc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_echo (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (ready_echo),
+    .sync_out (echo_sync)
+  );
+
+  // A request seen high before armed_q sets was raised before the slave saw
+  // the core reset. It is acknowledged with the error flag and not carried out.
   assign take   = request_sync & armed_q & !execute_q & !finish_q & !ack_q;
   assign refuse = request_sync & !armed_q & settle_q[1] & !ack_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle_q  <= '0;
-      armed_q   <= 1'b0;
-      execute_q <= 1'b0;
-      finish_q  <= 1'b0;
-      ack_q     <= 1'b0;
+      settle_q   <= '0;
+      echo_low_q <= 1'b0;
+      armed_q    <= 1'b0;
+      execute_q  <= 1'b0;
+      finish_q   <= 1'b0;
+      ack_q      <= 1'b0;
     end else begin
-      settle_q  <= {settle_q[0], 1'b1};
-      armed_q   <= armed_q | !request_sync;
-      execute_q <= take;
-      finish_q  <= execute_q;
+      settle_q   <= {settle_q[0], 1'b1};
+      echo_low_q <= echo_low_q | !echo_sync;
+      armed_q    <= armed_q | (echo_low_q & !request_sync);
+      execute_q  <= take;
+      finish_q   <= execute_q;
       if (finish_q || refuse) begin
         ack_q <= 1'b1;
       end else if (!request_sync) begin
@@ -250,10 +269,8 @@ module tcc_core_regs (
     end
   end
 
-  // Ready stays low after a core reset until the request has been seen low,
-  // so HSTATUS shows the reset until then. A transfer that waits across the
-  // reset ends with ERROR, on the refusal or on ready low, whichever the
-  // slave sees first.
+  // A transfer that waits across a core reset ends with ERROR, on the
+  // refusal or on ready low, whichever the slave sees first.
   assign ack        = ack_q;
   assign ready      = armed_q;
   assign read_data  = read_data_q;

@@ -65,19 +65,44 @@ module tcc_test_ctrl (
   assign bist_mode  = bist_mode_q;
   assign bist_start = bist_start_q;
 
-  // RESULTS
-  // Registered from the partitions, and read by the TAP without a
-  // synchronizer because they hold still while the synchronized DONE is high.
-  logic             port_done_q;
-  logic [3:0][11:0] port_fail_q;
-  logic [3:0][83:0] port_addr_q;
-  logic             done_all_q;
+  // DONE
+  // A start drops DONE at once, because the engines clear their done bits a
+  // cycle or more later and collecting_q must not end on the old run's DONE.
+  logic port_done_q;
+  logic done_all_q;
+  logic collecting_q;      // results follow the engines
 
   always_ff @(posedge clk) begin
     port_done_q <= &port_done;
-    port_fail_q <= port_fail;
-    port_addr_q <= port_addr;
-    done_all_q  <= port_done_q & log_done;
+    done_all_q  <= port_done_q & log_done & !bist_start_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      collecting_q <= 1'b0;
+    end else if (bist_start_q) begin
+      collecting_q <= 1'b1;
+    end else if (done_all_q || !bist_mode_q) begin
+      collecting_q <= 1'b0;
+    end
+  end
+
+  // RESULTS
+  // No reset: they load only while a run is collecting, so they hold the
+  // run's results through a core reset until the next start, and the TAP
+  // captures them without a synchronizer.
+  logic [3:0][11:0] port_fail_q;
+  logic [3:0][83:0] port_addr_q;
+  logic [1:0]       log_fail_q;
+  logic [1:0][7:0]  log_row_q;
+
+  always_ff @(posedge clk) begin
+    if (collecting_q) begin
+      port_fail_q <= port_fail;
+      port_addr_q <= port_addr;
+      log_fail_q  <= log_fail;
+      log_row_q   <= log_row;
+    end
   end
 
   // STATUS LAYOUT
@@ -90,10 +115,10 @@ module tcc_test_ctrl (
     end
   end
 
-  assign results[384]      = log_fail[0];
-  assign results[385 +: 8] = log_row[0];
-  assign results[393]      = log_fail[1];
-  assign results[394 +: 8] = log_row[1];
+  assign results[384]      = log_fail_q[0];
+  assign results[385 +: 8] = log_row_q[0];
+  assign results[393]      = log_fail_q[1];
+  assign results[394 +: 8] = log_row_q[1];
 
   assign done_all = done_all_q;
 

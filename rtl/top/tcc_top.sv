@@ -229,6 +229,7 @@ module tcc_top (
   logic [14:2] hold_addr;
   logic        hold_write;
   logic [31:0] hold_wdata;
+  logic        ahb_ready_echo;
   logic        core_ack;
   logic        core_ready;
   logic [31:0] core_read_data;
@@ -251,6 +252,7 @@ module tcc_top (
     .hold_addr       (hold_addr),
     .hold_write      (hold_write),
     .hold_wdata      (hold_wdata),
+    .ready_echo      (ahb_ready_echo),
     .core_ack        (core_ack),
     .core_ready      (core_ready),
     .core_read_data  (core_read_data),
@@ -272,6 +274,7 @@ module tcc_top (
     .hold_addr      (hold_addr),
     .hold_write     (hold_write),
     .hold_wdata     (hold_wdata),
+    .ready_echo     (ahb_ready_echo),
     .ack            (core_ack),
     .ready          (core_ready),
     .read_data      (core_read_data),
