@@ -110,6 +110,7 @@ module tcc_top_tb;
   // Tasks drive inputs a skew after the clock edge and sample outputs at the
   // edge, so no input changes at an edge where the design samples it.
   localparam real   DRIVE_SKEW = 0.2;
+  localparam real   TCK_PERIOD_NS = 20.0;
 
   // TAP PIN DRIVERS
   // The sequence class sets these, and module processes drive the pins. A
@@ -175,13 +176,26 @@ module tcc_top_tb;
     end
   end
 
+  // A run may change the hclk period between transfers, and may hold hclk
+  // low for longer, once, to move its edges against clk_core.
+  real hclk_period_ns = 3.333;
+  real hclk_hold_ns = 0.0;
+
   initial begin
+    real high;
+    real low;
     #1.013;
     forever begin
+      high = $floor(hclk_period_ns * 500.0 + 0.5) / 1000.0;
+      low = hclk_period_ns - high;
       hclk = 1'b1;
-      #1.667;
+      #(high);
       hclk = 1'b0;
-      #1.666;
+      #(low);
+      if (hclk_hold_ns > 0.0) begin
+        #(hclk_hold_ns);
+        hclk_hold_ns = 0.0;
+      end
     end
   end
 
@@ -193,9 +207,9 @@ module tcc_top_tb;
     #5.370;
     forever begin
       tck = 1'b1;
-      #10.0;
+      #(TCK_PERIOD_NS / 2.0);
       tck = 1'b0;
-      #10.0;
+      #(TCK_PERIOD_NS / 2.0);
       if (tck_hold_ns > 0.0) begin
         #(tck_hold_ns);
         tck_hold_ns = 0.0;
@@ -214,6 +228,7 @@ module tcc_top_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("hclk_ns=%f", hclk_period_ns));
 
     // bench state
     summary = new();
@@ -275,7 +290,9 @@ module tcc_top_tb;
       "reset_ahb":   runner.run_reset_ahb();
       "tap":         runner.run_tap();
       "mbist":       runner.run_mbist();
-      "mbist_fault": runner.run_mbist_fault();
+      "mbist_fault": runner.run_mbist_fault(1'b0);
+      "mbist_reset": runner.run_mbist_fault(1'b1);
+      "reset_race":  runner.run_reset_race();
       "random":      runner.run_random();
       default:       fail($sformatf("unknown test %s", test));
     endcase

@@ -1244,6 +1244,186 @@ class tcc_top_sequence;
     summary_check();
   endtask
 
+  // RUN: SHORT CORE RESETS AGAINST A WRITE
+  // Core resets of one and two cycles against a write to PORT_CFG[3] whose
+  // address phase ends from 20 core cycles before the first cycle in reset to
+  // 60 after it, at two hclk rates and a few hclk phases. PORT_CFG[3] is read
+  // back after each write. An ERROR must leave it at its reset value, and an
+  // OKAY must leave the written value unless the reset came after the write.
+  localparam int RACE_PHASES = 3;
+  localparam int RACE_SHOWN = 4;              // failing writes printed per rate
+
+  int race_okay;
+  int race_error;
+  int race_across;                            // OKAY, and the reset may have come before or after the write
+  int race_across_cleared;
+  int race_bad;
+  int race_bad_error;
+
+  task run_reset_race();
+    tcc_random random;
+    real       period [2];
+    real       default_period;
+    int        trial;
+    int        errors_before;
+    int        bad_before;
+
+    start_up(1'b0);
+    default_period = hclk_period_ns;
+    random = new(seed * 6007 + 3);
+    period = '{3.333, 20.0};
+    trial = 0;
+    foreach (period[p]) begin
+      race_okay = 0;
+      race_error = 0;
+      race_across = 0;
+      race_across_cleared = 0;
+      race_bad = 0;
+      race_bad_error = 0;
+      for (int phase = 0; phase < RACE_PHASES; phase++) begin
+
+        // Move hclk against clk_core by part of a core cycle. At a whole
+        // ratio of periods that alone changes no order of edges, so each
+        // phase after the first also detunes hclk by up to 0.3%, which walks
+        // its edges across the core cycle during the sweep.
+        @(posedge hclk);
+        hclk_period_ns = period[p];
+        if (phase > 0)
+          hclk_period_ns = $floor(period[p] * (1000.0 + 0.01 * real'(int'(random.below(601)) - 300)) + 0.5) / 1000.0;
+        hclk_hold_ns = 0.001 * real'(1 + random.below(999)) * core_period_ns;
+        repeat (3)
+          @(posedge hclk);
+
+        errors_before = race_error;
+        bad_before = race_bad_error;
+        for (int pulse = 1; pulse <= 2; pulse++)
+          for (int offset = -20; offset <= 60; offset++) begin
+            race_write(pulse, offset, {1'b1, 15'(trial), 16'h0000}, 0.05 + 0.0009 * real'(random.below(1000)));
+            trial++;
+          end
+        $display("reset race, hclk %0.3f ns, phase %0d: %0d of %0d ERROR responses wrong",
+                 hclk_period_ns, phase, race_bad_error - bad_before, race_error - errors_before);
+      end
+      hclk_period_ns = period[p];
+      $display("reset race, hclk %0.3f ns: %0d ERROR responses, %0d of them wrong; %0d OKAY, %0d wrong, %0d across the reset of which %0d read the reset value",
+               hclk_period_ns, race_error, race_bad_error, race_okay, race_bad - race_bad_error, race_across,
+               race_across_cleared);
+      if (race_bad != 0)
+        fail($sformatf("reset race, hclk %0.3f ns: %0d of %0d writes left PORT_CFG[3] wrong", hclk_period_ns,
+                       race_bad, race_error + race_okay));
+    end
+    hclk_period_ns = default_period;
+    repeat (3)
+      @(posedge hclk);
+    cfg[3].reset();
+    cfg_write(3, 32'h0042_0001);
+    cfg_check(3);
+  endtask
+
+  // One write to PORT_CFG[3] and one core reset, which reaches the core logic
+  // offset core cycles before the cycle that ends the write's address phase.
+  // phase places the fall of rst_core_n within its core cycle.
+  task race_write(int pulse, int offset, logic [31:0] value, real phase);
+    ahb_op_t     op[$];
+    int          lead;
+    real         write_ns;
+    real         edge_phase;
+    bit          clear;
+    longint      write_cycle;
+    longint      first;                       // core cycles in reset
+    longint      last;
+    real         fall_ns;
+    logic [31:0] data;
+    bit          error;
+    int          tries;
+    string       wrong;
+
+    // idle cycles ahead of the write, so that the fall still lies ahead
+    lead = 0;
+    while (real'(lead + 2) * hclk_period_ns < real'(offset + 4) * core_period_ns)
+      lead++;
+
+    // The hclk edges drift across the core edges. When the edge that ends the
+    // address phase would come within 40 ps of a core edge, hclk is moved, so
+    // that the core cycle in which it falls is known.
+    clear = 1'b0;
+    while (!clear) begin
+      @(posedge hclk);
+      write_ns = $realtime + real'(lead + 2) * hclk_period_ns;
+      edge_phase = (write_ns - core_edge_ns) / core_period_ns;
+      write_cycle = cycle + longint'($floor(edge_phase));
+      edge_phase -= $floor(edge_phase);
+      clear = edge_phase * core_period_ns > 0.04 && (1.0 - edge_phase) * core_period_ns > 0.04;
+      if (!clear)
+        hclk_hold_ns = 0.1;
+    end
+    first = write_cycle - offset;
+    last = first + pulse - 1;
+
+    // rst_core_n is first sampled low at the edge that ends cycle first - 2
+    fall_ns = core_edge_ns + (real'(first - 2 - cycle) + phase) * core_period_ns;
+    if (fall_ns <= $realtime)
+      fatal($sformatf("bench: the reset for offset %0d cannot be placed", offset));
+    for (int n = 0; n < lead; n++)
+      op.push_back(op_blank());
+    op.push_back(op_write(addr_port_cfg(3), value));
+    fork
+      begin
+        #(fall_ns - $realtime);
+        rst_core_n = 1'b0;
+        #(real'(pulse) * core_period_ns);
+        rst_core_n = 1'b1;
+      end
+      ahb_run(op);
+    join
+    if (op[lead].start_cycle != write_cycle)
+      fail($sformatf("bench: address phase ended in core cycle %0d, %0d planned", op[lead].start_cycle, write_cycle));
+
+    // read back once the core side answers again
+    wait_cycles(4);
+    tries = 0;
+    do begin
+      ahb_read(addr_port_cfg(3), data, error);
+      tries++;
+    end while (error && tries < 20);
+    if (error)
+      fail("PORT_CFG[3] read still answered ERROR 20 times after a short core reset");
+
+    // judge the write
+    wrong = "";
+    if (op[lead].error) begin
+      race_error++;
+      if (data !== PORT_CFG_RESET)
+        wrong = $sformatf("reads %08h after ERROR, expected the reset value", data);
+      else if (op[lead].end_cycle < first)
+        wrong = "ERROR ended before the core reset began";
+    end else begin
+      race_okay++;
+      if (op[lead].end_cycle <= first) begin
+        if (data !== PORT_CFG_RESET)
+          wrong = $sformatf("reads %08h after OKAY before the core reset, expected the reset value", data);
+      end else if (op[lead].start_cycle > last) begin
+        if (data !== value)
+          wrong = $sformatf("reads %08h after OKAY, expected %08h", data, value);
+      end else begin
+        race_across++;
+        if (data === PORT_CFG_RESET)
+          race_across_cleared++;
+        if (data !== value && data !== PORT_CFG_RESET)
+          wrong = $sformatf("reads %08h after OKAY across the reset, expected %08h or the reset value", data, value);
+      end
+    end
+    if (wrong != "") begin
+      race_bad++;
+      if (op[lead].error)
+        race_bad_error++;
+      if (race_bad <= RACE_SHOWN)
+        $display("reset race: %0d-cycle core reset in cycles %0d to %0d, write of %08h with its address phase ending in cycle %0d (offset %0d), answered %s in cycle %0d after %0d wait cycles: PORT_CFG[3] %s",
+                 pulse, first, last, value, op[lead].start_cycle, offset, op[lead].error ? "ERROR" : "OKAY",
+                 op[lead].end_cycle, op[lead].waits, wrong);
+    end
+  endtask
+
   // RUN: TAP
   task run_tap();
     logic [511:0] out;
@@ -1454,7 +1634,7 @@ class tcc_top_sequence;
   // The fault plusargs are those of the macro models. Their instance text is
   // matched against each macro's path down to the partition or log macro, so
   // one text can select every partition at once.
-  task run_mbist_fault();
+  task run_mbist_fault(bit capture_resets);
     string            stuck_part;
     string            fault_part;
     string            kind;
@@ -1522,6 +1702,103 @@ class tcc_top_sequence;
     mbist_ctrl(1'b0, 1'b0, start);
     wait_bist(1'b0, "after MBIST mode was left");
     mbist_restarts(fault);
+    if (capture_resets)
+      mbist_capture_resets(fail_bit, row);
+  endtask
+
+  // CORE RESET BEFORE A CAPTURE OF MBIST_STATUS
+  // Each try finishes a run, reads DONE as 1, and then lets rst_core_n fall
+  // offset core cycles before the Capture-DR of MBIST_STATUS, for one to three
+  // core cycles. Whenever that capture holds DONE 1, every fail and row bit
+  // must still be the result of the run.
+  localparam int CAPTURE_RESET_OFFSETS = 41;
+
+  task mbist_capture_resets(bit fail_bit [MACROS], int row [MACROS]);
+    tcc_random                    random;
+    logic [MBIST_STATUS_BITS-1:0] expected;
+    longint                       update;
+    int                           done_one;
+    int                           done_zero;
+    int                           wrong;
+
+    random = new(seed * 4241 + 11);
+    expected = mbist_status(1'b1, fail_bit, row);
+    done_one = 0;
+    done_zero = 0;
+    wrong = 0;
+    for (int offset = 0; offset < CAPTURE_RESET_OFFSETS; offset++) begin
+      longint       start;
+      longint       seen;
+      real          capture_ns;
+      real          fall_ns;
+      int           pulse;
+      logic [511:0] out;
+      bit           tdo;
+      int           shown;
+
+      mbist_ctrl(1'b1, 1'b1, start);
+      mbist_poll(6000, start, seen);
+
+      // from Run-Test/Idle the capture is at the third rising edge of tck
+      capture_ns = $realtime + 3.0 * TCK_PERIOD_NS;
+      fall_ns = capture_ns - (real'(offset) + 0.05 + 0.0009 * real'(random.below(1000))) * core_period_ns;
+      pulse = 1 + offset % 3;
+      out = '0;
+      fork
+        begin
+          #(fall_ns - $realtime);
+          rst_core_n = 1'b0;
+          #(real'(pulse) * core_period_ns);
+          rst_core_n = 1'b1;
+        end
+        begin
+          tap_move(1'b1);
+          tap_move(1'b0);
+          tap_move(1'b0);
+          if ($realtime - capture_ns > 0.001 || capture_ns - $realtime > 0.001)
+            fail($sformatf("bench: Capture-DR at %0.3f ns, planned at %0.3f ns", $realtime, capture_ns));
+
+          // DONE comes out first, and the rest is shifted only when it is 1
+          tap_step(1'b0, 1'b0, tdo);
+          out[0] = tdo;
+          if (tdo === 1'b1) begin
+            for (int n = 1; n < MBIST_STATUS_BITS; n++) begin
+              tap_step(n == MBIST_STATUS_BITS - 1, 1'b0, tdo);
+              out[n] = tdo;
+            end
+          end else begin
+            tap_move(1'b1);
+          end
+          tap_move(1'b1);
+          tap_move(1'b0);
+        end
+      join
+
+      if (out[0] === 1'b1) begin
+        done_one++;
+        if (out[MBIST_STATUS_BITS-1:0] !== expected) begin
+          wrong++;
+          if (wrong <= 4)
+            $display("MBIST_STATUS captured %0d core cycles after a %0d-cycle core reset began reads DONE 1 with other results:",
+                     offset, pulse);
+          shown = wrong <= 4 ? 0 : 6;
+          for (int bit_index = 1; bit_index < MBIST_STATUS_BITS && shown < 6; bit_index++)
+            if (out[bit_index] !== expected[bit_index]) begin
+              $display("  bit %0d reads %b, expected %b", bit_index, out[bit_index], expected[bit_index]);
+              shown++;
+            end
+        end
+      end else begin
+        done_zero++;
+      end
+    end
+    $display("MBIST capture after a core reset: %0d captures with DONE 1, %0d with DONE 0, %0d with results that differ",
+             done_one, done_zero, wrong);
+    if (wrong != 0)
+      fail($sformatf("MBIST_STATUS held DONE 1 with changed results in %0d of %0d captures", wrong, done_one));
+    epoch++;
+    mbist_ctrl(1'b0, 1'b0, update);
+    wait_bist(1'b0, "after MBIST mode was left");
   endtask
 
   // MARCH C- FAILING READS
