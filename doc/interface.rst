@@ -211,7 +211,7 @@ AHB-Lite slave
 * Writes to read-only registers are ignored with OKAY.
 * Registers in the ``hclk`` domain answer with no wait state. A core-side
   access holds ``ahb_hreadyout`` low until the core side has acknowledged it,
-  about six ``hclk`` cycles, and then answers OKAY.
+  about seven ``hclk`` cycles, and then answers OKAY.
 * While the core domain is in reset (``HSTATUS.CORE_RESET`` = 1), a transfer
   to a core-side address gets a two-cycle ERROR response. Every core reset,
   however short, sets ``CORE_RESET`` for at least four cycles. A core-side

@@ -836,10 +836,12 @@ request and acknowledge handshake:
   access once, and raises an acknowledge level, which the ``hclk`` side
   synchronizes before it lowers the request. A four-phase cycle completes
   before the next request starts.
-* The write data is registered at the end of the first data-phase cycle, and
-  a request starts on registered signals only, so at an edge where
-  ``hresetn`` is asserted the request and every holding flip-flop take the
-  same decision.
+* The write data is registered at the end of the first data-phase cycle. The
+  decision to raise a request is registered in one flip-flop that ``hresetn``
+  resets, and the request and every holding flip-flop load on that flip-flop
+  a cycle later. Flip-flops that ``hresetn`` resets may each see its
+  assertion at an edge or not, so none of the flip-flops that keep their
+  values across ``hresetn`` reads more than one of them.
 * ``hresetn`` never lowers a request that is already raised: the request
   stays up until the core side acknowledges it or is seen in reset, so the
   core side performs it exactly once with its own data, at any clock ratio. A
@@ -864,7 +866,7 @@ request and acknowledge handshake:
   shows the core in reset, a transfer to a core-side address gets a two-cycle
   ERROR response, and a transfer already waiting ends the same way.
 
-An access to a core-side register takes about six ``hclk`` cycles. The
+An access to a core-side register takes about seven ``hclk`` cycles. The
 register map is in ``doc/interface.rst``.
 
 Configuration

@@ -98,16 +98,21 @@ module tcc_ahb_slave (
   logic        waiting_q;      // core access in its data phase
   logic        first_q;        // its first data-phase cycle
   logic        issued_q;       // its request has been raised
+  logic        start_q;        // raise the request at the next edge
   logic        request_q;
   logic        accept;
   logic        start;
+  logic        launch;
 
   assign accept = transfer & hreadyout_q;
 
-  // start takes registered signals only. hresetn is asserted between edges,
-  // so the request and the holding flops, which keep their values across it,
-  // must not sample it: they take one decision at that edge.
-  assign start  = waiting_q & !first_q & !issued_q & !request_q & !ack_sync & ready_ok;
+  // hresetn is asserted between edges, and the flops it resets may each see
+  // it or not at that edge. The decision to raise a request is therefore
+  // taken by start_q alone, and the request and the holding flops, which keep
+  // their values across hresetn, load on it a cycle later, so they never take
+  // separate decisions.
+  assign start  = waiting_q & !first_q & !issued_q & !start_q & !request_q & !ack_sync & ready_ok;
+  assign launch = start_q & ready_sync;
 
   // A core access waits until the previous four-phase cycle has ended, which
   // may be one raised before hresetn, then waits for its acknowledge. It ends
@@ -120,8 +125,10 @@ module tcc_ahb_slave (
       waiting_q   <= 1'b0;
       first_q     <= 1'b0;
       issued_q    <= 1'b0;
+      start_q     <= 1'b0;
     end else if (waiting_q) begin
       first_q     <= 1'b0;
+      start_q     <= start;
       if (issued_q && ack_sync) begin
         waiting_q   <= 1'b0;
         issued_q    <= 1'b0;
@@ -134,7 +141,7 @@ module tcc_ahb_slave (
         waiting_q   <= 1'b0;
         issued_q    <= 1'b0;
         hresp_q     <= 1'b1;
-      end else if (start) begin
+      end else if (start_q) begin
         issued_q    <= 1'b1;
       end
     end else if (!hreadyout_q) begin
@@ -169,7 +176,7 @@ module tcc_ahb_slave (
   // acknowledge while the core is seen in reset, which also settles it after
   // power-up.
   always_ff @(posedge hclk) begin
-    if (start) begin
+    if (launch) begin
       request_q <= 1'b1;
     end else if (ack_sync || !ready_sync) begin
       request_q <= 1'b0;
@@ -202,7 +209,7 @@ module tcc_ahb_slave (
   end
 
   always_ff @(posedge hclk) begin
-    if (start) begin
+    if (launch) begin
       hold_addr_q  <= phase_addr_q;
       hold_write_q <= phase_write_q;
       hold_wdata_q <= phase_wdata_q;
