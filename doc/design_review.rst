@@ -336,12 +336,19 @@ Specification and interface
        ``ahb_hreadyout`` stays low. A core side that acted on it instead would
        replay a write taken before the reset.
      - serious
-     - Fixed another way than proposed. A request that is already high when
-       the core side leaves reset is acknowledged with an error flag and not
-       performed, so a core reset too short for ``hclk`` to see ends the
-       transfer with ERROR instead of hanging the bus.
+     - Fixed another way than proposed. After a core reset the core side
+       keeps its ready flag low until the slave's synchronized copy, echoed
+       back into the core domain, has been seen low and the request is low. A
+       request seen high before then is acknowledged with an error flag and
+       not performed. The slave counts ready only after four high samples.
+       Every core reset, however short, therefore shows in ``HSTATUS`` and
+       ends a waiting transfer with ERROR, and a write answered with ERROR
+       never takes effect after the reset.
      - ``tcc_top_tb test=reset_core``, which includes a two-cycle core reset
-       during a waiting write
+       during a waiting write, and ``tcc_top_tb test=reset_race``, which
+       sweeps one- and two-cycle core resets against a ``PORT_CFG[3]`` write
+       at every offset from -20 to +60 core cycles, with ``hclk`` at 300 and
+       50 MHz
    * - 25
      - At power-up ``trst_n`` is held low and ``tck`` is stopped, as on a
        board whose JTAG port is idle. Only the TAP controller and its

@@ -256,9 +256,8 @@ see a few extra wait states.
 The fall of ``trst_n`` ends MBIST mode as a load of MBIST_CTRL with MODE
 clear does. A run in progress stops with DONE at 0, the log is emptied and
 the connection state is cleared. Descriptors are accepted again once the
-cleared MODE has crossed into the core domain, a few core cycles after the
-fall, even while ``trst_n`` is still low. The AHB slave, the core-side
-registers and the timestamp are not reset.
+cleared MODE has crossed into the core domain, even while ``trst_n`` is still
+low. The AHB slave, the core-side registers and the timestamp are not reset.
 
 Ports and budgets
 -----------------
@@ -353,8 +352,8 @@ instructions (``tcc_top``)"):
 
 A descriptor is accepted only when MODE, as each partition sees it, was 0 in
 the cycle in which it is presented and the three before, and descriptors
-already accepted finish with their verdicts. While MODE is set, and for a few
-core cycles after, AHB log reads get ERROR and ``LOG_STATUS.BIST`` reads 1.
+already accepted finish with their verdicts. While the core domain sees MODE
+set, AHB log reads get ERROR and ``LOG_STATUS.BIST`` reads 1.
 Any MODE pulse clears all connection state and the log. A second run needs
 START again with MODE still set, clearing MODE during a run stops it with
 DONE low, and ``rst_core_n`` clears DONE but leaves the fail and row bits of

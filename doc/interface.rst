@@ -88,12 +88,14 @@ Behaviour at the partition's ports:
   is nonzero.
 * Back-to-back descriptors of one connection each see the updates of all
   earlier ones, in any pattern of gaps.
-* ``cfg_enable`` and ``cfg_rule_mask`` are used in S3 (cycle ``t + 4``). A
-  change reaches the first descriptor whose S3 cycle follows it.
+* ``cfg_enable`` and ``cfg_rule_mask`` are sampled in cycle ``t + 3``, with
+  the S3 register, as ``ts_value`` is.
 * ``ctx_valid`` is high in a cycle in which a beat is sent. Beats of one
   context go in order 0 to 3; contexts go in the order of their
   descriptors. At most ``CTX_CREDITS`` beats are sent beyond the credits
-  returned since reset.
+  returned since reset. ``ctx_credit`` is registered at the input, and a
+  credit returned in cycle ``c`` lets a beat that waits for it leave in cycle
+  ``c + 3``. Beat 0 of a context leaves in cycle ``t + 6`` at the earliest.
 * A violation in cycle ``t + 4`` with the queue full is dropped (``ctx_lost``
   in ``t + 5``), unless an entry is freed in the same cycle.
 * While ``rst_core_n`` is 0 every output except ``scan_out`` is driven low
@@ -173,9 +175,12 @@ Core reset at the top: when ``rst_core_n`` is sampled 1 at the end of cycle
 ``c0`` after being 0, the core logic leaves reset in cycle ``c0 + 2``. The
 descriptor presented in cycle ``c0 + 2`` is the first accepted, and
 ``ts_value`` is 0 in that cycle. Assertion reaches the core logic two edges
-after it is sampled, and from then on no descriptor is accepted. The core
-reset clears DONE in MBIST_STATUS, while the fail and row bits keep the
-results of the last run until the next start.
+after it is sampled, and from then on no descriptor is accepted. With MODE
+set, the core domain's copy of it restarts at 0, so the descriptors of cycles
+``c0 + 2`` to ``c0 + 4`` may be accepted and checked. MBIST mode is seen again
+from cycle ``c0 + 5`` and clears their updates. The core reset clears DONE
+in MBIST_STATUS, while the fail and row bits keep the results of the last run
+until the next start.
 
 TAP reset at the top: ``trst_n`` alone resets the TAP controller, its
 instruction register, the TDO enable and MODE, and nothing else. It needs no
@@ -189,9 +194,11 @@ instruction register, the TDO enable and MODE, and nothing else. It needs no
 * The fall of ``trst_n`` clears MODE, and MBIST mode ends as after a load of
   MBIST_CTRL with MODE clear. A run in progress stops with DONE at 0 and does
   not resume, the log is emptied and the connection state is cleared.
-  Descriptors are accepted again once the cleared MODE has crossed into the
-  core domain, a few core cycles after the fall, even while ``trst_n`` is
-  still low.
+  Descriptors are accepted again once the cleared MODE has reached the
+  partitions, even while ``trst_n`` is still low.
+* A change of MODE, by Update-DR, Test-Logic-Reset or the fall of ``trst_n``,
+  reaches the partitions' ``bist_mode`` at the third or fourth rising edge of
+  ``clk_core`` after it.
 * The fail and row bits of MBIST_STATUS are a result only while DONE is 1.
   After a stopped run on fault-free macros they read 0 (``tcc_top_tb
   test=tap``).
@@ -207,18 +214,19 @@ AHB-Lite slave
   are ignored; each beat is a separate transfer.
 * Only word transfers (``ahb_hsize`` = 2) to word-aligned addresses are
   served. Any other size, and any unmapped address, gets a two-cycle ERROR
-  response and changes nothing.
+  response with no wait state before it and changes nothing.
 * Writes to read-only registers are ignored with OKAY.
 * Registers in the ``hclk`` domain answer with no wait state. A core-side
   access holds ``ahb_hreadyout`` low until the core side has acknowledged it,
   about seven ``hclk`` cycles, and then answers OKAY.
 * While the core domain is in reset (``HSTATUS.CORE_RESET`` = 1), a transfer
-  to a core-side address gets a two-cycle ERROR response. Every core reset,
-  however short, sets ``CORE_RESET`` for at least four cycles. A core-side
-  transfer that is waiting when the core domain enters reset ends with a
-  two-cycle ERROR, and its write may or may not have taken effect; the core
-  reset then returns every core register to its reset value in any case. A
-  write that ends with ERROR never takes effect after the core reset.
+  to a core-side address gets a two-cycle ERROR response with no wait state
+  before it. Every core reset, however short, sets ``CORE_RESET`` for at
+  least four cycles. A core-side transfer that is waiting when the core
+  domain enters reset ends with a two-cycle ERROR, and its write may or may
+  not have taken effect; the core reset then returns every core register to
+  its reset value in any case. A write that ends with ERROR never takes
+  effect after the core reset.
 * ``hresetn`` low returns the slave to idle with ``ahb_hreadyout`` high and
   ``ahb_hresp`` OKAY in the next cycle. A transfer in the first cycle after
   ``hresetn`` rises is taken. A core-side transfer whose data phase is cut by
@@ -246,7 +254,12 @@ Register map (byte addresses, 32-bit registers; bits not listed read 0):
      - ``HSTATUS``
      - ``hclk``
      - RO
-     - [0] ``CORE_RESET``: the core domain is in reset (synchronized)
+     - [0] ``CORE_RESET``: the core side's ready flag as the slave sees it,
+       inverted. It sets at the second or third ``hclk`` edge after the flag
+       falls and clears at the fifth or sixth after it rises. The flag falls
+       at the first core edge of a reset and rises only after the slave has
+       seen it low, at the end of cycle ``c0 + 5`` at the earliest, so every
+       core reset shows.
    * - ``0x0010 + 4k``
      - ``PORT_CFG[k]``
      - core
@@ -276,7 +289,7 @@ Register map (byte addresses, 32-bit registers; bits not listed read 0):
      - ``FIRST[k][r]``
      - core
      - RO
-     - [8:0] connection of the first violation of rule ``r`` on port ``k`` since the sticky bit was clear; [31] the sticky bit
+     - [8:0] connection of the first violation of rule ``r`` on port ``k`` since the sticky bit was clear; [31] the sticky bit. [8:0] reads 0 while [31] is 0.
    * - ``0x4000 + 64e + 4w``
      - ``LOG[e][w]``
      - core
@@ -305,11 +318,15 @@ Where requests meet:
   stored. ``COUNT`` stays at 256 until a clear.
 * A clear while contexts are queued or partly received: those contexts carry
   timestamps older than the clear and are discarded.
+* An event against an AHB read. A read whose address phase ends after the
+  cycle of an ``evt_valid`` or ``ctx_lost`` pulse sees it in ``STICKY``,
+  ``FIRST`` and ``LOST``.
 * Accesses during a reset: see the AHB-Lite rules above. During the core
   reset the partitions accept no descriptor and drive no verdict.
-* A write to ``PORT_CFG[k]`` reaches the partition a few core cycles after the
-  core side takes it. Descriptors in flight at that moment are checked with
-  either the old or the new setting; the order is free.
+* A write to ``PORT_CFG[k]`` against the descriptors of port ``k``.
+  Descriptors presented before the write's address phase ends are checked
+  with the old setting and those presented after its OKAY response with the
+  new. Those between are checked with either.
 
 TAP
 ~~~

@@ -66,8 +66,8 @@ Bit 0 is DONE: every engine has finished, synchronized into ``tck``. The
 other bits are captured without a synchronizer, since they hold still while
 DONE is 1, so they are valid only when the same capture shows DONE at 1.
 Each macro has a fail bit and the row of its first failing read. The row is 0
-while the fail bit is 0, and both are cleared by the start of a run and by
-the core reset.
+while the fail bit is 0. Both are cleared by the start of a run and kept
+through a core reset, which clears DONE alone.
 
 For the macro ``m`` of partition ``u_port{k}`` (``k`` = 0 to 3) the fail bit
 is bit ``1 + 96k + 8m`` and the row, 7 bits, least significant first, is bits
