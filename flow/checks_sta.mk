@@ -154,3 +154,62 @@ check_targets_fault:
 	  -gt $$(sed -n 's/^scan-only wire, [^(]*(\([0-9]*\) of .*/\1/p' $(TARGETS_FAULT)/limit.log)
 	grep '^TARGETS FAILED' $(TARGETS_FAULT)/moved.log
 	@echo "the targets table failed on all four bad inputs, each for its own reason"
+
+# RESET CROSSING OF HRESETN
+# hresetn may fall between two hclk edges. Every flop or clock gate whose
+# next value it reaches through logic must be one that it resets, so that the
+# second low edge puts it right. The flops that it resets may each see the
+# assertion or not, so a flop or clock gate that it does not reset must read
+# at most one of them. check_rdc reads the top's final netlist, and
+# check_rdc_synth its synthesis netlist, rebuilt first if the RTL has changed.
+RDC := build/checks_rdc
+RDC_NETLIST ?= $(TOP)/7_final.v
+RDC_NAME = $(notdir $(basename $(RDC_NETLIST)))
+RDC_RUN = $(YOSYS) -c scripts/check/reset_crossing.tcl
+
+.PHONY: check_rdc check_rdc_synth check_rdc_fault
+
+check_rdc:
+	mkdir -p $(RDC)
+	@test -r $(RDC_NETLIST) || { echo "RDC CHECK FAILED: $(RDC_NETLIST) is missing" | tee $(RDC)/$(RDC_NAME).rpt; exit 1; }
+	RDC_NETLIST=$(RDC_NETLIST) RDC_REPORT=$(RDC)/$(RDC_NAME).rpt $(RDC_RUN) 2>&1 | tee $(RDC)/$(RDC_NAME).log
+	grep -q '^RDC CHECK PASSED' $(RDC)/$(RDC_NAME).rpt
+
+check_rdc_synth: $(TOP)/1_synth.v
+	$(MAKE) --no-print-directory check_rdc RDC_NETLIST=$<
+
+# The test case's request flop and eight holding flops take hresetn through
+# their start term and have no reset. Its eight capture flops and their clock
+# gate have no reset and are enabled by the AND of two flops that hresetn
+# resets, while last_q reads one of them only. The check must fail and name
+# those eighteen alone, once with the case's synchronizer listed, and once
+# without the list, when it must name the synchronizer's first stage as well.
+RDC_FAULT := $(RDC)/fault
+RDC_FAULT_RUN = RDC_TOP=tcc_reset_crossing_fault RDC_CLOCKS=hclk RDC_NETLIST=$(RDC_FAULT)/case.v $(RDC_RUN)
+
+check_rdc_fault:
+	rm -rf $(RDC_FAULT)
+	mkdir -p $(RDC_FAULT)
+	RDC_CASE_NETLIST=$(RDC_FAULT)/case.v $(YOSYS) -l $(RDC_FAULT)/case_synth.log -c scripts/check/reset_crossing_case.tcl
+	! RDC_SYNCHRONIZERS=tests/cases/reset_crossing_synchronizers.txt RDC_REPORT=$(RDC_FAULT)/listed.rpt $(RDC_FAULT_RUN) \
+	  > $(RDC_FAULT)/listed.log 2>&1
+	grep 'not reset by hresetn$$' $(RDC_FAULT)/listed.rpt
+	grep -q '^request_q\S* .* D  *not reset by hresetn$$' $(RDC_FAULT)/listed.rpt
+	test $$(grep -c '^hold_q\[[0-7]\]\S* .* CLK  *not reset by hresetn$$' $(RDC_FAULT)/listed.rpt) -eq 8
+	test $$(grep -c 'not reset by hresetn$$' $(RDC_FAULT)/listed.rpt) -eq 9
+	grep -q '^u_sync_reset\.meta_q\S* .* D  *listed: ' $(RDC_FAULT)/listed.rpt
+	grep -q '^9 state elements that hresetn reaches but does not reset$$' $(RDC_FAULT)/listed.rpt
+	grep 'armed_q\S*, ready_q\S*$$' $(RDC_FAULT)/listed.rpt
+	test $$(grep -c '^capture_q\[[0-7]\]\S* .* CLK  *armed_q\S*, ready_q\S*$$' $(RDC_FAULT)/listed.rpt) -eq 8
+	grep -q '^\S\S*  *ICG\S*  *ENA  *armed_q\S*, ready_q\S*$$' $(RDC_FAULT)/listed.rpt
+	test $$(grep -c 'armed_q\S*, ready_q\S*$$' $(RDC_FAULT)/listed.rpt) -eq 9
+	! grep -q '^last_q' $(RDC_FAULT)/listed.rpt
+	grep -q '^  one of them  *1$$' $(RDC_FAULT)/listed.rpt
+	grep -q '^9 state elements that read two or more flops that hresetn resets$$' $(RDC_FAULT)/listed.rpt
+	grep -q '^RDC CHECK FAILED' $(RDC_FAULT)/listed.rpt
+	! RDC_REPORT=$(RDC_FAULT)/unlisted.rpt $(RDC_FAULT_RUN) > $(RDC_FAULT)/unlisted.log 2>&1
+	grep -q '^u_sync_reset\.meta_q\S* .* D  *first stage, not listed$$' $(RDC_FAULT)/unlisted.rpt
+	grep -q '^10 state elements that hresetn reaches but does not reset$$' $(RDC_FAULT)/unlisted.rpt
+	grep -q '^9 state elements that read two or more flops that hresetn resets$$' $(RDC_FAULT)/unlisted.rpt
+	grep -q '^RDC CHECK FAILED' $(RDC_FAULT)/unlisted.rpt
+	@echo "reset crossing check fails on the test case, as it must"
