@@ -999,12 +999,15 @@ scanned. No chain ends on the first stage of a synchronizer. Clock gates are
 The test procedure stands in the top's scan chain definitions. ``test_mode``
 is 1 and ``trst_n`` is 0 throughout. Load and unload run with ``scan_en`` at
 1 and the three clock ports pulsed together at 100 MHz. Capture drops
-``scan_en`` and pulses ``clk_core`` at the core period. The pattern sets
-``rst_core_n`` during the load, and the tester holds it from at least two
-core periods before the first capture pulse until the unload begins. In
-``test_mode`` the reset synchronizer's bypass is a mux with no register
-behind it, so a reset that changed inside capture would reach the registers
-in no defined cycle, and the design supports only this held procedure. Scan
+``scan_en`` and pulses ``clk_core`` at the core period. ``scan_en`` changes
+only in the first nanosecond of a 10 ns tester cycle without a clock pulse,
+which leaves its trees at least 9 ns (see Partition port budgets). The
+pattern sets ``rst_core_n`` during the load, and the tester holds it from at
+least two core periods before the first capture pulse until the unload
+begins. In ``test_mode`` the reset synchronizer's bypass is a mux with no
+register behind it, so a reset that changed inside capture would reach the
+registers in no defined cycle, and the design supports only this held
+procedure. Scan
 still tests the reset logic, at a static level in each pattern. Capture
 therefore gives ``rst_core_n`` two core periods for setup, and the scan
 simulation on the final netlist asserts that the level at every partition's
@@ -1158,6 +1161,32 @@ period. Descriptors and verdicts add the top's 40 ps (4040 ps), and the reset
 adds the bypass mux and the channel, 4000 + 20 + 170 rounded up to 4200 ps.
 The registered control ports keep 300 ps in every mode.
 
+``scan_en`` is not registered. The tester changes it in the first nanosecond
+of a 10 ns cycle without a clock pulse ("Production test", section "Test
+procedure"), so the top's port has 1000 ps of input delay in ``shift`` and
+``capture``, and the next pulse comes one shift period after the start of
+that cycle. The path to a partition's SE pins runs through the top's tree and
+then the partition's. We give the top's tree 3000 ps to the partition pins,
+so the partition sees ``scan_en`` at 4000 ps in both modes and keeps the rest
+for its own tree:
+
+* ``shift``: 10000 - 35 - 4000 = 5965 ps to the SE pins.
+* ``capture``: the constraint counts the cycle as nine core periods
+  (9999 ps), which leaves 5964 ps.
+* The scan-out gates hang on the net of the partition's input buffer, and in
+  ``shift`` their output must leave the pin by the ``scan_out`` output delay.
+  That leaves 10000 - 35 - 4000 - 4665 = 1300 ps for the input buffer, the
+  gate and the output buffer, and it is what limits the top's share.
+
+The partition's tree reached its last SE pin 1.63 ns after the pin at SS on
+the clock-tree database of the partition build of 2026-12-25 (placement
+parasitics). The top, placed on that database's views, reached the pin of
+``u_port3`` 0.76 ns after the port. Both estimates leave more than half of
+their budgets. The scan-out gates are added at the partition's ECO stage, so
+their path was not measured. Hold is checked against the pulse before the
+change, which the test procedure puts at least one core period earlier, so the
+minimum delay is 0 in both modes.
+
 Every input is driven by a ``BUFx4_ASAP7_75t_R``, the size of the top's
 repeaters. A partition output sees 4 fF (a repeater's 0.5 fF and about 20 um
 of M7), a top output 10 fF (a neighbour's input buffer and about 60 um of
@@ -1198,6 +1227,10 @@ wire).
      - 300
      - 300
      - 4665
+   * - ``scan_en`` in
+     - held at 0
+     - 4000, nine periods
+     - 4000
 
 Flow constraints
 ~~~~~~~~~~~~~~~~
@@ -1208,7 +1241,11 @@ routing and the ECO stage) repairs against one SDC,
 ``test_mode`` left free, so that the scan paths and the reset
 synchronizer's test bypass are repaired too, and with ``rst_core_n`` timed
 as in capture (200 ps after the mean arrival, two core periods for setup,
-hold from 0 ps) instead of by the functional bound. The partition's timing views are written with
+hold from 0 ps) instead of by the functional bound. ``scan_en`` takes the
+bound of capture there (1000 ps, nine core periods, hold against the pulse
+before), so that repair sees the top's tree. The partition's flow reads its
+functional SDC, which holds ``scan_en``, so the partition's tree is built for
+slew and load alone and is held to its budget by sign-off. The partition's timing views are written with
 ``scan_en`` and ``test_mode`` free as well, so that they carry every
 interface arc that some mode at the top times, among them the falling-edge
 arc from ``clk_core`` to ``scan_out``.
@@ -1226,12 +1263,16 @@ budgets. The others are ours:
   and the hold check of the same edge, as the test procedure holds it (see
   Scan). The partitions keep their own 450 ps budget, which a single period
   would need.
+* ``scan_en`` in ``shift`` and ``capture``: 1000 ps, with the next pulse one
+  shift period after the start of the cycle (nine core periods in
+  ``capture``) and hold against the pulse before the change, as derived with
+  the partition budgets.
 * ``scan_in`` outside ``shift``: 444 ps, 40% of the core period. ``scan_out``
   outside ``shift`` is bounded to one core period instead, because the clock
   of each chain's last register follows the stitching.
-* ``shift``: every port 4000 ps. The three clocks come from one tester source
-  in phase, so chains that change clock are timed through their lockup
-  latches.
+* ``shift``: every port but ``scan_en`` 4000 ps. The three clocks come from
+  one tester source in phase, so chains that change clock are timed through
+  their lockup latches.
 
 The three clocks are asynchronous in every other mode. Each path between them
 is bounded with ``set_max_delay -ignore_clock_latency`` to one period of the

@@ -293,6 +293,34 @@ next one.
      - ``clk_core`` alone, one or more pulses
      - 1.111 ns period, high for the first half; ``hclk`` and ``tck`` low
 
+``scan_en`` changes only in the first nanosecond of a tester cycle of 10 ns in
+which no clock pulses. The next pulse, shift or capture, therefore rises at
+least 9 ns after the change. The last pulse rose at least a shift period
+before that cycle when it ends a shift, and at least a core period (1.111 ns)
+before it when it ends a capture. The ``shift`` and ``capture`` constraints
+time the change from the ``scan_en`` port to every SE pin, clock gate and
+scan-out gate against those two pulses.
+
+The gap is set by the ``scan_en`` trees. The flow buffers each level's net for
+slew and load, which leaves long chains of buffers in series rather than a
+balanced tree. On the clock-tree database of the partition build of 2026-12-25
+(``5_cts.odb``, placement parasitics, so an estimate) the last SE pin is
+reached 1.63 ns after the partition pin at SS, through 32 buffers. On the top
+placed on that database's views (``3_place.odb`` of the same day, placement
+parasitics and ideal clocks) the top's tree reaches the pin of ``u_port3``
+0.76 ns after the port and its own last SE pin after 0.99 ns. The farthest SE
+pin of the chip is therefore about 2.4 ns from the port before routing. Two
+core periods would leave little for routing and the clock tree, so we take a
+whole tester cycle at the shift rate, whose 9 ns are about four times the
+estimate. It costs 10 ns against about 34 us of shift for each pattern (3,380
+cycles). The capture constraints count the cycle as nine core periods (9.999
+ns). The split between the top's tree and the partition's is derived in the
+specification, section "Partition port budgets".
+
+Hold is checked against the last pulse rather than at the change, because the
+flow gives the tree no hold margin. On the same database a hold check at the
+change would fail by 22 ps at FF on the SE pins of the first buffer.
+
 ``test_mode`` 1 takes the core reset from the ``rst_core_n`` port past its
 synchronizer. The pattern sets ``rst_core_n`` during the load, since the
 synchronous reset has no effect while SE is 1. The tester then holds it from
@@ -310,9 +338,10 @@ the definitions from each level's final database with
 ``scripts/test/chain_file.tcl``. The script traces each chain from
 ``scan_in`` to ``scan_out`` through buffers, inverters and ``scan_en`` gates,
 and takes the clock port and edge of every cell from its clock tree and the
-kit's Liberty. The periods, the constants and the reset settling time come
-from the ``shift`` and ``capture`` constraints. Each file explains its own
-fields in its header. In brief:
+kit's Liberty. The periods, the constants, the reset settling time and the
+``scan_en`` gap come from the ``shift`` and ``capture`` constraints, and the
+capture value of ``scan_en`` from the functional ones. Each file explains its
+own fields in its header. In brief:
 
 * ``chain`` lines give the index, ports, length, lockup count, parity and
   buffer count of a chain. At the top they describe the chip-level chain.
@@ -324,7 +353,8 @@ fields in its header. In brief:
   threads, its chip positions, and the pins where the chain enters and leaves
   it. The partition's cells are listed in the partition's file.
 * ``# procedure``, ``# waveform`` and ``# window`` lines give the test
-  procedure.
+  procedure. The ``scan_en`` gap before the next pulse and after the last
+  stands in the comment under the procedure header.
 
 ``make check_chains`` reads each file against the final Verilog netlist of
 its level. It checks that every scan input (SI, latch D, partition
@@ -424,3 +454,6 @@ Open points
 * Capture pulses ``clk_core`` only, so paths that end at ``hclk`` and ``tck``
   registers are not captured by any pattern.
 * The IDCODE manufacturer field is zero until it is set for the chip.
+* The scan shift bench changes ``scan_en`` 5 ns before the next pulse, where
+  the procedure gives at least 9 ns. It reads no ``scan_en`` gap from the
+  definitions and asserts none.

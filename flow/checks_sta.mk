@@ -213,3 +213,54 @@ check_rdc_fault:
 	grep -q '^9 state elements that read two or more flops that hresetn resets$$' $(RDC_FAULT)/unlisted.rpt
 	grep -q '^RDC CHECK FAILED' $(RDC_FAULT)/unlisted.rpt
 	@echo "reset crossing check fails on the test case, as it must"
+
+# SCAN ENABLE TIMING
+# Each level in shift and capture at SS: every load of scan_en (SE pins, clock
+# gates, scan-out gates and the partitions' pins) must lie on a path from the
+# port, and the worst setup and hold slack of those paths must be met. The
+# final databases are read with their SPEF. Set the SPEF empty for a database
+# before routing, which then takes placement estimates.
+SCAN_ENABLE_PORT_DB ?= $(PORT)/7_final.odb
+SCAN_ENABLE_TOP_DB ?= $(TOP)/7_final.odb
+SCAN_ENABLE_PORT_SPEF ?= $(PORT)/7_final.spef
+SCAN_ENABLE_TOP_SPEF ?= $(TOP)/7_final.spef
+SCAN_ENABLE_SDC_DIR ?= constraints
+SCAN_ENABLE_OUT ?= $(CHECKS_STA)/scan_enable
+SCAN_ENABLE_LEVELS ?= tcc_port tcc_top
+SCAN_ENABLE_MODES ?= shift capture
+SCAN_ENABLE_RUN := scripts/flow/openroad.sh
+
+.PHONY: check_scan_enable check_scan_enable_fault
+
+check_scan_enable:
+	rm -rf $(SCAN_ENABLE_OUT)
+	mkdir -p $(SCAN_ENABLE_OUT)
+	for level in $(SCAN_ENABLE_LEVELS); do for mode in $(SCAN_ENABLE_MODES); do echo $$level $$mode; done; done | \
+	  xargs -P 2 -L 1 sh -c 'level=$$0; mode=$$1; \
+	  if [ $$level = tcc_port ]; then db=$(SCAN_ENABLE_PORT_DB); spef=$(SCAN_ENABLE_PORT_SPEF); \
+	  else db=$(SCAN_ENABLE_TOP_DB); spef=$(SCAN_ENABLE_TOP_SPEF); fi; \
+	  SCAN_ENABLE_LEVEL=$$level SCAN_ENABLE_DB=$$db SCAN_ENABLE_SPEF=$$spef \
+	  SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC_DIR)/$$level/$$mode.sdc SCAN_ENABLE_REPORT=$(SCAN_ENABLE_OUT)/$${level}_$$mode.rpt \
+	  $(SCAN_ENABLE_RUN) scripts/check/scan_enable.tcl > $(SCAN_ENABLE_OUT)/$${level}_$$mode.log 2>&1' || true
+	@failed=0; for level in $(SCAN_ENABLE_LEVELS); do for mode in $(SCAN_ENABLE_MODES); do \
+	  report=$(SCAN_ENABLE_OUT)/$${level}_$$mode.rpt; \
+	  if [ -r $$report ] && grep -q '^result' $$report; then grep '^\(PASS\|FAIL\) ' $$report; \
+	  else echo "FAIL $$level $$mode: no report, see $(SCAN_ENABLE_OUT)/$${level}_$$mode.log"; failed=1; fi; \
+	  grep -q '^result PASS$$' $$report 2>/dev/null || failed=1; \
+	done; done; \
+	if [ $$failed = 1 ]; then echo "SCAN ENABLE TIMING FAILED"; exit 1; fi; echo "scan enable timing passed"
+
+# The same check on the partition in capture with scan_en held at 0, as
+# before it was timed, must fail on untimed loads
+SCAN_ENABLE_FAULT := $(CHECKS_STA)/fault/scan_enable
+
+check_scan_enable_fault:
+	rm -rf $(SCAN_ENABLE_FAULT)
+	mkdir -p $(SCAN_ENABLE_FAULT)/sdc/tcc_port
+	{ cat constraints/tcc_port/capture.sdc; echo 'set_case_analysis 0 [get_ports scan_en]'; } \
+	  > $(SCAN_ENABLE_FAULT)/sdc/tcc_port/capture.sdc
+	! $(MAKE) --no-print-directory check_scan_enable SCAN_ENABLE_LEVELS=tcc_port SCAN_ENABLE_MODES=capture \
+	  SCAN_ENABLE_SDC_DIR=$(SCAN_ENABLE_FAULT)/sdc SCAN_ENABLE_OUT=$(SCAN_ENABLE_FAULT)/out > $(SCAN_ENABLE_FAULT)/run.log 2>&1
+	grep '^FAIL tcc_port capture setup: \([0-9]*\) loads of scan_en, \1 untimed, worst slack none$$' $(SCAN_ENABLE_FAULT)/run.log
+	grep '^SCAN ENABLE TIMING FAILED' $(SCAN_ENABLE_FAULT)/run.log
+	@echo "scan enable timing failed with scan_en held, as it must"

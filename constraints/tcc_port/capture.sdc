@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # MODE
-# Scan capture at the functional rate: every flop takes its functional input
-set_case_analysis 0 [get_ports scan_en]
+# Scan capture at the functional rate: every flop takes its functional input.
+# scan_en is timed from its fall before the first pulse, so it is not held.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT BUDGETS
@@ -25,3 +25,14 @@ set_input_delay {*}$core -max 860 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# SCAN ENABLE
+# Only the tester drives scan_en, and the test procedure in the chain
+# definitions changes it in the first nanosecond of a 10 ns cycle without a
+# clock pulse, at least one core period after the last. The top's tree to this
+# pin takes up to 3000 ps more. Setup is therefore checked nine core periods
+# (9999 ps) after the cycle starts, and hold against the pulse before it.
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_multicycle_path -setup 9 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]

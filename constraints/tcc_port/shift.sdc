@@ -5,8 +5,8 @@ set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # MODE
-# Scan shift: every flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: every flop takes its scan input and every clock gate is open.
+# scan_en is timed from its rise before the first pulse, so it is not held.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT BUDGETS
@@ -27,3 +27,13 @@ set_input_delay {*}$core -max 5700 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 4665 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# SCAN ENABLE
+# Only the tester drives scan_en, and the test procedure in the chain
+# definitions changes it in the first nanosecond of a cycle without a clock
+# pulse, at least one shift period after the last. The top's tree to this pin
+# takes up to 3000 ps more. Hold is therefore checked against the pulse before
+# the change.
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]

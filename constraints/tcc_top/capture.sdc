@@ -9,8 +9,8 @@ set_clock_uncertainty -hold 10 [get_clocks {clk_core hclk tck}]
 # MODE
 # Scan capture at the functional rates. test_mode bypasses the reset
 # synchronizer, so the tester drives the core reset, and trst_n holds the TAP,
-# which is not scanned, in reset.
-set_case_analysis 0 [get_ports scan_en]
+# which is not scanned, in reset. scan_en is timed from its fall before the
+# first pulse, so it is not held.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports trst_n]
 
@@ -34,6 +34,18 @@ set_input_delay {*}$core -max 200 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 set_multicycle_path -setup 2 -from [get_ports rst_core_n]
 set_multicycle_path -hold 1 -from [get_ports rst_core_n]
+
+# SCAN ENABLE
+# Only the tester drives scan_en, and the test procedure in the chain
+# definitions changes it in the first nanosecond of a 10 ns cycle without a
+# clock pulse, at least one core period after the last. Setup is therefore
+# checked nine core periods (9999 ps) after the cycle starts, and hold against
+# the pulse before it. The paths to hclk and tck registers, which do not pulse
+# in capture, keep the one-period bound of the crossings below.
+set_input_delay {*}$core -max 1000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_multicycle_path -setup 9 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
 
 # SCAN PORTS
 # Outside shift the tester holds scan_in steady. It takes 40% of the period.

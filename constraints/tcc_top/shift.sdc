@@ -11,8 +11,8 @@ set_clock_uncertainty -hold 10 [get_clocks {clk_core hclk tck}]
 
 # MODE
 # Scan shift: every scan flop takes its scan input and every clock gate is
-# open. trst_n holds the TAP, which is not scanned, in reset.
-set_case_analysis 1 [get_ports scan_en]
+# open. trst_n holds the TAP, which is not scanned, in reset. scan_en is timed
+# from its rise before the first pulse, so it is not held.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports trst_n]
 
@@ -29,6 +29,15 @@ source constraints/tcc_top/shared.tcl
 # CORE RESET
 set_input_delay {*}$core -max 4000 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+
+# SCAN ENABLE
+# Unlike the other ports, scan_en changes in the first nanosecond of a cycle
+# without a clock pulse, at least one shift period after the last, as the test
+# procedure in the chain definitions gives it. Hold is therefore checked
+# against the pulse before the change.
+set_input_delay {*}$core -max 1000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]
 
 # SCAN PORTS
 # Every chain enters at u_port0, in the core domain

@@ -67,7 +67,7 @@ proc port_edge {clocking inversions} {
 # TEST PROCEDURE FROM THE MODE CONSTRAINTS
 # Clock periods and port delays in ns, constant ports and multicycle paths
 # from ports, as a dict with keys "period CLOCK", "case PORT", "input PORT",
-# "output PORT" and "multicycle PORT"
+# "output PORT", "multicycle PORT" and "hold multicycle PORT"
 proc read_mode_sdc {path} {
   set handle [open $path]
   set text [read $handle]
@@ -85,8 +85,11 @@ proc read_mode_sdc {path} {
   foreach {- cycles port} [regexp -all -inline -line {^set_multicycle_path -setup ([0-9]+) -from \[get_ports (\S+)\]} $text] {
     dict set mode "multicycle $port" $cycles
   }
-  if {![dict exists $mode "period clk_core"] || ![dict exists $mode "case scan_en"]} {
-    error "$path gives no clk_core period or no scan_en case"
+  foreach {- cycles port} [regexp -all -inline -line {^set_multicycle_path -hold ([0-9]+) -from \[get_ports (\S+)\]} $text] {
+    dict set mode "hold multicycle $port" $cycles
+  }
+  if {![dict exists $mode "period clk_core"]} {
+    error "$path gives no clk_core period"
   }
   return $mode
 }

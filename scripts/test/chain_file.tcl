@@ -239,6 +239,7 @@ foreach inst [$block getInsts] {
 # TEST PROCEDURE
 # Shift and capture follow the mode constraints. Capture pulses clk_core
 # alone, so the hclk and tck registers keep what the load put in them.
+set functional [read_mode_sdc constraints/$level/func.sdc]
 set shift [read_mode_sdc constraints/$level/shift.sdc]
 set capture [read_mode_sdc constraints/$level/capture.sdc]
 set top_shift [read_mode_sdc constraints/tcc_top/shift.sdc]
@@ -276,6 +277,27 @@ if {![dict exists $top_capture "multicycle rst_core_n"]} {
 set settle [expr {[dict get $top_capture "multicycle rst_core_n"] * [dict get $top_capture "period clk_core"]}]
 set input_by [dict get $top_shift "input scan_in*"]
 set output_by [expr {$shift_period - [dict get $top_shift "output scan_out*"]}]
+
+# Capture takes the functional value of scan_en, and shift the other. The
+# shift and capture constraints time its change at the top's port, so they
+# give the least time to the next pulse and from the last one.
+if {![dict exists $functional "case scan_en"]} {
+  error "the functional constraints do not hold scan_en"
+}
+set capture_scan_en [dict get $functional "case scan_en"]
+set shift_scan_en [expr {!$capture_scan_en}]
+foreach {step constraints period} [list shift $top_shift $shift_period capture $top_capture $capture_period] {
+  foreach key {"case scan_en" "input scan_en"} {
+    if {[dict exists $constraints $key] != ($key eq "input scan_en")} {
+      error "the top's $step constraints do not time scan_en from its port"
+    }
+  }
+  set setup_cycles [expr {[dict exists $constraints "multicycle scan_en"] ? [dict get $constraints "multicycle scan_en"] : 1}]
+  set hold_cycles [expr {[dict exists $constraints "hold multicycle scan_en"] ? [dict get $constraints "hold multicycle scan_en"] : 0}]
+  dict set scan_enable_before $step [expr {$setup_cycles * $period - [dict get $constraints "input scan_en"]}]
+  dict set scan_enable_after $step [expr {($hold_cycles - $setup_cycles + 1) * $period}]
+}
+set scan_enable_gap [tcl::mathfunc::max {*}[dict values $scan_enable_before]]
 
 # CHAIN DEFINITIONS
 proc database_stamp {path} {
@@ -320,6 +342,9 @@ puts $file "#   shift: scan_en at its value, and CLOCKS pulse together at PERIOD
 puts $file "#   capture: scan_en at its value, then one or more pulses of CLOCKS at PERIOD, the other clocks low"
 puts $file "#   rst_core_n: set by the pattern during the load, and held from SETTLE before the first capture pulse"
 puts $file "#   until scan_en returns to its shift value"
+puts $file [format "#   scan_en changes at least %.3f ns before the next clock pulse, and at least %.3f ns after the last" \
+  $scan_enable_gap [dict get $scan_enable_after capture]]
+puts $file [format "#   capture pulse or %.3f ns after the last shift pulse" [dict get $scan_enable_after shift]]
 puts $file "#   Each pattern is loaded by shift, captured, and unloaded by the shift that loads the next one"
 if {$level ne "tcc_top"} {
   puts $file "#   The partition's pins are driven as the top drives them under its own procedure"
@@ -330,10 +355,8 @@ puts $file "# window shift INPUT_BY OUTPUT_FROM"
 puts $file "#   scan_in changes at most INPUT_BY after the rise, and scan_out is valid from OUTPUT_FROM after it"
 puts $file "#   until the next rise, as the top's shift constraints time them"
 puts $file [format "# procedure setup %s" [join $setup " "]]
-puts $file [format "# procedure shift scan_en %d clocks %s period %.3f" [dict get $shift "case scan_en"] \
-  [join $shift_clocks ,] $shift_period]
-puts $file [format "# procedure capture scan_en %d clocks clk_core period %.3f" [dict get $capture "case scan_en"] \
-  $capture_period]
+puts $file [format "# procedure shift scan_en %d clocks %s period %.3f" $shift_scan_en [join $shift_clocks ,] $shift_period]
+puts $file [format "# procedure capture scan_en %d clocks clk_core period %.3f" $capture_scan_en $capture_period]
 puts $file [format "# procedure rst_core_n settle %.3f" $settle]
 foreach clock $shift_clocks {
   puts $file [format "# waveform shift %s %.3f 0.000 %.3f" $clock $shift_period [expr {$shift_period / 2}]]
