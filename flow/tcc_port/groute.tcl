@@ -13,7 +13,8 @@ file delete $report
 # Signals end at M6, where the top's M7 buses start. The clock stays on M4 to
 # M6, whose M5 figures the tree was built with.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M6 0.15
 pin_access
 tee -file $report -append "global_route -congestion_iterations 50 -congestion_report_file $stage_dir/6_congestion.rpt -verbose"
 estimate_parasitics -global_routing
