@@ -4,16 +4,12 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# The M6 straps are the partition's supply pins, which the top's M7 straps meet
-# every 10.24 um. Fed only there, one M6 pair of 0.288 um every 4.32 um dropped
-# 0.39% at placement against 0.16% fed along the whole straps; a pair of
-# 0.416 um every 2.16 um brings it to 0.19%. Wider M5 straps would gain a
-# little more, but their via stacks cost a tenth of M3, which overflowed.
+# The M6 straps are the partition's supply pins, which the top's M7 straps meet.
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
