@@ -353,8 +353,9 @@ own fields in its header. In brief:
   threads, its chip positions, and the pins where the chain enters and leaves
   it. The partition's cells are listed in the partition's file.
 * ``# procedure``, ``# waveform`` and ``# window`` lines give the test
-  procedure. The ``scan_en`` gap before the next pulse and after the last
-  stands in the comment under the procedure header.
+  procedure. The ``scan_en`` line gives the gap: SETTLE from a change of
+  ``scan_en`` to the next clock rise, and AFTER_SHIFT and AFTER_CAPTURE from
+  the last rise of each mode to the change.
 
 ``make check_chains`` reads each file against the final Verilog netlist of
 its level. It checks that every scan input (SI, latch D, partition
@@ -397,7 +398,12 @@ sees each cell by its instance name. The run then checks that:
 * a gate holds its pin at 0 while ``scan_en`` is away from its LEVEL,
 * ``rst_core_n`` is steady at the level port and, at the top, at every
   partition pin, from the settling time before the first capture pulse until
-  ``scan_en`` is 1 again.
+  ``scan_en`` is 1 again,
+* every change of ``scan_en`` finds every clock port low, the next rise at
+  least SETTLE later and the last rise at least AFTER_SHIFT or AFTER_CAPTURE
+  earlier. The bench drives each of these at exactly its bound, which is the
+  testbench assertion behind the ``scan_en`` multicycles of the ``shift`` and
+  ``capture`` constraints.
 
 The clocks, periods, pulse widths, ``scan_en`` values, setup values and the
 settling time come from the procedure and waveform lines, and the bench fails
@@ -427,6 +433,11 @@ The fault targets must fail, each on one broken input:
      - partition definitions with LENGTH of chain 5 two more, and with the
        LOAD of flip-flop 300 of chain 2 flipped
      - chain 5 alone, and chain 2 alone
+   * - ``check_scan_sim_enable_fault``
+     - each clock rise after a ``scan_en`` change moved a quarter into SETTLE,
+       each change after a rise moved into AFTER_SHIFT or AFTER_CAPTURE, and
+       definitions without the ``scan_en`` line
+     - every moved rise or change, and the missing line
 
 The scan stage's own chain files (``build/tcc_port/scan_chains.txt`` and
 ``build/tcc_top/scan_chains.txt``) have another format, which the bench does
@@ -454,6 +465,3 @@ Open points
 * Capture pulses ``clk_core`` only, so paths that end at ``hclk`` and ``tck``
   registers are not captured by any pattern.
 * The IDCODE manufacturer field is zero until it is set for the chip.
-* The scan shift bench changes ``scan_en`` 5 ns before the next pulse, where
-  the procedure gives at least 9 ns. It reads no ``scan_en`` gap from the
-  definitions and asserts none.

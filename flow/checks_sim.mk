@@ -32,13 +32,14 @@ TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_
 
 .PHONY: check_sim check_sim_faults
 .PHONY: check_scan_sim_port check_scan_sim_top check_mbist_sim check_reset_x_sim check_reset_x_sim_netlist
-.PHONY: check_scan_sim_fault check_scan_sim_reset_fault check_scan_sim_chains_fault check_mbist_sim_fault
+.PHONY: check_scan_sim_fault check_scan_sim_reset_fault check_scan_sim_chains_fault check_scan_sim_enable_fault
+.PHONY: check_mbist_sim_fault
 .PHONY: check_reset_x_sim_fault
 .NOTPARALLEL: check_sim check_sim_faults
 
 check_sim: check_scan_sim_port check_scan_sim_top check_mbist_sim check_reset_x_sim check_reset_x_sim_netlist
-check_sim_faults: check_scan_sim_fault check_scan_sim_reset_fault check_scan_sim_chains_fault check_mbist_sim_fault \
-  check_reset_x_sim_fault
+check_sim_faults: check_scan_sim_fault check_scan_sim_reset_fault check_scan_sim_chains_fault \
+  check_scan_sim_enable_fault check_mbist_sim_fault check_reset_x_sim_fault
 
 # CELL MODELS
 $(SIM)/cells.stamp: FORCE
@@ -167,6 +168,39 @@ check_scan_sim_reset_fault: $(SIM)/scan_top/obj/sim $(TOP_SIM_CHAINS) $(PORT_SIM
 	! grep -q '^FAIL chain' $(SIM)/scan_reset_window.log
 	grep -q '^SCAN SHIFT FAILED' $(SIM)/scan_reset_window.log
 	@echo "capture reset check fails when rst_core_n moves, as it must"
+
+# The partition bench moves, in one run, each clk_core rise that follows a
+# change of scan_en, and in another each change that follows a rise, a
+# quarter of the way into the gap that the procedure gives. Each run must
+# name every change of its three captures and nothing else, so the chains
+# must still pass. The second pulse of the first capture falls inside the
+# settling time as well. A copy of the definitions without the scan_en entry
+# must fail too.
+check_scan_sim_enable_fault: $(SIM)/scan_port/obj/sim $(PORT_SIM_CHAINS)
+	@mkdir -p $(SIM)/fault
+	! $< +chains=$(PORT_SIM_CHAINS) $(RANDOM_START) +enable_fault=settle > $(SIM)/scan_enable_settle.log 2>&1
+	grep -m 8 '^FAIL' $(SIM)/scan_enable_settle.log
+	test "$$(grep -c '^FAIL clk_core rose at .* after scan_en changed to 1, inside the .* settling time' \
+	  $(SIM)/scan_enable_settle.log)" = 3
+	test "$$(grep -c '^FAIL clk_core rose at .* after scan_en changed to 0, inside the .* settling time' \
+	  $(SIM)/scan_enable_settle.log)" -ge 3
+	test -z "$$(grep '^FAIL' $(SIM)/scan_enable_settle.log | grep -v '^FAIL clk_core rose at .* settling time')"
+	grep -q '^SCAN SHIFT FAILED' $(SIM)/scan_enable_settle.log
+	! $< +chains=$(PORT_SIM_CHAINS) $(RANDOM_START) +enable_fault=after > $(SIM)/scan_enable_after.log 2>&1
+	grep -m 6 '^FAIL' $(SIM)/scan_enable_after.log
+	test "$$(grep -c '^FAIL scan_en changed to 0 at .* after clk_core rose in shift, inside the .* after the last shift pulse' \
+	  $(SIM)/scan_enable_after.log)" = 3
+	test "$$(grep -c '^FAIL scan_en changed to 1 at .* after clk_core rose in capture, inside the .* after the last capture pulse' \
+	  $(SIM)/scan_enable_after.log)" = 3
+	test "$$(grep -c '^FAIL' $(SIM)/scan_enable_after.log)" = 6
+	grep -q '^SCAN SHIFT FAILED' $(SIM)/scan_enable_after.log
+	grep -v '^# procedure scan_en ' $(PORT_SIM_CHAINS) > $(SIM)/fault/tcc_port_no_enable.txt
+	! cmp -s $(PORT_SIM_CHAINS) $(SIM)/fault/tcc_port_no_enable.txt
+	! $< +chains=$(SIM)/fault/tcc_port_no_enable.txt $(RANDOM_START) > $(SIM)/scan_enable_missing.log 2>&1
+	grep '^FAIL' $(SIM)/scan_enable_missing.log
+	grep -q '^FAIL the chain definitions give no scan_en settle$$' $(SIM)/scan_enable_missing.log
+	grep -q '^SCAN SHIFT FAILED' $(SIM)/scan_enable_missing.log
+	@echo "scan enable gap check fails on pulses inside the gap and on definitions without it, as it must"
 
 # MBIST
 # From flops and memories at zeros, at ones and at random values

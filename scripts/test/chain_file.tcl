@@ -279,8 +279,9 @@ set input_by [dict get $top_shift "input scan_in*"]
 set output_by [expr {$shift_period - [dict get $top_shift "output scan_out*"]}]
 
 # Capture takes the functional value of scan_en, and shift the other. The
-# shift and capture constraints time its change at the top's port, so they
-# give the least time to the next pulse and from the last one.
+# top's shift and capture constraints time its change at the port. The time
+# to the next rise is the larger of the two modes' bounds, so that one figure
+# meets both, and the time after the last rise is given for each mode.
 if {![dict exists $functional "case scan_en"]} {
   error "the functional constraints do not hold scan_en"
 }
@@ -297,7 +298,7 @@ foreach {step constraints period} [list shift $top_shift $shift_period capture $
   dict set scan_enable_before $step [expr {$setup_cycles * $period - [dict get $constraints "input scan_en"]}]
   dict set scan_enable_after $step [expr {($hold_cycles - $setup_cycles + 1) * $period}]
 }
-set scan_enable_gap [tcl::mathfunc::max {*}[dict values $scan_enable_before]]
+set scan_enable_settle [tcl::mathfunc::max {*}[dict values $scan_enable_before]]
 
 # CHAIN DEFINITIONS
 proc database_stamp {path} {
@@ -342,9 +343,8 @@ puts $file "#   shift: scan_en at its value, and CLOCKS pulse together at PERIOD
 puts $file "#   capture: scan_en at its value, then one or more pulses of CLOCKS at PERIOD, the other clocks low"
 puts $file "#   rst_core_n: set by the pattern during the load, and held from SETTLE before the first capture pulse"
 puts $file "#   until scan_en returns to its shift value"
-puts $file [format "#   scan_en changes at least %.3f ns before the next clock pulse, and at least %.3f ns after the last" \
-  $scan_enable_gap [dict get $scan_enable_after capture]]
-puts $file [format "#   capture pulse or %.3f ns after the last shift pulse" [dict get $scan_enable_after shift]]
+puts $file "#   scan_en: changes only while every clock is low, at least SETTLE before the next rise of any clock,"
+puts $file "#   and at least AFTER_SHIFT after the last rise of a shift pulse or AFTER_CAPTURE after that of a capture pulse"
 puts $file "#   Each pattern is loaded by shift, captured, and unloaded by the shift that loads the next one"
 if {$level ne "tcc_top"} {
   puts $file "#   The partition's pins are driven as the top drives them under its own procedure"
@@ -358,6 +358,8 @@ puts $file [format "# procedure setup %s" [join $setup " "]]
 puts $file [format "# procedure shift scan_en %d clocks %s period %.3f" $shift_scan_en [join $shift_clocks ,] $shift_period]
 puts $file [format "# procedure capture scan_en %d clocks clk_core period %.3f" $capture_scan_en $capture_period]
 puts $file [format "# procedure rst_core_n settle %.3f" $settle]
+puts $file [format "# procedure scan_en settle %.3f after_shift %.3f after_capture %.3f" $scan_enable_settle \
+  [dict get $scan_enable_after shift] [dict get $scan_enable_after capture]]
 foreach clock $shift_clocks {
   puts $file [format "# waveform shift %s %.3f 0.000 %.3f" $clock $shift_period [expr {$shift_period / 2}]]
 }

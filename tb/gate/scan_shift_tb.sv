@@ -793,6 +793,9 @@ module scan_shift_tb;
   real        capture_period = 0.0;
   real        capture_high = 0.0;
   real        settle = 0.0;
+  real        enable_settle = 0.0;
+  real        enable_after_shift = 0.0;
+  real        enable_after_capture = 0.0;
   logic [2:0] shift_clocks = '0;
   logic [2:0] capture_clocks = '0;
   logic       shift_scan_en = 1'b1;
@@ -888,6 +891,9 @@ module scan_shift_tb;
     capture_period = take_time("capture period");
     capture_high = take_waveform("capture", capture_clocks, capture_period);
     settle = take_time("rst_core_n settle");
+    enable_settle = take_time("scan_en settle");
+    enable_after_shift = take_time("scan_en after_shift");
+    enable_after_capture = take_time("scan_en after_capture");
     foreach (procedure[key])
       fail($sformatf("the chain definitions give %s %s, which the bench does not follow", key, procedure[key]));
     if (!(input_by > 0.0 && input_by < shift_period && output_from > 0.0 && output_from < shift_period))
@@ -895,8 +901,16 @@ module scan_shift_tb;
                      input_by, output_from, shift_period));
     if (shift_clocks == '0 || capture_clocks == '0 || shift_period <= 0.0 || capture_period <= 0.0)
       fail("the procedure gives no clock to pulse");
+
+    // The bench ends a shift cycle at the next rise and a capture pulse at
+    // its fall, and changes scan_en no sooner
+    if (enable_settle <= 0.0 || enable_after_shift < shift_period || enable_after_capture < capture_high)
+      fail($sformatf("scan_en settle %.3f after_shift %.3f after_capture %.3f is closer than the bench can drive (the shift period %.3f ns and the capture pulse %.3f ns)",
+                     enable_settle, enable_after_shift, enable_after_capture, shift_period, capture_high));
     $display("procedure: shift at %.3f ns (high %.3f ns, scan_in by %.3f ns, scan_out from %.3f ns), capture at %.3f ns (high %.3f ns), rst_core_n settles %.3f ns",
              shift_period, shift_high, input_by, output_from, capture_period, capture_high, settle);
+    $display("procedure: scan_en changes %.3f ns before the next rise, %.3f ns after the last shift rise and %.3f ns after the last capture rise",
+             enable_settle, enable_after_shift, enable_after_capture);
   endfunction
 
   function automatic bit names_clocks(string list, string names);
@@ -1004,9 +1018,14 @@ module scan_shift_tb;
 `endif
   int                window_changes [CHAINS];
 
-  task automatic shift_cycle(int t);
+  realtime last_shift_rise = 0.0;
+
+  // A cycle of length 0 lasts the shift period
+  task automatic shift_cycle(int t, real length);
+    real cycle = length > 0.0 ? length : shift_period;
     real latest = shift_high > input_by ? shift_high : input_by;
     latest = output_from > latest ? output_from : latest;
+    last_shift_rise = $realtime;
     clocks = shift_clocks;
     fork
       #(shift_high) clocks = '0;
@@ -1019,15 +1038,15 @@ module scan_shift_tb;
 `endif
       end
     join
-    #(shift_period - latest - STEP);
+    #(cycle - latest - STEP);
     for (int i = 0; i < CHAINS; i++)
       window_changes[i] += int'(scan_out[i] !== seen[t][i]);
     #(STEP);
   endtask
 
-  task automatic shift(int first, int last);
+  task automatic shift(int first, int last, real length = 0.0);
     for (int t = first; t < last; t++)
-      shift_cycle(t);
+      shift_cycle(t, t == last - 1 ? length : 0.0);
   endtask
 
   function automatic void check_window(string when);
@@ -1243,15 +1262,112 @@ module scan_shift_tb;
                $realtime - last_pulse);
     end
 
+  // SCAN ENABLE GAP
+  // Every change of the scan_en port must find every clock port low, the
+  // next rise of any clock port at least SETTLE later, and the last rise at
+  // least AFTER_SHIFT or AFTER_CAPTURE earlier, as scan_en stood at that rise.
+`ifdef TCC_SCAN_TOP
+  wire [CLOCK_PORTS-1:0] clock_ports = {dut.tck, dut.hclk, dut.clk_core};
+`else
+  wire [CLOCK_PORTS-1:0] clock_ports = dut.clk_core;
+`endif
+
+  realtime enable_changed = 0.0;
+  bit      enable_seen = 1'b0;
+  bit      enable_waiting = 1'b0;   // a change after a rise, before the next rise
+  realtime last_rise = 0.0;
+  int      last_rise_port = 0;
+  bit      last_rise_shift = 1'b0;
+  bit      rise_seen = 1'b0;
+  int      enable_changes [2];      // checked after a shift rise, after a capture rise
+  int      settle_checks = 0;
+  real     closest_settle = -1.0;   // shortest gaps seen
+  real     closest_after [2] = '{-1.0, -1.0};
+
+  function automatic string step_name(bit in_shift);
+    return in_shift ? "shift" : "capture";
+  endfunction
+
+  function automatic void clock_rose(int c);
+    real gap = $realtime - enable_changed;
+    if (enable_seen && gap < enable_settle - 0.0005)
+      fail($sformatf("%s rose at %.3f ns, %.3f ns after scan_en changed to %b, inside the %.3f ns settling time",
+                     clock_names[c], $realtime, gap, dut.scan_en, enable_settle));
+    if (enable_waiting) begin
+      enable_waiting = 1'b0;
+      settle_checks++;
+      closest_settle = closest_settle < 0.0 || gap < closest_settle ? gap : closest_settle;
+    end
+    last_rise = $realtime;
+    last_rise_port = c;
+    last_rise_shift = dut.scan_en === shift_scan_en;
+    rise_seen = 1'b1;
+  endfunction
+
+  always @(posedge clock_ports[0])
+    clock_rose(0);
+`ifdef TCC_SCAN_TOP
+  always @(posedge clock_ports[1])
+    clock_rose(1);
+  always @(posedge clock_ports[2])
+    clock_rose(2);
+`endif
+
+  always @(dut.scan_en) begin
+    real gap;
+    real after;
+    int  kind;
+    for (int c = 0; c < CLOCK_PORTS; c++)
+      if (clock_ports[c] !== 1'b0)
+        fail($sformatf("scan_en changed to %b at %.3f ns while %s was %b", dut.scan_en, $realtime, clock_names[c],
+                       clock_ports[c]));
+    if (rise_seen) begin
+      gap = $realtime - last_rise;
+      after = last_rise_shift ? enable_after_shift : enable_after_capture;
+      kind = last_rise_shift ? 0 : 1;
+      if (gap < after - 0.0005)
+        fail($sformatf("scan_en changed to %b at %.3f ns, %.3f ns after %s rose in %s, inside the %.3f ns after the last %s pulse",
+                       dut.scan_en, $realtime, gap, clock_names[last_rise_port], step_name(last_rise_shift), after,
+                       step_name(last_rise_shift)));
+      enable_changes[kind]++;
+      closest_after[kind] = closest_after[kind] < 0.0 || gap < closest_after[kind] ? gap : closest_after[kind];
+      enable_waiting = 1'b1;
+    end
+    enable_seen = 1'b1;
+    enable_changed = $realtime;
+  end
+
+  // Each capture has two changes of scan_en, each followed by a rise
+  function automatic void check_enable_gaps(int captures);
+    if (enable_changes[0] != captures || enable_changes[1] != captures || settle_checks != 2 * captures)
+      fail($sformatf("the scan_en check saw %0d changes after a shift rise, %0d after a capture rise and %0d rises after a change, the bench gave %0d, %0d and %0d",
+                     enable_changes[0], enable_changes[1], settle_checks, captures, captures, 2 * captures));
+    $display("scan_en: %0d changes, the next rise at least %.3f ns later (settle %.3f), at least %.3f ns after a shift rise (%.3f) and %.3f ns after a capture rise (%.3f)",
+             enable_changes[0] + enable_changes[1], closest_settle, enable_settle, closest_after[0], enable_after_shift,
+             closest_after[1], enable_after_capture);
+  endfunction
+
   // CAPTURE
-  // A load sets rst_core_n to the pattern's value at its last cycle
+  // A load sets rst_core_n to the pattern's value at its last cycle. That
+  // cycle stops one sample step short of the earliest fall of scan_en, and
+  // the sample of the loaded cells takes the step.
+  // +enable_fault=after moves that change, and the rise after a capture, a
+  // quarter of the way into the time after the last pulse, and
+  // +enable_fault=settle moves the pulse after each change a quarter of the
+  // way into the settling time, where the gap check must fail.
+  string enable_fault = "";
+
+  function automatic real enable_gap(string fault, real gap);
+    return enable_fault == fault ? 0.75 * gap : gap;
+  endfunction
+
   task automatic load(int cycles, logic value, int number);
     for (int t = 0; t < cycles; t++)
       pattern[t] = CHAINS'($urandom);
     shift(0, cycles - 1);
     rst_core_n = value;
     reset_expected = value;
-    shift(cycles - 1, cycles);
+    shift(cycles - 1, cycles, enable_gap("after", enable_after_shift) - STEP);
     check_window($sformatf(" in load %0d", number));
     if (number > 1)
       check_unload(number - 1);
@@ -1277,36 +1393,43 @@ module scan_shift_tb;
     end
   endfunction
 
-  // +reset_fault=settle toggles rst_core_n twice within the settling time,
-  // and +reset_fault=window once between the last pulse and the rise of
-  // scan_en, where the check must fail.
+  // scan_en falls at the end of the load's last cycle, and the first pulse
+  // follows by the settling time. It rises the time after the last pulse
+  // later, and the first shift rise of the next load follows by the
+  // settling time again. +reset_fault=settle toggles rst_core_n twice within
+  // its settling time, and +reset_fault=window once between the last pulse
+  // and the rise of scan_en, where the reset check must fail.
   task automatic capture(int pulses, string fault, int number);
-    #(shift_period / 2);
+    real settle_wait = enable_gap("settle", enable_settle);
+    real after_wait = enable_gap("after", enable_after_capture) - capture_high;
     scan_en = capture_scan_en;
     if (fault == "settle") begin
-      #(shift_period / 2 - settle / 2);
+      #(settle_wait - settle / 2);
       rst_core_n = !rst_core_n;
       #(settle / 4);
       rst_core_n = !rst_core_n;
       #(settle / 4);
     end else
-      #(shift_period / 2);
+      #(settle_wait);
     check_gates(number);
     for (int k = 0; k < pulses; k++) begin
       clocks = capture_clocks;
       #(capture_high);
       clocks = '0;
-      #(capture_period - capture_high);
-      check_gates(number);
+      if (k < pulses - 1) begin
+        #(capture_period - capture_high);
+        check_gates(number);
+      end
     end
     if (fault == "window") begin
-      #(shift_period / 4);
+      #(after_wait / 2);
       rst_core_n = !rst_core_n;
-      #(shift_period / 4);
+      #(after_wait / 2);
     end else
-      #(shift_period / 2);
+      #(after_wait);
+    check_gates(number);
     scan_en = shift_scan_en;
-    #(shift_period / 2);
+    #(settle_wait - STEP);
     sample_cells();
     for (int id = 0; id < probe_count; id++)
       captured_state[id] = probe_state[id];
@@ -1347,6 +1470,12 @@ module scan_shift_tb;
       fault = "";
     if (fault != "" && fault != "settle" && fault != "window")
       fail($sformatf("+reset_fault=%s is neither settle nor window", fault));
+    if (!$value$plusargs("enable_fault=%s", enable_fault))
+      enable_fault = "";
+    if (enable_fault != "" && enable_fault != "settle" && enable_fault != "after")
+      fail($sformatf("+enable_fault=%s is neither settle nor after", enable_fault));
+    if (fault == "settle" && enable_gap("settle", enable_settle) < settle)
+      fail($sformatf("the scan_en settling time of %.3f ns leaves no room for +reset_fault=settle", enable_settle));
 
     // Search up to twice the longest defined chain, and compare over at
     // least that many cycles again
@@ -1361,7 +1490,8 @@ module scan_shift_tb;
     // The run goes on after a fault in the definitions, so that the
     // simulation reports what it sees as well
     if (longest > 0 && cycles <= MAX_CYCLES && shift_period > 0.0 && capture_period > 0.0 && shift_high > 0.0
-        && capture_high > 0.0 && output_from > 0.0) begin
+        && capture_high > 0.0 && output_from > 0.0 && enable_settle > 0.0 && enable_after_shift >= shift_period
+        && enable_after_capture >= capture_high) begin
       void'($urandom(seed));
       scan_en = shift_scan_en;
       #(shift_period);
@@ -1394,6 +1524,7 @@ module scan_shift_tb;
       if (capture_windows != 3 || capture_pulses != 4)
         fail($sformatf("the reset check saw %0d capture windows and %0d pulses, the bench gave 3 and 4",
                        capture_windows, capture_pulses));
+      check_enable_gaps(3);
       $display("loaded and captured 3 patterns, unloaded the last in %0d cycles", cycles);
     end
 
