@@ -1241,11 +1241,11 @@ routing and the ECO stage) repairs against one SDC,
 ``test_mode`` left free, so that the scan paths and the reset
 synchronizer's test bypass are repaired too, and with ``rst_core_n`` timed
 as in capture (200 ps after the mean arrival, two core periods for setup,
-hold from 0 ps) instead of by the functional bound. ``scan_en`` takes the
-bound of capture there (1000 ps, nine core periods, hold against the pulse
-before), so that repair sees the top's tree. The partition's flow reads its
-functional SDC, which holds ``scan_en``, so the partition's tree is built for
-slew and load alone and is held to its budget by sign-off. The partition's timing views are written with
+hold from 0 ps) instead of by the functional bound. ``scan_en`` has no bound
+there: with it timed, ``repair_timing`` stopped on its 8,935-load net at the
+top's placement (RSZ-2008). Each level's ``scan_en`` tree is therefore built
+for slew and load alone, and sign-off holds it to its bound in ``shift`` and
+``capture``, which it meets with several nanoseconds to spare. The partition's timing views are written with
 ``scan_en`` and ``test_mode`` free as well, so that they carry every
 interface arc that some mode at the top times, among them the falling-edge
 arc from ``clk_core`` to ``scan_out``.

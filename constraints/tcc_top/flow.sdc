@@ -4,8 +4,7 @@
 # shift time are repaired too:
 # - scan_en and test_mode are left free. The reset synchronizer's test bypass
 #   and the scan paths are then timed at the core period, which covers their
-#   100 MHz shift timing. scan_en itself gets the bound of capture, nine
-#   core periods from the start of the tester cycle in which it changes.
+#   100 MHz shift timing.
 # - rst_core_n is timed as in capture: 200 ps after the mean arrival of
 #   clk_core, two core periods for setup and a hold check from 0 ps. The
 #   functional bound (one core period to the synchronizer's first stage, no
@@ -24,13 +23,6 @@ set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 # Held by the test procedure through capture, as capture.sdc says
 set_multicycle_path -setup 2 -from [get_ports rst_core_n]
 set_multicycle_path -hold 1 -from [get_ports rst_core_n]
-
-# Changed by the test procedure in a cycle without a clock pulse, as
-# capture.sdc says
-set_input_delay {*}$core -max 1000 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_multicycle_path -setup 9 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
 
 # TAP inputs: 30 ps more hold margin than the repairs give elsewhere. The tck
 # leaves spread about 130 ps round their mean, the input budget counts from
