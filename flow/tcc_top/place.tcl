@@ -10,7 +10,14 @@ open_stage build/$top/2_floorplan.odb $sdc_file
 buffer_ports
 
 # GLOBAL PLACEMENT
+# The resizer inside timing-driven placement stopped on the scan_en port
+# buffer's net, 8,935 loads before buffering (RSZ-2008, wire step options
+# empty), so that net is left to repair_design below.
+set scan_enable_buffer [get_cells -of_objects [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]]
+set scan_enable_net [get_nets -of_objects [get_pins -of_objects $scan_enable_buffer -filter "direction == output"]]
+set_dont_touch $scan_enable_net
 global_placement -timing_driven -density $place_density
+unset_dont_touch $scan_enable_net
 estimate_parasitics -placement
 
 # REPAIR
