@@ -32,11 +32,19 @@ global_route -start_incremental
 # Outside shift the chain ends would toggle with the data and drive the top's
 # long scan nets. Each is gated by scan_en, which also keeps the port low as
 # the RTL ties it, and reaches its port through a buffer.
-set input_buffers [lmap iterm [[[$block findBTerm scan_en] getNet] getITerms] {$iterm getInst}]
-if {[llength $input_buffers] != 1} {
-  error "scan_en drives [llength $input_buffers] cells, expected its input buffer alone"
+# The gates hang on the input buffer's net where scan_en still has one. The
+# repairs after the tree may have taken that buffer out and hung the port's
+# loads on the port net itself, and the gates then join them there.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set input_buffers [lmap iterm [$scan_enable_net getITerms] {$iterm getInst}]
+if {[llength $input_buffers] == 0} {
+  error "scan_en drives no cell"
+} elseif {[llength $input_buffers] == 1} {
+  set enable [[[lindex $input_buffers 0] findITerm Y] getNet]
+} else {
+  puts "scan_en drives [llength $input_buffers] cells, so the scan_out gates join the port net"
+  set enable $scan_enable_net
 }
-set enable [[[lindex $input_buffers 0] findITerm Y] getNet]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set core_south [[$block getCoreArea] yMin]
