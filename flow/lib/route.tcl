@@ -135,3 +135,45 @@ proc report_clock_tree {clock macro report} {
       $clock $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
 }
+
+# HOLD REPAIR WITH THE KIT'S DELAY CELLS
+# The platform's dont_use list bars every *xp* cell, the kit's hold buffers
+# HB1xp67 to HB4xp67 among them, so hold repair used BUFx2 alone: 8,939 of
+# them on run T11, 10.59% of the top's cell area against its 10%. At FF, RVT,
+# 10 ps input slew and 1.44 fF of load, the kit's Liberty gives
+#   HB1xp67 17.9 ps on 0.0583 um2    BUFx2   20.8 ps on 0.0729 um2
+#   HB2xp67 25.2 ps on 0.0729 um2    HB3xp67 33.3 ps on 0.0875 um2
+#   HB4xp67 42.1 ps on 0.1021 um2
+# repair_timing -hold inserts one cell, the best delay per area of the
+# buffers free at the call, so the repair runs once per cell, largest first.
+# Each call frees one cell alone and repairs to the margin less the delay of
+# the next smaller cell, so that each miss gets the smallest cell that covers
+# what is left of it. The cells are barred again after their call, so that
+# slew and setup repair never pick them. No cell may take a path's setup
+# slack below setup_margin.
+set hold_cell_tiers {
+  HB4xp67_ASAP7_75t_R 33
+  HB3xp67_ASAP7_75t_R 25
+  HB2xp67_ASAP7_75t_R 18
+  HB1xp67_ASAP7_75t_R 0
+}
+proc repair_hold_with_delay_cells {margin report {setup_margin 0}} {
+  global hold_cell_tiers
+  foreach {cell next_delay} $hold_cell_tiers {
+    set lib_cells [get_lib_cells $cell]
+    if {[llength $lib_cells] == 0} {
+      error "hold repair: no Liberty cell $cell"
+    }
+    set before [instance_names]
+    unset_dont_use $lib_cells
+    set failed [catch {repair_timing -hold -hold_margin [expr {$margin - $next_delay}] \
+      -setup_margin $setup_margin} message]
+    set_dont_use $lib_cells
+    lassign [added_area $before] count area
+    append_report $report [format "hold repair to %g ps with %s: %d cells, %.1f um2" \
+      [expr {$margin - $next_delay}] $cell $count $area]
+    if {$failed} {
+      append_report $report "hold repair with $cell stopped: $message"
+    }
+  }
+}

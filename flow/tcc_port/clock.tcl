@@ -45,10 +45,14 @@ report_stage_timing tree $report
 report_clock_tree $clock_port fakeregfile_128x64 $report
 
 # REPAIR
-# Hold is repaired with both corners loaded. The margin covers the few
-# picoseconds that hold inside the partition loses in flat timing.
+# Hold is repaired with both corners loaded, by the kit's delay cells. The
+# hold margin covers the few picoseconds that hold inside the partition loses
+# in flat timing. Global routing costs the update loop about 30 ps of setup,
+# so no delay cell may take a path below that here. Without the limit, cells
+# on the loop's shared fan-out left it at -30.7 ps after the repairs at global
+# route (run H0).
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 5
+repair_hold_with_delay_cells 5 $report 30
 
 # DETAILED PLACEMENT
 adopt_region_cells update_loop

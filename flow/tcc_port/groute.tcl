@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 
 set before_repair [instance_names]
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 5
+repair_hold_with_delay_cells 5 $report
 global_route -start_incremental
 adopt_region_cells update_loop
 detailed_placement
