@@ -163,16 +163,20 @@ module tcc_top_tb;
   `include "top_sequence.sv"
 
   // CLOCK GENERATION
-  // The three clocks start at unrelated offsets so that no edges coincide.
+  // The three clocks start at unrelated offsets so that no edges coincide. A
+  // run may slow clk_core between transfers; each cycle takes the period set
+  // at its rising edge.
   initial begin
     real high;
+    real low;
     #0.250;
-    high = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
+      high = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+      low = core_period_ns - high;
       clk_core = 1'b1;
       #(high);
       clk_core = 1'b0;
-      #(core_period_ns - high);
+      #(low);
     end
   end
 

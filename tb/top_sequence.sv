@@ -931,6 +931,9 @@ class tcc_top_sequence;
     drain();
     log_check(1'b0, 0, "after a clear under traffic");
 
+    // clear with one queue backed up
+    log_clear_backlog();
+
     // clear with nothing in flight
     log_clear();
     log_status(count, full, bist);
@@ -964,6 +967,87 @@ class tcc_top_sequence;
         fail("the burst dropped no context, so LOST was not exercised");
       $display("burst above the partitions' rate: %0d contexts dropped and counted", dropped);
     end
+  endtask
+
+  // CLEAR AGAINST A BACKLOG
+  // Port 0 opens with four violations back to back and then keeps one every
+  // fourth cycle, so its queue stays full and each context completes at the
+  // log 18 cycles after its timestamp. Port 1 has one every fourth cycle with
+  // an empty queue, 7 cycles. Contexts of port 0 that are older than port 1's
+  // last ones before a clear therefore still arrive after it. A clear has one
+  // boundary for all ports, so no context kept may be older than one
+  // discarded.
+  localparam int BACKLOG_CONTEXTS = 30;
+
+  task log_clear_backlog();
+    int           count;
+    bit           full;
+    bit           bist;
+    int           kept_port;
+    longint       kept_ts;
+    int           discarded_port;
+    longint       discarded_ts;
+    longint       stored [PORTS][$];
+
+    for (int n = 0; n < BACKLOG_CONTEXTS; n++) begin
+      stimulus_t idle;
+      idle.valid = 1'b0;
+      idle.data = '0;
+      push_violation(0);
+      repeat ((n < 3) ? 0 : (n == 3) ? 1 : 3)
+        stimulus[0].push_back(idle);
+      push_violation(1);
+      repeat (3)
+        stimulus[1].push_back(idle);
+    end
+    wait_cycles(BACKLOG_CONTEXTS * 2);
+    log_clear();
+    drain();
+
+    // oldest context kept and newest one discarded
+    log_status(count, full, bist);
+    kept_port = -1;
+    kept_ts = 64'h3FFF_FFFF_FFFF_FFFF;
+    for (int e = 0; e < count; e++) begin
+      ahb_op_t op[$];
+      longint  ts;
+      int      port;
+      op.push_back(op_read(addr_log(e, 15)));
+      op.push_back(op_read(addr_log(e, 14)));
+      ahb_run(op);
+      port = int'(op[0].rdata[15:14]);
+      ts = longint'({op[0].rdata[13:0], op[1].rdata});
+      stored[port].push_back(ts);
+      if (ts < kept_ts) begin
+        kept_ts = ts;
+        kept_port = port;
+      end
+    end
+    discarded_port = -1;
+    discarded_ts = -1;
+    for (int port = 0; port < PORTS; port++)
+      foreach (log_model.made[port][i]) begin
+        longint ts;
+        bit     found;
+        ts = log_model.made[port][i].ts;
+        found = 1'b0;
+        foreach (stored[port][n])
+          if (stored[port][n] == ts)
+            found = 1'b1;
+        if (!found && ts > discarded_ts) begin
+          discarded_ts = ts;
+          discarded_port = port;
+        end
+      end
+    if (kept_port >= 0 && kept_ts < log_model.lo)
+      fail($sformatf("log: a clear with port 0's queue backed up kept a context of port %0d with timestamp %0d, older than the clear (boundary %0d to %0d)",
+                     kept_port, kept_ts, log_model.lo, log_model.hi));
+    else if (kept_port >= 0 && discarded_port >= 0 && kept_ts <= discarded_ts)
+      fail($sformatf("log: a clear with port 0's queue backed up kept a context of port %0d with timestamp %0d and discarded one of port %0d with timestamp %0d",
+                     kept_port, kept_ts, discarded_port, discarded_ts));
+    if (discarded_port < 0)
+      fail("bench: the clear against port 0's backlog discarded no context");
+    log_check(1'b0, 0, "after a clear with port 0's queue backed up");
   endtask
 
   // ROUND ROBIN
@@ -1224,6 +1308,61 @@ class tcc_top_sequence;
       if (op[3].rdata !== fresh)
         fail($sformatf("PORT_CFG[0] reads %08h after hresetn cut a write to PORT_CFG[2], expected %08h", op[3].rdata,
                        fresh));
+      cfg_check(0);
+      cfg_check(2);
+    end
+
+    // The same with clk_core slowed to 10 ns. The core side then takes the old
+    // request only after the next write has ended its first data-phase cycle,
+    // so PORT_CFG[2] shows whether the old write kept its own data.
+    begin
+      real slow_core_ns;
+      real default_core_ns;
+      int  performed;
+      slow_core_ns = 10.0;
+      default_core_ns = core_period_ns;
+      core_period_ns = slow_core_ns;
+      wait_cycles(4);
+      performed = 0;
+      for (int variant = 0; variant < 2; variant++) begin
+        int          old_index;
+        int          new_index;
+        logic [31:0] earlier;
+        logic [31:0] cut;
+        logic [31:0] fresh;
+        cut = {16'h0A50 << variant, 15'h0, 1'b1};
+        fresh = {16'h0005 << variant, 15'h0, 1'b1};
+        read_ok(addr_port_cfg(2), earlier);
+
+        // The read's handshake must end first, or hresetn cuts the write
+        // before its request rises.
+        wait_cycles(4);
+        old_index = cfg[2].write_begin(cut, cycle, 1'b1);
+        new_index = cfg[0].write_begin(fresh, cycle);
+        op.delete();
+        op.push_back(op_write(addr_port_cfg(2), cut));
+        op.push_back(op_other(OP_HRESET, 2, 2 + variant));
+        op.push_back(op_write(addr_port_cfg(0), fresh));
+        op.push_back(op_read(addr_port_cfg(2)));
+        op.push_back(op_read(addr_port_cfg(0)));
+        ahb_run(op);
+        cfg[2].make_optional(old_index, cycle + 8);
+        cfg[0].write_end(new_index, cycle + 8);
+        for (int n = 2; n < op.size(); n++)
+          check_answer(op[n], 1'b0, 1'b0);
+        if (op[3].rdata !== earlier)
+          performed++;
+        if (op[3].rdata !== cut && op[3].rdata !== earlier)
+          fail($sformatf("PORT_CFG[2] reads %08h after hresetn cut its write of %08h with clk_core at %0.1f ns, expected that or %08h; the write after hresetn carried %08h",
+                         op[3].rdata, cut, slow_core_ns, earlier, fresh));
+        if (op[4].rdata !== fresh)
+          fail($sformatf("PORT_CFG[0] reads %08h after hresetn with clk_core at %0.1f ns, expected %08h", op[4].rdata,
+                         slow_core_ns, fresh));
+      end
+      if (performed == 0)
+        fail("bench: hresetn cut both writes to PORT_CFG[2] before their requests, so the slow core side was not tested");
+      core_period_ns = default_core_ns;
+      wait_cycles(4);
       cfg_check(0);
       cfg_check(2);
     end
