@@ -41,8 +41,22 @@ $(PORT)/6_eco.stamp: $(PORT)/6_route.odb $(PORT)/6_route.spef FORCE
 $(PORT)/6_eco.odb: $(PORT)/6_eco.stamp
 	SDC_FILE=$(PORT_SDC) $(OPENROAD) flow/tcc_port/eco.tcl 2>&1 | tee $(PORT)/6_eco.log
 
+# PARTITION SWAPS
+# The misses that the ECO's routing leaves are mended by threshold-voltage
+# swaps on its extraction, which need no routing
+$(PORT)/6_eco_spef.stamp: $(PORT)/6_eco.odb FORCE
+	@$(STAMP) $@ $< $(LIB_BACK) flow/tcc_port/setup.tcl flow/tcc_port/extract.tcl $(OPENROAD_VERSION)
+$(PORT)/6_eco.spef: $(PORT)/6_eco_spef.stamp
+	EXTRACT_STAGE=6_eco $(OPENROAD) flow/tcc_port/extract.tcl 2>&1 | tee $(PORT)/6_eco_spef.log
+
+$(PORT)/6_swap.stamp: $(PORT)/6_eco.odb $(PORT)/6_eco.spef FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) constraints/tcc_port/capture.sdc $(LIB_BACK) flow/lib/swap.tcl \
+	  flow/tcc_port/setup.tcl flow/tcc_port/swap.tcl $(OPENROAD_VERSION)
+$(PORT)/6_swap.odb: $(PORT)/6_swap.stamp
+	$(OPENROAD) flow/tcc_port/swap.tcl 2>&1 | tee $(PORT)/6_swap.log
+
 # PARTITION VIEWS AND PARASITICS
-$(PORT)/7_final.stamp: $(PORT)/6_eco.odb FORCE
+$(PORT)/7_final.stamp: $(PORT)/6_swap.odb FORCE
 	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_BACK) flow/lib/finish.tcl flow/tcc_port/setup.tcl flow/tcc_port/final.tcl \
 	  $(OPENROAD_VERSION)
 $(PORT)/7_final.odb $(PORT)/7_final.def $(PORT)/7_final.v $(PORT)/7_final.spef $(PORT)/7_final.png &: $(PORT)/7_final.stamp

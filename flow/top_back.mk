@@ -75,7 +75,7 @@ $(TOP)/6_eco.odb: $(TOP)/6_eco.stamp
 # The hold misses left on the extracted top are mended by swapping cells to
 # their RVT twins, which needs no routing
 $(TOP)/6_swap.stamp: $(TOP)/6_route.odb $(TOP)/6_route.spef $(PARTITION_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/tcc_top/setup.tcl flow/tcc_top/swap.tcl \
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/lib/swap.tcl flow/tcc_top/setup.tcl flow/tcc_top/swap.tcl \
 	  $(OPENROAD_VERSION)
 $(TOP)/6_swap.odb: $(TOP)/6_swap.stamp
 	SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/tcc_top/swap.tcl 2>&1 | tee $(TOP)/6_swap.log

@@ -100,8 +100,11 @@ foreach inst $locked {
 
 # NETS ROUTED AGAIN
 lassign [eco_changes $masters $origins] changed rerouted
-# The first runs of this stage stopped on this pin with DRT-1231
-foreach pin [list {w1_state_q\[168\]$_DFF_P_/SI}] {
+# Runs of this stage have stopped on these pins with DRT-1231. The second
+# detailed route that follows in the same session did not converge on run H
+# (3,108 violations after 64 iterations), so their nets are routed afresh
+# from the start.
+foreach pin [list {w1_state_q\[168\]$_DFF_P_/SI} {s3_prior_q\[154\]$_DFF_P_/SE}] {
   set net [[find_pin $pin] getNet]
   dict set rerouted [$net getName] $net
 }

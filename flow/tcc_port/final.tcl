@@ -5,7 +5,7 @@ source flow/lib/finish.tcl
 set_thread_count 4
 
 read_views $macros
-open_built_stage $stage_dir/6_eco.odb $sdc_file ""
+open_built_stage $stage_dir/6_swap.odb $sdc_file ""
 set report $stage_dir/7_final.rpt
 file delete $report
 

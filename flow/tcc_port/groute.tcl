@@ -6,6 +6,10 @@ set_thread_count 8
 
 read_views $macros
 open_built_stage $stage_dir/5_cts.odb $sdc_file -placement
+# The reset gets its capture budget, 450 ps through the top's test bypass
+# instead of 300, which the ECO stage would otherwise have to make up on the
+# routed block (run H: -114.8 ps into a clock gate's enable, -16.3 ps left)
+set_input_delay {*}$core -max 450 [get_ports rst_core_n]
 set report $stage_dir/6_global.rpt
 file delete $report
 
@@ -28,8 +32,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/6_congestion_design.rpt
 estimate_parasitics -global_routing
 
+# Extraction read the update loop 23 ps slower than this estimate on run H
+# (s2_direction_q[3] to s3_state_q[125]: +0.8 ps here, -22.4 ps extracted),
+# so setup is repaired to a margin of 20 ps.
 set before_repair [instance_names]
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin 20
 repair_hold_with_delay_cells 5 $report
 global_route -start_incremental
 adopt_region_cells update_loop

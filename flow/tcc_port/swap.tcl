@@ -1,0 +1,29 @@
+source flow/tcc_port/setup.tcl
+source flow/lib/openroad.tcl
+source flow/lib/route.tcl
+source flow/lib/swap.tcl
+set_thread_count 4
+
+# THRESHOLD-VOLTAGE SWAP ON THE ROUTED BLOCK
+# The misses that the ECO stage's routing leaves are mended without new
+# routing. Setup takes SLVT twins along the worst paths at SS, then hold
+# takes RVT twins of the data drivers at FF. The typical corner is loaded
+# too, since sign-off times hold there as well. As in the ECO stage, the
+# capture SDC covers both modes.
+set corners {slow typical fast}
+read_views $macros $corners
+open_built_stage $stage_dir/6_eco.odb constraints/tcc_port/capture.sdc ""
+set report $stage_dir/6_swap.rpt
+file delete $report
+set swap_spef $stage_dir/6_eco.spef
+read_extraction
+report_stage_timing extracted $report
+
+mend_setup slow 80
+mend_hold fast 1
+mend_hold typical 1
+
+append_report $report "swaps $swaps"
+report_stage_timing swapped $report
+report_runtime $report
+write_db $stage_dir/6_swap.odb
