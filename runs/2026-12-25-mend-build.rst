@@ -1,0 +1,181 @@
+Mend build: partition run H and top run T15
+===========================================
+
+The mended RTL (observer rules, register handshake and MBIST status) was
+laid out once at both levels on a new machine, from an empty build folder.
+Runs of this record were made at 14 threads for detailed routing, on one
+host, with no other detailed route beside them.
+
+Partition: first build on release 1.0's grid (run G)
+----------------------------------------------------
+
+Run G is ``make tcc_port_back abstract`` at ``365c207``, the grid and hold
+repair of release 1.0. At global route, after the repairs:
+
+::
+
+    repaired   slow  setup WNS      0.1 TNS        0.0  hold WNS      6.3 TNS        0.0
+    repaired   fast  setup WNS    108.4 TNS        0.0  hold WNS     -3.1 TNS       -3.3
+    hold buffers 4777, 348.2 um2, 8.41% of 4140.3 um2 of cells
+
+The hold buffers are over the requirements' 8% before the ECO stage adds
+its own, and the previous session's rebuild of release 1.0 (run B, fed at
+the crossings) had read 0.502% VDD in the parallel MBIST sign-off against
+0.5%. Run G routed clean in 22 min 29 s and was stopped in its ECO stage.
+
+Two causes, two studies
+-----------------------
+
+Both studies start from run G's inputs and stop after global route.
+
+* Study M6 widens the partition's M6 straps from 0.288 um to 0.576 um at
+  the same 4.32 um pitch. The drop runs along M6 from the top's M7
+  crossings, one pair every 10.24 um, so the strap's resistance sets it.
+  The flow's estimate at the crossings reads 0.27% VDD and 0.25% VSS
+  (0.39% and 0.34% with release 1.0's grid). Global routing converged after
+  five extra iterations with no overflow; M6 usage rose from 22.2% to
+  25.1%. Setup after the repairs was -7.1 ps, hold buffers 8.10%.
+* Study HB repairs hold with the kit's delay cells, ``HB1xp67`` to
+  ``HB4xp67``, one call per cell from the largest, as the top has done since
+  run T12 (the procedure moved to ``flow/lib/route.tcl``). On release 1.0's
+  grid: setup +0.1 ps, hold +4.0 ps at FF, hold buffers 5.58% at global
+  route.
+
+The first build with both changes (run H0) read -30.7 ps of setup after the
+repairs at global route:
+
+::
+
+    s3_state_q[158]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)     83.7  369.2
+    hold7027/Y (HB1xp67_ASAP7_75t_R)                         54.6  423.8
+    hold4769/Y (HB1xp67_ASAP7_75t_R)                         53.2  477.0
+    hold7028/Y (HB1xp67_ASAP7_75t_R)                         57.0  533.9
+    ...
+    s3_state_q[119]$_SDFF_PP0_/D                                   1347.0
+    slack (VIOLATED)                                               -30.7
+
+Three delay cells stood on the update loop's shared fan-out, ahead of the
+branch that the register files' hold needs. The clock stage estimates from
+placement, and global routing cost the loop about 30 ps (``cts`` +3.3 ps,
+``global`` -31.6 ps), so the clock stage's repair now keeps every path's
+setup slack above 30 ps (``repair_hold_with_delay_cells 5 $report 30`` in
+``flow/tcc_port/clock.tcl``). Hold that this leaves is repaired at global
+route on the routed estimate. The first build with the limit (run H1) read
+-0.0 ps and 5.61%; it was stopped to finish the comments of the two scripts
+and rebuilt from the clock stage as run H.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - M6 straps
+     - hold cells
+     - setup SS at GR
+     - hold FF at GR
+     - hold buffers
+   * - run G
+     - 0.288 um
+     - BUFx2
+     - +0.1 ps
+     - -3.1 ps
+     - 8.41%
+   * - study M6
+     - 0.576 um
+     - BUFx2
+     - -7.1 ps
+     - -2.7 ps
+     - 8.10%
+   * - study HB
+     - 0.288 um
+     - delay cells
+     - +0.1 ps
+     - +4.0 ps
+     - 5.58%
+   * - run H0
+     - 0.576 um
+     - delay cells
+     - -30.7 ps
+     - -2.7 ps
+     - 5.96%
+   * - run H1
+     - 0.576 um
+     - delay cells, 30 ps setup limit
+     - -0.0 ps
+     - +3.6 ps
+     - 5.61%
+   * - run H
+     - 0.576 um
+     - delay cells, 30 ps setup limit
+     - +0.8 ps
+     - +1.6 ps
+     - 7.54%
+
+Runs H1 and H had the same inputs from the clock stage on, apart from
+comments, and the same clock-stage result, and differ at global route.
+Global routing does not repeat here, so one draw is not a measure of a
+setting.
+
+Partition run H, routed
+-----------------------
+
+Run H (``8309c97``) routed clean, 228,001 um of wire in 27 min 57 s for the
+stage. At extraction (``6_route.spef``, capture SDC):
+
+::
+
+    extracted  slow  setup WNS   -114.8 TNS     -528.6  hold WNS      6.6 TNS        0.0
+    extracted  fast  setup WNS    105.4 TNS        0.0  hold WNS     -3.3 TNS      -18.8
+
+The worst path runs from ``rst_core_n`` into a clock gate's enable. Its
+capture budget (450 ps, through the top's test bypass) was applied only by
+the ECO stage, whose sizing left -16.3 ps. The update loop read 23 ps worse
+extracted than at global route (``s2_direction_q[3]`` to
+``s3_state_q[125]``: +0.8 ps at global route, -22.4 ps extracted). The ECO
+stage's first detailed route stopped with DRT-1231 on
+``s3_prior_q[154]/SE``, and its retry in the same session stalled at 3,108
+violations for 64 iterations. With that pin's net routed afresh from the
+start, the ECO routed clean, but the final views read -38.1 ps of setup at
+SS and -6.3 ps of hold at FF. A long-wire buffer that the ECO's
+``repair_design`` added after ``place3320`` (``wire8524``, ``BUFx24``) made
+the loop path slower once routed, and a slew buffer the ECO added
+(``load_slew8528``) gave the hold miss into ``u_queue.entry_q[1406]``.
+
+Fixes, from global route on (``db591ca``):
+
+* The global-route stage sets the reset's capture budget, so its repairs
+  see the gate-enable path before routing.
+* Setup is repaired there to a margin of 20 ps, against the 23 ps that
+  extraction lost on the loop.
+* A swap stage follows the ECO (``6_swap``). It extracts the ECO database
+  and mends what is left by threshold-voltage twins, which share layout and
+  pins: SLVT twins of the cells along the worst setup paths at SS, then RVT
+  twins of hold paths' data drivers at FF and TT, each kept only where no
+  other check at any corner gets worse below 0. On run H's ECO database,
+  three swaps (``place3320``, ``wire8524``, ``_26036_`` to SLVT) took setup
+  from -38.1 to -3.4 ps in a scratch run. Cells of the clock network are
+  left alone.
+
+Partition run J
+---------------
+
+Run J is run H rebuilt from global route with ``db591ca``.
+
+::
+
+    repaired   slow  setup WNS     -7.1 TNS      -15.9  hold WNS      7.0 TNS        0.0
+    repaired   fast  setup WNS    108.7 TNS        0.0  hold WNS      4.1 TNS        0.0
+    hold buffers 3984, 249.0 um2, 6.16% of 4041.0 um2 of cells
+    ...
+    extracted  slow  setup WNS     -6.5 TNS      -86.4  hold WNS      5.4 TNS        0.0
+    extracted  fast  setup WNS    113.3 TNS        0.0  hold WNS     -7.3 TNS      -88.8
+    ...
+    (after the ECO: 1 cell resized, 72 hold buffers, 1,445 nets routed again, no violations)
+    extracted  slow  setup WNS     -2.2 TNS       -5.1  hold WNS      5.3 TNS        0.0
+    extracted  fast  setup WNS    114.4 TNS        0.0  hold WNS     -0.0 TNS       -0.0
+    place3320 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL at s3_state_q[150]$_SDFF_PP0_/D: setup -2.18 to 4.61 ps
+    _31424_ INVx1_ASAP7_75t_SL to INVx1_ASAP7_75t_R at w1_state_q[63]$_DFF_P_/D: hold -0.03 to 7.43 ps
+    swapped    slow  setup WNS      4.6 TNS        0.0  hold WNS      5.3 TNS        0.0
+    swapped    fast  setup WNS    114.4 TNS        0.0  hold WNS      0.1 TNS        0.0
+
+The repairs at global route did not reach the 20 ps margin: the gate-enable
+path stayed at -7.1 ps there.
