@@ -13,8 +13,9 @@ set_case_analysis 1 [get_ports bist_mode]
 # The three registered copies of bist_mode hold 1 as well, and timing must see
 # them held. Synthesis may merge a copy with an equal register elsewhere and
 # rename it, so each stage is found by structure: the flops whose D pin the
-# previous stage drives through buffers and inverters alone. Their flops have
-# only an inverted output, so each QN holds the inverse of its D pin.
+# previous stage drives through buffers, hold delay cells and inverters alone.
+# Their flops have only an inverted output, so each QN holds the inverse of
+# its D pin.
 proc flop_inputs_driven_by {nets} {
   set inputs {}
   while {[llength $nets] > 0} {
@@ -25,7 +26,7 @@ proc flop_inputs_driven_by {nets} {
         set master [get_property [get_lib_cells -of_objects $cell] name]
         if {[get_property $load lib_pin_name] eq "D"} {
           lappend inputs $load
-        } elseif {[regexp {^(INV|BUF)} $master]} {
+        } elseif {[regexp {^(INV|BUF|HB)} $master]} {
           lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
         }
       }

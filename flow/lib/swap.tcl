@@ -258,3 +258,67 @@ proc mend_setup {corner rounds} {
     }
   }
 }
+
+# CLOCK SLEW
+# A register clock pin over the limit at the corner named (macro pins aside)
+# takes the SLVT
+# twin of the leaf buffer that drives it, which drives harder. The swap
+# stands where that leaf's worst pin slew falls, setup at SS gets no worse
+# and hold at no corner gets worse below 0.
+proc clock_pin_slew {pin scene} {
+  set vertex [lindex [$pin vertices] 0]
+  return [tcl::mathfunc::max [sta::Vertex_slew_scenes_string $vertex rise [list $scene] max 0 3] \
+    [sta::Vertex_slew_scenes_string $vertex fall [list $scene] max 0 3]]
+}
+proc leaf_slews {corner} {
+  set scene [sta::find_scene $corner]
+  set slews [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set leaf [[[sta::sta_to_db_pin $driver] getInst] getName]
+    set slew [clock_pin_slew $pin $scene]
+    if {![dict exists $slews $leaf] || $slew > [dict get $slews $leaf]} {
+      dict set slews $leaf $slew
+    }
+  }
+  return $slews
+}
+proc mend_clock_slew {corner limit} {
+  global report swaps
+  dict for {leaf slew} [leaf_slews $corner] {
+    if {$slew <= $limit} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $leaf]
+    set twin [slvt_twin $inst]
+    if {$twin eq ""} {
+      append_report $report [format "%s: clock pins at %.1f ps at %s and no SLVT twin to take" $leaf $slew $corner]
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set setup [worst slow max]
+    set hold [worst_hold]
+    replace_cell $leaf $twin
+    read_extraction
+    set new_slew [dict get [leaf_slews $corner] $leaf]
+    set new_setup [worst slow max]
+    set new_hold [worst_hold]
+    set line [format "%s %s to %s: clock pins %.1f to %.1f ps at %s, worst setup SS %.2f to %.2f ps, worst hold %.2f to %.2f ps" \
+      $leaf $master $twin $slew $new_slew $corner $setup $new_setup $hold $new_hold]
+    if {$new_slew < $slew && $new_setup >= min(0.0, $setup) && $new_hold >= min(0.0, $hold) - 0.001} {
+      append_report $report $line
+      incr swaps
+    } else {
+      append_report $report "$line, not kept"
+      replace_cell $leaf $master
+      read_extraction
+    }
+  }
+}

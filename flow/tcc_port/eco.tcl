@@ -9,9 +9,10 @@ set_thread_count 8
 
 # The routed block is repaired on its own extracted parasitics. Only new and
 # resized cells may move, and only the nets whose pins changed are routed
-# again. The capture SDC differs from the functional one only in the reset's
-# budget, whose input delay the top's test bypass raises from 300 to 450 ps,
-# so repairing against it covers both modes.
+# again. The repair runs against the capture SDC, whose reset budget the
+# top's test bypass raises from 300 to 450 ps. It holds test_mode at 1 and
+# times scan_en, and otherwise matches the functional one, so it covers both
+# modes.
 read_views $macros
 open_built_stage $stage_dir/6_route.odb constraints/tcc_port/capture.sdc ""
 foreach corner {slow fast} {
@@ -32,22 +33,33 @@ global_route -start_incremental
 # Outside shift the chain ends would toggle with the data and drive the top's
 # long scan nets. Each is gated by scan_en, which also keeps the port low as
 # the RTL ties it, and reaches its port through a buffer.
-# The gates hang on the input buffer's net where scan_en still has one. The
-# repairs after the tree may have taken that buffer out and hung the port's
-# loads on the port net itself, and the gates then join them there.
-set scan_enable_net [[$block findBTerm scan_en] getNet]
-set input_buffers [lmap iterm [$scan_enable_net getITerms] {$iterm getInst}]
-if {[llength $input_buffers] == 0} {
-  error "scan_en drives no cell"
-} elseif {[llength $input_buffers] == 1} {
-  set enable [[[lindex $input_buffers 0] findITerm Y] getNet]
-} else {
-  puts "scan_en drives [llength $input_buffers] cells, so the scan_out gates join the port net"
-  set enable $scan_enable_net
-}
+# The gates hang on the input buffer's net. The repairs after the tree may
+# have taken that buffer out and hung the port's loads on the port net itself
+# (run J: 10 cells), and sign-off wants a buffer between every port and the
+# logic, so one is put back at the pin first.
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set core_south [[$block getCoreArea] yMin]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set enable_loads [$scan_enable_net getITerms]
+if {[llength $enable_loads] == 0} {
+  error "scan_en drives no cell"
+} elseif {[llength $enable_loads] == 1} {
+  set enable [[[[lindex $enable_loads 0] getInst] findITerm Y] getNet]
+} else {
+  puts "scan_en drives [llength $enable_loads] cells, so its input buffer is put back"
+  set enable [odb::dbNet_create $block scan_en_buffered]
+  foreach iterm $enable_loads {
+    $iterm disconnect
+    $iterm connect $enable
+  }
+  set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_en_input_buffer]
+  [$input_buffer findITerm A] connect $scan_enable_net
+  [$input_buffer findITerm Y] connect $enable
+  lassign [port_xy scan_en] x y
+  $input_buffer setLocation $x $core_south
+  $input_buffer setPlacementStatus PLACED
+}
 for {set index 0} {$index < 8} {incr index} {
   set port [$block findBTerm scan_out\[$index\]]
   set port_net [$port getNet]

@@ -7,9 +7,10 @@ set_thread_count 4
 # THRESHOLD-VOLTAGE SWAP ON THE ROUTED BLOCK
 # The misses that the ECO stage's routing leaves are mended without new
 # routing. Setup takes SLVT twins along the worst paths at SS, then hold
-# takes RVT twins of the data drivers at FF. The typical corner is loaded
-# too, since sign-off times hold there as well. As in the ECO stage, the
-# capture SDC covers both modes.
+# takes RVT twins of the data drivers at FF and TT, then clock leaves whose
+# pins are over 58 ps at TT take their SLVT twins, 2 ps inside the 60 ps
+# limit (run J: 60.6 ps at prev_desc_q[3]). As in the ECO stage, the capture
+# SDC covers both modes.
 set corners {slow typical fast}
 read_views $macros $corners
 open_built_stage $stage_dir/6_eco.odb constraints/tcc_port/capture.sdc ""
@@ -22,6 +23,7 @@ report_stage_timing extracted $report
 mend_setup slow 80
 mend_hold fast 1
 mend_hold typical 1
+mend_clock_slew typical 58
 
 append_report $report "swaps $swaps"
 report_stage_timing swapped $report
