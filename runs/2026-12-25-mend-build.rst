@@ -179,3 +179,72 @@ Run J is run H rebuilt from global route with ``db591ca``.
 
 The repairs at global route did not reach the 20 ps margin: the gate-enable
 path stayed at -7.1 ps there.
+
+Sign-off of run J, first draw
+-----------------------------
+
+Both partition configurations were signed off on this database
+(``signoff run signoff/tcc_port.toml --record -j 4`` and the same for
+``signoff/tcc_port_mbist.toml``): 26 checks passed, and three things
+failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run J, first draw
+     - cause and fix
+   * - ``crossings``, ``ir`` (first attempt)
+     - SDC error: no register of stage 1 follows ``bist_mode``
+     - ``mbist.sdc`` walked from ``bist_mode`` through ``BUF`` and ``INV``
+       cells only, and hold repair now puts ``HB`` delay cells there; the
+       walk takes them too (``2f84c01``)
+   * - ``electrical`` ``port_buffers``
+     - ``scan_en`` meets logic with no buffer
+     - the repairs after the tree had taken ``scan_en``'s input buffer out
+       and hung its 10 loads on the port net; the ECO now puts a
+       ``BUFx4`` back at the pin
+   * - ``clocks`` slew at TT
+     - 60.572 ps at ``prev_desc_q[3]`` (2 of 4,583 pins) against 60 ps
+     - the swap stage gives the leaf ``clkbuf_4_0__f__22334_`` its SLVT
+       twin: 59.8 ps
+
+What passed on that draw is the measure of the new grid fed at the
+crossings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - power
+     - VDD
+     - VSS
+     - limit
+   * - traffic
+     - 66.48 mW
+     - 0.279%
+     - 0.254%
+     - 0.5%
+   * - parallel MBIST
+     - 73.71 mW
+     - 0.347%
+     - 0.338%
+     - 0.5%
+
+Release 1.0's grid read 0.402% and 0.502% VDD on run B in the same two
+configurations. Slack was +0.9 ps at SS and +0.1 ps at FF, where the swap
+stage had read +4.6 ps of setup, so the swap stage now mends setup up to
+5 ps. The rerun of the ECO (``scan_en`` buffer) and of the swap stage gave:
+
+::
+
+    extracted  slow  setup WNS     -4.9 TNS      -21.1  hold WNS      5.3 TNS        0.0
+    extracted  fast  setup WNS    114.5 TNS        0.0  hold WNS      0.1 TNS        0.0
+    place3320 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL at s3_state_q[150]$_SDFF_PP0_/D: setup -4.89 to 1.91 ps
+    wire7723 BUFx24_ASAP7_75t_R to BUFx24_ASAP7_75t_SL at s3_state_q[150]$_SDFF_PP0_/D: setup 1.91 to 19.58 ps
+    clkbuf_4_0__f__22334_ BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL: clock pins 60.6 to 59.8 ps at typical
+    swapped    slow  setup WNS      6.4 TNS        0.0  hold WNS      5.3 TNS        0.0
+    swapped    fast  setup WNS    114.5 TNS        0.0  hold WNS      0.1 TNS        0.0
+
+This is run J's final partition, built by ``make all`` in the main build
+folder from the ECO on.

@@ -200,22 +200,22 @@ proc path_cells {path_end} {
   return $cells
 }
 
-# One endpoint a round, the worst at the corner named, until setup is met or
-# no endpoint is left that a swap can mend. A cell on the path takes its SLVT
-# twin, and the swap stands where the endpoint gains, setup at the corner
-# gets no worse and hold at no corner gets worse below 0.
-proc mend_setup {corner rounds} {
+# One endpoint a round, the worst at the corner named, until setup reaches
+# the margin (ps) or no endpoint is left that a swap can mend. A cell on the
+# path takes its SLVT twin, and the swap stands where the endpoint gains,
+# setup at the corner gets no worse and hold at no corner gets worse below 0.
+proc mend_setup {corner rounds margin} {
   global report swaps
   set tried [dict create]
   set unmended [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     set setup [worst $corner max]
-    if {$setup >= 0} {
+    if {$setup >= $margin} {
       break
     }
     set path_end ""
     foreach candidate [find_timing_paths -path_delay max -corner $corner -sort_by_slack -group_path_count 200 \
-        -endpoint_path_count 1 -slack_max 0] {
+        -endpoint_path_count 1 -slack_max $margin] {
       if {![dict exists $unmended [get_full_name [$candidate pin]]]} {
         set path_end $candidate
         break
