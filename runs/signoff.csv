@@ -4,35 +4,37 @@ tcc_port,bench_mbist_cycles,1282
 tcc_port,bench_mbist_end_ns,2979
 tcc_port,bench_mbist_start_ns,1552
 tcc_port,bench_mpps,900
-tcc_port,cell_area_um2,3931.23
+tcc_port,cell_area_um2,4049.99
 tcc_port,core_area_um2,12602.4
 tcc_port,die_area_um2,13121.4
-tcc_port,excepted_endpoints,0
-tcc_port,exceptions,10
-tcc_port,hold_slack_ns,0.001411
+tcc_port,excepted_endpoints,13827
+tcc_port,exceptions,11
+tcc_port,hold_slack_ns,6.5e-05
+tcc_port,multicycles,19
 tcc_port,period_ns,1.111
-tcc_port,power_mw,65.5706
-tcc_port,setup_slack_ns,0.002025
-tcc_port,synth_cells,23263
-tcc_port,timed_endpoints,41663
-tcc_port,wire_length_um,205896
+tcc_port,power_mw,66.482
+tcc_port,setup_slack_ns,0.001278
+tcc_port,synth_cells,24566
+tcc_port,timed_endpoints,50873
+tcc_port,wire_length_um,225613
 tcc_port_mbist,bench_latency_cycles,5
 tcc_port_mbist,bench_mbist_cycles,1282
 tcc_port_mbist,bench_mbist_end_ns,2979
 tcc_port_mbist,bench_mbist_start_ns,1552
 tcc_port_mbist,bench_mpps,900
-tcc_port_mbist,cell_area_um2,3931.23
+tcc_port_mbist,cell_area_um2,4049.99
 tcc_port_mbist,core_area_um2,12602.4
 tcc_port_mbist,die_area_um2,13121.4
-tcc_port_mbist,excepted_endpoints,0
-tcc_port_mbist,exceptions,10
-tcc_port_mbist,hold_slack_ns,0.001411
+tcc_port_mbist,excepted_endpoints,13827
+tcc_port_mbist,exceptions,11
+tcc_port_mbist,hold_slack_ns,6.5e-05
+tcc_port_mbist,multicycles,19
 tcc_port_mbist,period_ns,1.111
-tcc_port_mbist,power_mw,73.6514
-tcc_port_mbist,setup_slack_ns,0.002025
-tcc_port_mbist,synth_cells,23263
-tcc_port_mbist,timed_endpoints,41663
-tcc_port_mbist,wire_length_um,205896
+tcc_port_mbist,power_mw,73.7153
+tcc_port_mbist,setup_slack_ns,0.001278
+tcc_port_mbist,synth_cells,24566
+tcc_port_mbist,timed_endpoints,50873
+tcc_port_mbist,wire_length_um,225613
 tcc_top,bench_ahb_core_wait_cycles,6
 tcc_top,bench_latency_cycles,5
 tcc_top,bench_mbist_cycles,2673
