@@ -30,10 +30,14 @@ one-cycle ``bist_mode`` pulse and a start in the first cycle of the mode, and
 lines and 97.9% of branches, and the bench catches 30 of 30 and 20 of 20
 mutants.
 
-The top testbench ``tcc_top_tb`` passes all eleven of its runs
+The top testbench ``tcc_top_tb`` passes all twelve of its runs
 (``signoff run signoff/tcc_top.toml --only bench``): ``workload``, ``ahb``,
-``log``, ``reset_core``, ``reset_ahb``, ``tap``, ``mbist``, two
-``mbist_fault`` runs and ``random`` with seeds 1 and 2. The workload stores
+``log``, ``reset_core``, ``reset_ahb``, ``tap``, ``mbist``, ``mbist_fault``
+(a stuck cell and a write disturb), ``mbist_reset`` (an address alias and a
+stuck log cell, then MBIST_STATUS captured after a core reset at 0 to 40
+core cycles before Capture-DR), ``reset_race`` (core resets against a
+PORT_CFG write at every offset from -20 to +60 core cycles, ``hclk`` at 300
+and 50 MHz) and ``random`` with seeds 1 and 2. The workload stores
 256 log entries equal to the model with no context lost, and MBIST through
 the TAP takes 2,673 core cycles. Cases it does not contain yet are marked
 "planned".

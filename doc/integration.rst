@@ -18,9 +18,9 @@ are frozen with the RTL at commit ``24cdf9b``: the partition is
 section "RTL freeze"). Sign-off counts 23,263 cells in each partition after
 synthesis (run E) and 25,076 in the top's own logic (run T4).
 
-The partition signs off on run E's routed block, and the top on run T13,
-finished through its swap stage. Figures below are from these runs unless
-another run is named. Formats, rules and the derivation of every
+Release 1.1 is partition run J and top run T15, both finished through
+their swap stages. Figures below name their runs. Those of runs E and T13
+are of release 1.0 and were not measured again on release 1.1. Formats, rules and the derivation of every
 budget are in the specification. Every port and register is specified cycle
 by cycle in "Sioule-TCC interface", and the TAP, chains and test procedure in
 "Production test".
@@ -157,7 +157,7 @@ Power grid, supply pins and bumps
 ---------------------------------
 
 The partition has M1 and M2 rails, M5 straps at a 2.16 um pitch and
-horizontal M6 straps, 0.288 um wide at a 4.32 um pitch. The top joins the M6
+horizontal M6 straps, 0.576 um wide at a 4.32 um pitch. The top joins the M6
 straps only where its own M7 straps cross them, through V6 arrays, so the
 abstract gives each supply pin as those crossings alone: 285 VDD and 304 VSS
 shapes, each the width of an M7 strap on an M6 strap (run T6's views and
@@ -281,6 +281,7 @@ ports                                                               edge   pins 
 ``scan_in[7:0]``                                                    south  8        ``clk_core``  in 444             in 444        in 4000
 ``scan_out[7:0]``                                                   south  8        ``clk_core``  at most 1111       at most 1111  out 4000
 ``rst_core_n``                                                      south  1        ``clk_core``  at most 1111       in 200        in 4000
+``scan_en``                                                         south  1        ``clk_core``  held at 0          in 1000       in 1000
 ==================================================================  =====  =======  ============  =================  ============  ========
 
 Descriptors ``desc{k}_*`` and verdicts ``verd{k}_*`` stand beside
@@ -292,17 +293,27 @@ core period to its synchronizer, without a hold check. In ``capture`` it
 passes the bypass and has two core periods for setup, as the test procedure
 holds it.
 
-The other three pins are held constant in each mode:
+In ``capture`` and ``shift``, ``scan_en`` changes in the first nanosecond of
+a 10 ns tester cycle that has no clock pulse. The change comes at least
+10 ns after the last shift pulse and 1.111 ns after the last capture pulse,
+and the next pulse follows at least 9 ns later. Its paths are checked for
+hold against the pulse before the change, and in ``capture`` for setup nine
+core periods after the cycle starts. The chain definitions give these gaps
+as a procedure entry, and the scan simulation fails on any clock rise inside
+them.
 
-=======  ==========  =============  ===========
-mode     ``trst_n``  ``test_mode``  ``scan_en``
-=======  ==========  =============  ===========
-func     0           0              0
-jtag     1           0              0
-mbist    1           0              0
-capture  0           1              0
-shift    0           1              1
-=======  ==========  =============  ===========
+The other two pins are held constant in each mode, and ``scan_en`` is held
+at 0 in the three functional modes:
+
+=======  ==========  =============
+mode     ``trst_n``  ``test_mode``
+=======  ==========  =============
+func     0           0
+jtag     1           0
+mbist    1           0
+capture  0           1
+shift    0           1
+=======  ==========  =============
 
 Descriptors and verdicts pass the top through buffers only, and they carry a
 valid bit only, never back-pressured. The top keeps 40 ps of each budget, so

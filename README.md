@@ -9,7 +9,7 @@ error summary by rule and port, a 256-entry context log in two RAMs, and
 production test: full scan, memory BIST on all 50 macros and an IEEE 1149.1
 TAP. It is built in ASAP7 at a 900 MHz core clock.
 
-<img src="doc/images/tcc_top_route.png" alt="tcc_top after detailed routing, run T13" width="160">
+<img src="doc/images/tcc_top_route.png" alt="tcc_top after detailed routing, run T13 (release 1.0)" width="160">
 
 `doc/plan.rst` is the specification, with its floorplan, budgets and the
 model-checking results. `doc/interface.rst` gives every port and register,
@@ -19,202 +19,149 @@ notes for chip integration.
 ## Targets
 
 Every target of the requirements against its measured figure, with the run
-and commit that gave it.
+and commit that gave it. The partition is run J and the top run T15, both
+built from the mended RTL ("Release 1.1").
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | at least 596 Mpps | 900 Mpps at both levels | sign-off bench, each level, run T13 and run E |
+| throughput | at least 596 Mpps | 900 Mpps at both levels | sign-off bench, partition run J and the top's bench on `055d0f6` |
 | latency | at most 10 cycles | 5 at both levels | as above |
-| March C- on every macro | at most 4,000 cycles | 1,282 (partition), 2,673 for all 50 through the TAP (2,664 on the final netlist, `make check_sim`) | as above |
-| partition setup, every mode, SS | at least 0 | +2.0 ps | partition sign-off, run E (rebuilt at `5b78842`), `runs/signoff.csv`; `--release` PASS on the release 1.0 build |
-| partition hold, every mode, FF | at least 0 | +1.4 ps | as above |
-| top setup, every mode, SS | at least 0 | +5.3 ps (mbist +30.1 ps, shift +533.7 ps); flat timing +5.3 ps | top sign-off, run T13 (layout `13e151e`, swap stage `2005839`), `runs/signoff.csv`; flat: `make check_flat` on run T13 |
-| top hold, every mode | at least 0 | +5.6 ps SS, +1.2 ps TT, +5.6 ps FF (shift +5.3 ps FF); flat timing +1.4 ps FF | as above |
-| top slew at every pin, SS | at most 320 ps | none over (worst 242.5 ps) | as above |
-| top clock slew, TT | at most 60 ps | 55.8 ps at most (`u_log.g_buffer[1].u_buffer.in_data_q[71]`) | as above |
-| top IR drop, traffic | at most 1.9% | 0.60% VDD, 0.96% VSS, fed at the bumps (292.3 mW) | as above |
-| top IR drop, parallel MBIST | at most 1.9% | 0.59% VDD, 1.05% VSS (316.0 mW) | `signoff run signoff/tcc_top_mbist.toml --only power,ir` on run T13's final views |
-| partition IR drop, traffic and parallel MBIST | at most 0.5% | traffic 0.29% VDD, 0.30% VSS (65.6 mW); MBIST 0.29% VDD, 0.32% VSS (73.7 mW) | `signoff/tcc_port.toml` and `signoff/tcc_port_mbist.toml` on run E (figures of commit `80cef44`; the rebuild at `5b78842` passed both again with the same power) |
-| top power, traffic | | 292.3 mW at TT, 279.4 mW of it the partitions and macros | top sign-off, run T13 |
-| utilization at synthesis | 53% partition, 52% top strip | 53.2%, 51.7% | `make check_targets`, run E and run T13 |
-| SLVT share | at most 32% | 12.45% partition, 6.68% top | as above |
-| hold buffers | under 8% partition, 10% top | 7.85%, 7.92% | as above |
-| scan chains | 8 per level, within 2% | 571 to 572 flops, 0.18% (partition); 1,091 to 1,092, 0.09% (top) | as above |
-| scan share of signal wirelength | under 3% | scan-only routed wire 4.04% partition, 9.98% top (pending); by half perimeter 4.92%, 10.78% | as above; attempts in `runs/2026-12-24-scan-ends-study.rst` and `runs/2026-12-24-top-scan-order-study.rst` |
-| clock arrivals at registers | within 5% of the period of the mean | partition -18.0 to +44.4 ps; top clk_core -54.5 to +36.9 ps SS, -24.1 to +47.8 ps FF, insertion 504.7 ps | as above, extracted |
-| macro clock pins | 55 ps of hold at every corner | register files -17.9 to +18.3 ps, log macros -47.3 to -10.7 ps from the mean | as above |
-| partition clock pins at the top | within 10 ps | 2.2 ps SS, 4.1 ps FF | as above |
-| top detailed routing time | about one hour | 56 min 33 s at fourteen threads (run T12: 1 h 15 min 03 s) | run T13 |
-| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 20 of 20 (run E), top 30 of 30 and 20 of 20 (commit `107ce20`) | sign-off mutants |
+| March C- on every macro | at most 4,000 cycles | 1,282 (partition), 2,673 for all 50 through the TAP (top bench, `055d0f6`) | as above |
+| partition setup, every mode, SS | at least 0 | +1.3 ps | partition sign-off of run J, commit `8d97a94`, `runs/signoff.csv` |
+| partition hold, every mode, FF | at least 0 | +0.07 ps | as above |
+| partition clock slew, TT | at most 60 ps | 59.8 ps (`prev_desc_q[3]`) | as above |
+| partition IR drop, fed at the top's M7 crossings | at most 0.5% | traffic 0.279% VDD, 0.254% VSS (66.5 mW); parallel MBIST 0.347% VDD, 0.338% VSS (73.7 mW) | `signoff/tcc_port.toml` and `signoff/tcc_port_mbist.toml` on run J |
+| top setup, every mode, SS | at least 0 | not yet measured | run T15, in progress |
+| top hold, every mode | at least 0 | not yet measured | as above |
+| top slew at every pin, SS | at most 320 ps | not yet measured | as above |
+| top clock slew, TT | at most 60 ps | not yet measured | as above |
+| top IR drop, traffic | at most 1.9% | not yet measured | as above |
+| top IR drop, parallel MBIST | at most 1.9% | not yet measured | run T15, in progress |
+| top power, traffic | | not yet measured | run T15, in progress |
+| utilization at synthesis | 53% partition, 52% top strip | 54.32% partition (pending row `tcc_port.utilization`); top not yet measured | `make check_targets`, run J and run T15 |
+| SLVT share | at most 32% | 16.12% partition; top not yet measured | as above |
+| hold buffers | under 8% partition, 10% top | 6.28% partition; top not yet measured | as above |
+| scan chains | 8 per level, within 2% | 571 to 572 flops, 0.18% (partition); top not yet measured | as above |
+| scan share of signal wirelength | under 3% | scan-only routed wire 3.68% partition (pending); top not yet measured | as above; attempts in `runs/2026-12-24-scan-ends-study.rst` and `runs/2026-12-24-top-scan-order-study.rst` |
+| clock arrivals at registers | within 5% of the period of the mean | partition -29.7 to +40.6 ps SS, -27.1 to +42.3 ps FF; top not yet measured | as above, extracted |
+| partition clock pins at the top | within 10 ps | not yet measured | as above |
+| top detailed routing time | about one hour | not yet measured | run T15 |
+| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage on `2f84c01` (partition) and `055d0f6` (top) |
+| mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at both levels | as above |
 
-The top's sign-off figures (power, slack, areas) are in `runs/signoff.csv`.
-
+The sign-off figures of both levels (power, slack, areas) are in
+`runs/signoff.csv`.
 
 ## Status
 
-Both levels are routed, with GDS, and both give **SIGNOFF PASS** on the
-partition views corrected at `b623eb3`. The top is run T13 (layout of
-commit `13e151e`, swap stage of `2005839`): `signoff run
-signoff/tcc_top.toml --record -j 12` gave SIGNOFF PASS, 29 checks. The
-partition is run E's block, SIGNOFF PASS with its parallel MBIST
-configuration too. Flat timing across both levels, the scan and MBIST
-simulations and the targets pass on run T13's final netlists. Release 1.0
-is made from this build: `--release` gives SIGNOFF PASS at both levels
-(section "Release 1.0").
-Records: `runs/2026-12-24-top-run-t12.rst` (runs T12 and T13),
-`runs/runs.csv`, `runs/signoff.csv`. The RTL is frozen at `24cdf9b`
-(`doc/plan.rst`, "RTL freeze").
+Release 1.1's partition is built and signed off; its top (run T15) is
+being built on the partition's views. The partition is run J, built from an
+empty build folder on a new machine: `signoff run signoff/tcc_port.toml
+--record -j 4` and `signoff run signoff/tcc_port_mbist.toml --record -j 4`
+both gave SIGNOFF PASS, 28 checks each (layout of `8d97a94`, sign-off
+configuration of `2f84c01`; `runs/signoff.csv`). Records:
+`runs/2026-12-25-mend-build.rst`, `runs/runs.csv`, `runs/signoff.csv`.
 
-`make signoff` was run once from an empty build folder on a clean clone of
-`cda5dfc` (`runs/2026-12-24-make-signoff-timed.rst`). It built both levels
-in 2 h 47 min 32 s, then stopped at the partition's sign-off: SIGNOFF FAIL
-on slew (13 pins, worst 349.4 ps at SS) and hold (-0.055 ps at FF). The
-build does not repeat exactly, because OpenROAD's `optimize_mirroring`
-varies from run to run, and this draw of the partition (run F) found that
-the ECO stage left no slew or hold margin. With the ECO stage of `a81266d`,
-run F's partition gives SIGNOFF PASS (29 checks, setup +2.6 ps, hold
-+0.7 ps), and so does run E's routed block (setup +2.9 ps, hold +1.3 ps). The top that `make signoff` built on run F's first views (run
-T14) passes every check of its own (setup +9.6 ps, hold +0.6 ps at FF); only
-`levels`, which reads the partition's report, failed. A passing `make
-signoff` has not been timed.
-
-<img src="doc/images/tcc_port_route.png" alt="tcc_port after routing" width="480">
+<img src="doc/images/tcc_port_route.png" alt="tcc_port after routing, run J" width="480">
 
 Closed:
 
-- `tcc_port` from synthesis to GDS: SIGNOFF PASS (29 checks with
-  `--release`), setup +2.0 ps, hold +1.4 ps, 65.6 mW; the parallel MBIST
-  configuration (`signoff/tcc_port_mbist.toml`) also passes, 73.7 mW.
-- `tcc_top`, run T13: SIGNOFF PASS, setup +5.3 ps at SS, hold +5.6 ps at
-  SS, +1.2 ps at TT and +5.6 ps at FF in every mode, no pin over the slew
-  limit (worst 242.5 ps at SS), clock slew at most 55.8 ps at TT, DRC and
-  LVS clean, drop 0.60% VDD and 0.96% VSS fed at the bumps (292.3 mW), and
-  0.59% and 1.05% in parallel MBIST (316.0 mW).
-- The partition views (`b623eb3`): `write_timing_model` gave the input
-  checks at an ideal edge without the clock-gating checks and one
-  clock-to-output table per corner. They are measured again from the
-  derated timing, and the top was rebuilt on them; `make check_flat` now
-  passes in every mode (setup +5.3 ps at SS, hold +1.4 ps at FF), where it
-  failed on run T10 (-5.3 and -7.1 ps).
-- Hold buffers at the top: 7.92% of cell area against 10% (run T11 with
-  `BUFx2` alone: 10.59%). Hold repair now inserts the kit's delay cells
-  `HB1xp67` to `HB4xp67`, one call per cell from the largest, each to the
-  margin less the next smaller cell's delay (`7a2f595`). The first
-  global-route session took 387 to 483 s instead of about 30 minutes.
-- Run T12's three misses, each fixed at its cause and seen passing on run
-  T13: one pin at 343 ps against 320 ps, whose 139 um channel run the
-  detail step's global route moved from M5 to M3 (slew is now repaired with
-  M5 taken as M3 and M6 as M4, `13e151e`); hold at TT from `tap_tms`
-  (-5.7 ps), since the swap stage timed SS and FF only; and `clk_core`
-  registers 56.7 ps before the mean against 55.6 ps (the swap stage now
-  loads TT and gives early or late leaf buffers their VT twins,
-  `2005839`).
-- Partition clock pins at the top: 2.2 ps apart at SS and 4.1 ps at FF;
-  the second global-route session balances them again on its own routes.
-- Top mutant 16 is caught (`107ce20`); the top's mutants are 30 of 30 and
-  20 of 20.
-- Own checks on run T13's final netlists: `make check_sim` (scan shift
-  through every chain at both levels, three captures, MBIST through the TAP
-  in 2,664 cycles, four-state reset on RTL and netlist), `make
-  check_targets` against `signoff/pending`, `make check_flat`, `make check_chains`, and `make handoff` with `make
-  check_handoff_sdc` (every mode and corner of both levels within 0.0005 ps
-  of the flow's SDCs) pass.
-- Hand-off (`534ab28`): one SDC per mode at SS, TT and FF. The SDC check
-  used to take the first path group's worst slack, not the worst over all
-  groups (the top's `func` setup at SS read +307.1 ps, from the `scan_out`
-  group). It now takes the least over every group and gives sign-off's
-  figures (+5.35 ps). On run T13's views every mode and corner of both
-  levels agrees within 0.0005 ps, and the fault case still fails.
-- The scan shift simulation reads the hand-off chain definitions
-  (`a18390d`). It checks every listed cell, its clock and edge, LOAD and
-  UNLOAD after three loads, and the procedure and waveforms against the
-  netlist, and fails on any line it does not read. It passes on run T13's
-  final netlists at both levels, and a new fault target fails on broken
-  definitions.
-- The swap stage reports each corner's paths under that corner's own TAP
-  reference, and the final stage names the database it reads (`cda5dfc`).
-- The top's detailed routing took 56 min 33 s at fourteen threads on run
-  T13 (1 h 15 min on run T12, with the same first pass; the difference was
-  not traced).
+- `tcc_port`, run J: SIGNOFF PASS in traffic and in parallel MBIST, setup
+  +1.3 ps at SS, hold +0.07 ps at FF, clock slew 59.8 ps at TT, drop fed at
+  the top's M7 crossings 0.279% VDD and 0.254% VSS (66.5 mW) in traffic and
+  0.347% and 0.338% (73.7 mW) in parallel MBIST, against 0.5%.
+- The top bench's two surviving control mutants (the log's clear window,
+  the slave's write-data hold) are caught (`055d0f6`): 30 of 30 and 20 of
+  20 at both levels.
+- Own checks run this session: `make model` (pipeline 64,710 states,
+  observer 541,228) and `make model-faults` (12 of 12 caught), `make
+  check_rdc_synth` (PASSED on the top's synthesis netlist), CI on a clean
+  clone of `365c207` (6 passed, 0 failed), and `make check_targets` on run
+  J's partition (one miss, listed below).
 
 Open:
 
-- `signoff/pending`: scan-only routed wire is 4.04% of the partition's
-  signal wire (run E) and 9.98% of the top's (run T13) against 3%. Three
-  attempts were weighed (`runs/2026-12-24-scan-ends-study.rst`): chain ends
-  by region in the partition and links across the channels gain 0.2 and
-  0.4 points at placement and were not taken further; the top's chains by
-  placement alone (run T2) exceed the hold-buffer budget. A fourth
-  (`runs/2026-12-24-top-scan-order-study.rst`, scan stage only) keeps each
-  clock gate's flops whole on one chain: 8.96% to 7.16% of half perimeter
-  on run T13's placement, not routed. The log buffers' beat registers sit
-  bit by bit across twelve gate groups a port, so no order of the top's
-  flops reaches 3% on that placement.
-- The ECO stage still does not finish its routing (runs T7 and T8); the top
-  is closed by threshold-voltage swaps, without routing.
-- `make signoff` from an empty build folder (`cda5dfc`) built both levels
-  in 2 h 47 min 32 s and failed at the partition's sign-off (slew and
-  hold). The ECO stage is fixed (`a81266d`) and passes on that partition,
-  but `make signoff` has not been run again from empty at that commit, so
-  no passing time exists.
-- Builds do not repeat: `optimize_mirroring` gives a different result from
-  one run to the next on the same input (five runs of the partition's clock
-  stage gave four databases, also with address randomisation off and with
-  one thread). Run E and run T13 were one draw; `make` rebuilds a close
-  variant, not the same layout.
-- Weaknesses: margins are thin (top hold +1.2 ps at TT on `tap_tms`,
-  setup +5.3 ps at SS; clock slew 55.8 ps against 60 ps at TT; partition
-  setup +2.0 ps and hold +1.4 ps, hold buffers 7.85% against 8%); the
-  flow's own SDCs source `/opt/signoff/sdc.tcl` (`at_mean_arrival`; the
-  hand-off SDCs resolve it to numbers); the scan capture procedure pulses only `clk_core`, so paths into `hclk`
-  and `tck` registers are not captured (`doc/test.rst`); the `trst_n` case
-  does not prove the instruction register's asynchronous reset, since
-  Test-Logic-Reset reloads IDCODE on the next edge; the hand-off has one
-  SPEF for every corner, since the kit has one set of extraction rules; the
-  scan simulation bench parses an indented `#   ` line as a comment; the top's layer figures for the global-route estimate come from one
-  routed run (T8) and are not refreshed by `make` (`make rc_correlation`);
-  the register-file model's clock check sees only its own two clocks, so it
-  misses a shift of both gates of a bank together; the top's DRC at
-  sign-off samples 177 of 882 windows.
+- The top, run T15: building; no figure of release 1.1's top exists yet.
+  The own checks on the final netlists (`make check_sim`, `make
+  check_flat`, `make check_chains`, `make handoff`, `make
+  check_handoff_sdc`, `make check_rdc`, `make check_scan_enable`) have not
+  been run on release 1.1.
+- `signoff/pending`: the partition's utilization at synthesis is 54.32%
+  against 53% within 1 point, since the mend added logic and the outline is
+  frozen; scan-only routed wire is 3.68% of the partition's signal wire
+  (run J) against 3% (the top's figure is release 1.0's, 9.98%).
+- Margins are thin: partition setup +1.3 ps at SS and hold +0.07 ps at FF,
+  clock slew 59.8 ps against 60 ps. Sign-off read run J's setup 5.1 ps worse
+  than the swap stage's own timing (+1.3 against +6.4 ps); the cause was
+  not traced.
+- The ECO stage of the top still does not finish its routing; `make
+  signoff` from an empty build folder has not been timed to a pass; builds
+  do not repeat exactly (`optimize_mirroring`, global routing).
+- The other weaknesses of release 1.0 stand: the flow's own SDCs source
+  `/opt/signoff/sdc.tcl`; capture pulses only `clk_core`; the `trst_n` case
+  does not prove the instruction register's asynchronous reset; one SPEF
+  serves every corner; the register-file model's clock check sees only its
+  own two clocks; DRC at sign-off samples windows.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the block as built from commit `2005839`: the RTL frozen at
-`24cdf9b`, the partition `tcc_port` from run E's routed block with its
-views of `b623eb3`, and the top `tcc_top` from run T13 (layout of
-`13e151e`, swap stage of `2005839`). Its records and these notes are in
-the commit that follows that build (`runs/2026-12-24-top-run-t12.rst`,
-`runs/signoff.csv`).
+Release 1.1 is the mend of release 1.0 that the defects below called for,
+laid out once at both levels: the partition as run J and the top as run T15
+(`runs/2026-12-25-mend-build.rst`). At the commit of these notes the partition gives SIGNOFF PASS in both configurations and the top is being built; release 1.1 is not complete.
 
-It contains, per level, `make handoff` (`build/handoff/LEVEL`): GDS,
-abstract LEF, Liberty at the slow, typical and fast corners, the final
-netlist, SPEF, one stand-alone SDC per mode and corner, the scan-chain
-definitions and the TAP or test-port table ("Production test").
+Changes from release 1.0, each with a test in the project's own benches
+that fails on release 1.0 and passes on 1.1:
 
-Sign-off verdicts as printed, on that build:
+- Observer rules (RFC 7323, section 2.2; RFC 9293, section 3.10.7.4). A
+  retransmitted SYN-ACK keeps the unscaled window of side 1, and a segment
+  that straddles `nxt` or the receiver's left edge is judged by its first or
+  last sequence number, with its FIN processed when new and data beyond a
+  FIN flagged by rule 9. RTL, reference model, observer model and the
+  specification's rule text changed together (`97dade2`, `a1f1afe`). Tests:
+  four descriptor files in `tests/cases/` with their expected verdicts
+  (`synack_retransmit_window`, `fin_straddle`, `left_edge_straddle`,
+  `fin_data_straddle`), and `small_window_straddle`, which catches a mutant
+  of the mended window check (`470c625`).
+- Register handshake around a short core reset. A write answered ERROR
+  around a core reset is never performed after it: the core re-arms only
+  after the slave has seen its ready low, and the slave counts ready only
+  after four high samples (`85d7b9f`). Test: `reset_race` in the top bench
+  (on release 1.0, 27 of 126 ERROR responses at 300 MHz and 33 of 102 at
+  50 MHz left the written value in effect).
+- `hresetn` asserted between `hclk` edges. The request decision is a
+  registered `start_q`, reset by `hresetn`, and the request and holding
+  flip-flops load a cycle later, so no flip-flop that keeps its value
+  across `hresetn` reads more than one flip-flop that `hresetn` resets
+  (`b595319`). Test: `make check_rdc` on the top's netlist (release 1.0:
+  FAILED, 47 and 47 flip-flops; 1.1: PASSED), and `reset_ahb` in the top
+  bench with `clk_core` slowed to 10 ns (`055d0f6`).
+- MBIST_STATUS results are registered without reset and load only while a
+  run collects, so a core reset cannot change them while DONE reads 1
+  (`85d7b9f`). Test: `mbist_reset` in the top bench (release 1.0: 37 of 39
+  captures with DONE 1 carried changed results).
+- The partition's drop is measured where the chip feeds it, at the 270 VDD
+  and 304 VSS crossings of the top's M7 straps (`power.sources` in
+  `signoff/tcc_port.common.toml`, written by `make crossing_sources`). The
+  partition's M6 straps are 0.576 um wide instead of 0.288 um (`8309c97`):
+  release 1.0's grid read 0.502% VDD in parallel MBIST at the crossings
+  (run B, `runs/2026-12-25-partition-grid-study.rst`).
+- `scan_en` is timed in `shift` and `capture` at both levels, and the gap
+  between a change of `scan_en` and the next clock edge is in the test
+  procedure and the chain definitions (`a0bc058`, `52cfffc`). Tests: `make
+  check_scan_enable`, which fails on release 1.0's constraints with every
+  load untimed, and the scan simulation's gap assertion, each with its
+  fault target.
 
-    signoff run signoff/tcc_top.toml --release
-    SIGNOFF PASS tcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    signoff run signoff/tcc_port.toml --release
-    SIGNOFF PASS tcc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    signoff run signoff/tcc_port_mbist.toml --release
-    SIGNOFF PASS tcc_port_mbist: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+Flow changes of the same build: hold repair in the partition with the
+kit's delay cells under a 30 ps setup limit at the clock stage, the reset's
+capture budget and a 20 ps setup margin at the partition's global route, a
+threshold-voltage swap stage after the partition's ECO, and the ECO puts
+`scan_en`'s input buffer back where the repairs took it out (`8309c97`,
+`db591ca`, `2f84c01`, `8d97a94`). No ECO or metal-change script of release
+1.0 is needed by this layout; none was written for it.
 
-and `signoff run signoff/tcc_top.toml --record` before them: SIGNOFF PASS
-tcc_top: 29 passed. Own checks on the same netlists: `make check_flat`,
-`make check_sim`, `make check_targets`, `make check_chains` and `make
-check_handoff_sdc` pass.
-
-Open rows: `scan_wirelength_share` in `signoff/pending` (the project's own
-row; scan-only routed wire 4.04% and 9.98% against 3%, three attempts
-weighed). Not done for this release: a passing `make signoff` from an
-empty build folder (the one run, at `cda5dfc`, failed at the partition's
-sign-off on another draw of the layout, since the build does not repeat);
-the top ECO stage's routing. From `a81266d` on, the partition's ECO stage
-differs from the one that made run E, so `make` does not rebuild the
-release's partition. The weaknesses listed under "Open"
-above apply to it.
+Release 1.0 is the build of commit `2005839` (partition run E, top run
+T13). Its notes and verdicts are in the history of this file at `c0cab4e`.
 
 ## Tools
 
