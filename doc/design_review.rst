@@ -50,14 +50,12 @@ The partition's floorplan check (``scripts/check/floorplan_port.tcl``) runs
 in CI and checks macro orientation, column pairs, channels, keep-outs and pin
 sides.
 
-Both levels have been taken to routed, extracted layouts and GDS. The
-partition signs off (``SIGNOFF PASS``, run E, rebuilt on an empty build
-folder in later sessions with the same figures). The top does not sign off
-yet. Its runs, the checks that fail and the figures behind each row below are
-in the README and in the run records of ``runs/``. Flat timing, the scan
-shift and MBIST simulations on the final netlists and the four-state reset
-simulation have run on the routed top (``make check_flat``, ``make
-check_sim``), and their results stand in the README with their runs.
+Both levels have been taken to routed, extracted layouts and GDS, first
+for release 1.0 (partition run E, top run T13) and again for release 1.1
+from the mended RTL (partition run J, top run T15). The runs, the checks
+that pass or fail and the figures behind each row below are in the README
+and in the run records of ``runs/``, which name the release that each
+figure is from.
 
 Review of the plan
 ------------------

@@ -159,9 +159,10 @@ Power grid, supply pins and bumps
 The partition has M1 and M2 rails, M5 straps at a 2.16 um pitch and
 horizontal M6 straps, 0.576 um wide at a 4.32 um pitch. The top joins the M6
 straps only where its own M7 straps cross them, through V6 arrays, so the
-abstract gives each supply pin as those crossings alone: 285 VDD and 304 VSS
-shapes, each the width of an M7 strap on an M6 strap (run T6's views and
-later). Sign-off draws a hardened block's current at the middle of each pin
+abstract gives each supply pin as those crossings alone: 270 VDD and 304 VSS
+shapes, each the width of an M7 strap on an M6 strap (run J's views; the
+M6 strap pair nearest the north edge holds VSS alone, since a 0.576 um VDD
+strap there would leave the core). Sign-off draws a hardened block's current at the middle of each pin
 shape, and with the whole straps as pins run T4's top read 4.43% on VDD
 against 0.67% with the crossings ("Top run T5"). A tool that places the
 partition must join its supplies at those crossings.
@@ -383,19 +384,19 @@ top of its Liberty power.
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 level                 scenario        power (mW)  VDD    VSS    limit  run
 ====================  ==============  ==========  =====  =====  =====  ====================================================
-``tcc_port``          traffic         65.6        0.29%  0.30%  0.5%   sign-off of run E's block, commit ``80cef44``
-``tcc_port``          parallel MBIST  73.7        0.29%  0.32%  0.5%   MBIST sign-off of run E's block, commit ``80cef44``
+``tcc_port``          traffic         66.5        0.28%  0.25%  0.5%   sign-off of run J, fed at the M7 crossings
+``tcc_port``          parallel MBIST  73.7        0.35%  0.34%  0.5%   MBIST sign-off of run J, fed at the M7 crossings
 ``tcc_top``           traffic         292.3       0.60%  0.96%  1.9%   sign-off of run T13, fed at the bumps
 ``tcc_top``           parallel MBIST  316.0       0.59%  1.05%  1.9%   ``--only power,ir`` on run T13's final views     
 ``tcc_top`` estimate  traffic         292.3       0.61%  1.00%  1.9%   the flow's estimate on run T7's placement
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 
-Added on the worse rail, VSS, the two levels read 0.30% + 0.96% = 1.26% in
-traffic and 0.32% + 1.05% = 1.37% in MBIST, against 2.4%. The partition's
-sign-off feeds it over its whole M6 straps. Fed at the top's M7 crossings,
-the flow's estimate on run E's placement reads 0.39% VDD and 0.34% VSS, and
-no sign-off run has that feed ("Drop estimate at placement against
-sign-off").
+The partition's sign-off feeds it at the crossings of the top's M7 straps,
+where the chip feeds it (``power.sources`` in
+``signoff/tcc_port.common.toml``, written by ``make crossing_sources``).
+With release 1.0's 0.288 um M6 straps, parallel MBIST read 0.502% VDD there
+(run B, "Partition drop fed at the top's M7 crossings"). The top's rows are
+of release 1.0 until run T15 is signed off.
 
 Known limitations
 -----------------

@@ -1309,9 +1309,12 @@ pulse runs March C- on all 50 macros at once. The partitions' twelve
 register files finish in 1,282 core cycles and the log macros take about
 twice as long, so the top's window is set by the log. At the top each
 partition counts with the power of a whole run of its MBIST configuration.
-The partition draws 65.6 mW in traffic and 73.7 mW in MBIST, with a drop of
-0.30% and 0.32% (sign-off on run E's partition at commit ``80cef44``,
-``runs/signoff.csv``).
+The partition is fed at the crossings of the top's M7 straps with its M6
+straps (``power.sources`` in ``signoff/tcc_port.common.toml``, written by
+``scripts/flow/crossing_sources.py``), where the chip feeds it. Its M6
+straps are 0.576 um wide at a 4.32 um pitch. It draws 66.5 mW in traffic
+and 73.7 mW in MBIST, with a drop of 0.28% and 0.35% on VDD (sign-off of
+run J at commit ``8d97a94``, ``runs/signoff.csv``).
 
 RTL freeze
 ----------
