@@ -248,3 +248,76 @@ stage had read +4.6 ps of setup, so the swap stage now mends setup up to
 
 This is run J's final partition, built by ``make all`` in the main build
 folder from the ECO on.
+
+Sign-off of run J
+-----------------
+
+``signoff run signoff/tcc_port.toml --record -j 4`` and ``signoff run
+signoff/tcc_port_mbist.toml --record -j 4`` on run J's final database
+(configuration of ``2f84c01``):
+
+::
+
+    SIGNOFF PASS tcc_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tcc_port_mbist: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    ir drop/VDD 0.27886 % (at most 0.5), 1.95 mV at u_state_mem.g_bank[1].g_slice[0].u_ram.u_macro (45.598, 24.24)
+    ir drop/VSS 0.25386 % (at most 0.5), 1.78 mV at u_state_mem.g_bank[0].g_slice[2].u_ram.u_macro (78.7, 23.856)
+    (MBIST) ir drop/VDD 0.34714 %, ir drop/VSS 0.33757 %, power total 73.72 mW
+    clocks slew/func/TT 59.813 ps (at most 60), prev_desc_q[3]$_DFF_P_/CLK; 0 of 4583 pins over
+
+Setup is +1.3 ps at SS and hold +0.07 ps at FF in every mode, 66.5 mW in
+traffic. Sign-off read setup 5.1 ps worse than the swap stage (+6.4 ps),
+and the hand-off SDC check (``make handoff check_handoff_sdc
+HANDOFF_LEVELS=tcc_port``, passed: every figure within 0.1 ps of the flow's
+SDCs) reads -0.16 ps at SS in ``mbist`` in ``sta``, where sign-off reads
++1.3 ps. These differences were not traced. The first sign-off attempt on
+this database was stopped: it had started before ``make`` streamed the new
+GDS, and LVS found the swapped ``wire7723`` as its old master there.
+
+``make check_targets`` on run J's partition: SLVT 16.12%, hold buffers
+6.28%, chains 571 to 572 flops, registers -29.7 to +40.6 ps from the mean at
+SS, scan-only routed wire 3.68% (pending), and utilization at synthesis
+54.32% against 53% within 1 point, a miss now listed in ``signoff/pending``
+(release 1.0: 53.2%; the outline is frozen).
+
+Top run T15
+-----------
+
+A first top (probe, in a scratch folder on run H's first views) went
+through the second global route with 10,128 hold buffers, 10.30% of cell
+area against the requirements' 10%; 5,036 of them feed scan inputs and 501
+``HB4xp67`` feed the log buffers' ``in_data_q`` registers behind the
+partitions' ``ctx_data``. It was not kept.
+
+Run T15 is ``make all`` in the main build folder on run J's views:
+
+::
+
+    cts        slow  setup WNS      3.1 TNS        0.0  hold WNS      3.2 TNS        0.0
+    hold buffers 2525, 176.4 um2, 3.14% of 5617.4 um2 of cells
+    global     slow  setup WNS    -40.7 TNS     -183.1  hold WNS     -6.2 TNS      -32.4
+    global     fast  setup WNS    262.1 TNS        0.0  hold WNS    -13.4 TNS     -338.5
+    hold repair to 15 ps with HB1xp67_ASAP7_75t_R: 5760 cells, 336.7 um2
+    hold buffers 8328, 516.5 um2, 8.57% of 6026.1 um2 of cells
+    slew: global route overflow 7
+    slew       fast  setup WNS    258.3 TNS        0.0  hold WNS    -55.8 TNS     -638.3
+    Error: 63, 1 global route left 7 overflow, so nothing more is run
+
+The first session's 3D global route ended with no overflow. The second
+session routed the repaired placement (6,131 cells added, 408.4 um2) and
+left 7 wire overflow on 15 nets; the run repeats it exactly (a scratch rerun
+of the same route gave the same 7). The 3D router writes no congestion map,
+so where the overflow lies was not found. The top was not routed in detail
+and has no sign-off on release 1.1.
+
+Not done in this session
+------------------------
+
+- The top's second global route: find the overflowing gcells (a
+  congestion map from the 2D router on ``6_global.odb``), and weigh fewer
+  hold cells at the first session (its 15 ps margin inserted 5,760
+  ``HB1xp67``) against the share of 10%.
+- Top detailed routing, swap, final views, top sign-off and its MBIST drop,
+  and the own checks on the final netlists of release 1.1 (``make
+  check_sim``, ``check_flat``, ``check_chains``, ``handoff`` for the top,
+  ``check_rdc``, ``check_scan_enable``).

@@ -36,25 +36,35 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-23,tcc_top,run T8 detailed route,c6f1fa9,detailed route,0.0204,0,-0.0011,0,0,5977,,,extracted; 0 router violations in 3702 s of the router (detail step 3892 s; T7 9167 s); partition pins 0.8/1.2 ps; 4 slew pins over at SS
 2026-12-23,tcc_top,run T8 ECO,c6f1fa9,ECO,,,,,530,,,,3 cells added 12 nets rerouted; first pass 554 markers (M2/M1 spacing) then 530; DRT-1231 at a log-buffer SE pin; stopped by hand after 41 min
 2026-12-23,tcc_top,run T8 final without ECO,c6f1fa9,final,0.0204,0,-0.0011,0,0,5977,,,SIGNOFF FAIL (sign-off at 425808a): electrical 4 slew pins; slack hold -1.075 ps FF one scan link; DRC and LVS pass
-2026-12-23,tcc_top,run T8 swap and sign-off,bd80c46,final,0.0204,0,0.0054,0,0,5977,,,one flop swapped to RVT; SIGNOFF OPEN: 28 passed, electrical open (signoff/pending); hold +5.4 ps; IR 0.60/0.96% traffic and 0.59/1.05% MBIST
+2026-12-23,tcc_top,run T8 swap and sign-off,bd80c46,final,0.0204,0,0.0054,0,0,5977,,,"one flop swapped to RVT; SIGNOFF OPEN: 28 passed, electrical open (signoff/pending); hold +5.4 ps; IR 0.60/0.96% traffic and 0.59/1.05% MBIST"
 2026-12-24,tcc_top,run T9 global route,5b78842,global route,0.0450,0,0.0138,0,,,,,third global route (detail step); partition views with 320 ps input max_transition; global-route estimates from the top's own layer RC; second global route repairs slew then hold (15 nets; 222 hold buffers); hold buffers 9.15% (7604 cells); partition pins 1.3 ps apart
 2026-12-24,tcc_top,run T9 detailed route,5b78842,detailed route,0.0480,0,-0.0044,0,0,,,,extracted; 0 router violations in 3483 s of the router (detail step 3603 s); no pin over 280 ps slew at SS; partition pins 24.7 ps SS / 22.3 ps FF apart; hold -4.4 ps FF at u_port2 descriptor inputs and scan links between clock leaves
 2026-12-24,tcc_top,run T9 swap,4e71242,final,0.0480,0,0.0002,0,0,,,,swap stage: 4 branch-cell VT twins (partition pins 10.9 ps) then 40 hold swaps (31 input buffers and 8 scan flops to RVT; clk_partition_tap_2 to SLVT); hold +0.2 ps FF; 1405 s; partition pins 12.2 ps SS / 9.2 ps FF
 2026-12-24,tcc_top,run T10 global route,c14f3ec,global route,0.0232,0,0.0100,0,,,,,third global route (detail step); clock stage with far-sink buffers (tap_tdo and six u_tap.dr_q flops) and the partition trunk and branch nets at double spacing; hold buffers 9.25% (7707 cells); partition pins 0.9 ps apart
 2026-12-24,tcc_top,run T10 detailed route,c14f3ec,detailed route,0.0196,0,-0.0081,0,0,,,,extracted; 0 router violations in 58 min 24 s of the router (detail step 3622 s); partition pins 5.9 ps SS / 6.0 ps FF apart; TT clock slew at most 45.2 ps
-2026-12-24,tcc_top,run T10 swap,b31cdbb,final,0.0196,0,0.0003,0,0,,,,swap stage: 2 branch-cell VT twins (partition pins 4.2 ps SS / 4.3 ps FF); 8 launching flops to RVT; TAP inputs timed from each corner's own reference and 20 tck capture-path buffers to SLVT (u_tap.state_q[3] -13.3 -> +1.0 ps FF); 942 s; sign-off PASS, hold +0.3 ps
+2026-12-24,tcc_top,run T10 swap,b31cdbb,final,0.0196,0,0.0003,0,0,,,,"swap stage: 2 branch-cell VT twins (partition pins 4.2 ps SS / 4.3 ps FF); 8 launching flops to RVT; TAP inputs timed from each corner's own reference and 20 tck capture-path buffers to SLVT (u_tap.state_q[3] -13.3 -> +1.0 ps FF); 942 s; sign-off PASS, hold +0.3 ps"
 2026-12-24,tcc_top,run T11 clock stage,b623eb3,cts,-0.0435,-0.0604,-0.0096,,,,,,first top on the corrected partition views; partition pins 1.5 ps SS / 2.7 ps FF; misses are the paths into the partitions' inputs (u_reset_sync.sync_q and bist_mode into u_port3); hold buffers 3.84%
 2026-12-24,tcc_top,run T11 global route,b623eb3,global route,0.0004,0,-0.0195,0,,,,,before repair; after the slew repair resized bist_results[104] the leaf net to clk_far_sink_0 read 146 ps of wire (estimate artefact) and hold repair started at -117.8 ps and made no progress in 46 min; stopped
 2026-12-24,tcc_top,run T10 on corrected views,b623eb3,final,-0.0082,-0.0099,-0.0085,0,,,,,signoff run --only timing on run T10's final databases with the views of b623eb3: slack FAIL (setup bist_mode into u_port3 SS; mbist -1.6 ps into u_port3/rst_core_n; hold ctx_data into the log buffer FF 90 endpoints TNS -239.7 ps); flat timing -5.3 / -7.1 ps
-2026-12-24,tcc_top,run T11 hold first (scratch),b623eb3,global route,0.0086,0,0.0081,0,,,,,route step with hold repaired before slew and setup in both repair sessions; first session hold repair from -19.5 ps to the 15 ps margin in about 19 min; second global route before its repairs: setup +8.6 SS, hold +22.0 SS / +8.1 FF; hold buffers 8939 cells 10.59% against 10%
+2026-12-24,tcc_top,run T11 hold first (scratch),b623eb3,global route,0.0086,0,0.0081,0,,,,,"route step with hold repaired before slew and setup in both repair sessions; first session hold repair from -19.5 ps to the 15 ps margin in about 19 min; second global route before its repairs: setup +8.6 SS, hold +22.0 SS / +8.1 FF; hold buffers 8939 cells 10.59% against 10%"
 2026-12-24,tcc_top,run T12 clock stage,7a2f595,cts,-0.0435,-0.0604,-0.0049,,,,,,hold repaired with the kit's delay cells HB1xp67-HB4xp67 one call per cell; hold buffers 1812 2.21% (run T11 3.84%); partition pins 2.7 ps
 2026-12-24,tcc_top,run T12 second global route,7a2f595,global route,0.0152,0,0.0068,0,,5970.1,,,before its repairs; hold buffers 7821 473.1 um2 7.92% against 10% (run T11 10.59%); partition pins 8.7 ps balanced again to 1.3 ps; first session 387-483 s (run T11 about 30 min)
 2026-12-24,tcc_top,run T12 detail,7a2f595,detail route,0.0112,0,-0.0085,0,0,,,,router 1 h 15 min 03 s at 14 threads passes 12235 2201 1521 46 5 3 3 0; extracted setup +11.2 SS hold -8.5 SS (TAP input) +1.3 FF
 2026-12-24,tcc_top,run T12 sign-off,7a2f595,final,0.0112,0,-0.0057,0,0,5970.2,,,signoff run --record: SIGNOFF FAIL on electrical (place6932/A 343.1 ps at SS: its 139 um channel run moved from M5 to M3 at the detail step's global route) and slack (hold TT -5.7 ps tap_tms into u_tap.state_q[3]); check_targets: clk_core registers -56.7 ps against 55.6 ps
 2026-12-24,tcc_top,run T13 detail,13e151e,detail route,0.0053,0,-0.0098,0,0,5976.4,38082,,slew repaired with M5 as M3 and M6 as M4 at the second global route (29 nets buffered); router 56 min 33 s passes 12095 2239 1625 39 3 3 0; extracted hold from the flow SDC's TAP reference
-2026-12-24,tcc_top,run T13 sign-off,2005839,final,0.0053,0,0.0012,0,0,5976.4,38082,58.11,swap stage with TT loaded: 6 swaps (3 clk_core leaf buffers to RVT, 3 tck buffers to SLVT); signoff run --record SIGNOFF PASS 29 checks: setup +5.3 SS hold +5.6 SS +1.2 TT +5.6 FF slew worst 242.5 ps clock slew 55.8 ps IR 0.60/0.96% 292.3 mW; MBIST IR 0.59/1.05% 316.0 mW; check_flat +5.3/+1.4 ps; check_sim check_targets pass
+2026-12-24,tcc_top,run T13 sign-off,2005839,final,0.0053,0,0.0012,0,0,5976.4,38082,58.11,"swap stage with TT loaded: 6 swaps (3 clk_core leaf buffers to RVT, 3 tck buffers to SLVT); signoff run --record SIGNOFF PASS 29 checks: setup +5.3 SS hold +5.6 SS +1.2 TT +5.6 FF slew worst 242.5 ps clock slew 55.8 ps IR 0.60/0.96% 292.3 mW; MBIST IR 0.59/1.05% 316.0 mW; check_flat +5.3/+1.4 ps; check_sim check_targets pass"
 2026-12-24,tcc_port,run F (make signoff from empty),cda5dfc,final,0.0020,0,-0.00006,0,0,3935.8,,59,SIGNOFF FAIL: slew 13 pins (worst 349.4 ps SS) and hold -0.055 ps FF; clock stage differs from run E through optimize_mirroring; droute 1793 s; runs/2026-12-24-make-signoff-timed.rst
 2026-12-24,tcc_port,run F with slew-margin ECO probe,cda5dfc+probe,final,0.0110,0,-0.0215,0,0,3942.9,,59,repair_design -slew_margin 20 removed hold buffers; not kept
 2026-12-24,tcc_port,run F with upsizing ECO,a81266d,final,0.0026,0,0.0007,0,0,3938.6,,59,signoff run signoff/tcc_port.toml: SIGNOFF PASS 29; 42 drivers upsized; hold buffers 7.96%
-2026-12-24,tcc_top,run T14 (make signoff from empty),cda5dfc,final,0.0096,0,0.0006,0,0,5974.2,,77,on run F's failing views; signoff run signoff/tcc_top.toml -j 6: 28 passed, only levels failed; hold buffers 7.78%; droute 3112 s router
+2026-12-24,tcc_top,run T14 (make signoff from empty),cda5dfc,final,0.0096,0,0.0006,0,0,5974.2,,77,"on run F's failing views; signoff run signoff/tcc_top.toml -j 6: 28 passed, only levels failed; hold buffers 7.78%; droute 3112 s router"
 2026-12-24,tcc_port,run E with upsizing ECO,a81266d,final,0.0029,0,0.0013,0,0,3931.9,,59,run E's routed block through the ECO stage of a81266d: 15 drivers upsized; signoff run signoff/tcc_port.toml: SIGNOFF PASS 29; not the release block
+2026-12-25,tcc_port,run G (release grid and hold repair),365c207,droute,0.0001,0,-0.0031,0,0,4140.3,,,global route after repairs; hold buffers 8.41%; droute 0 violations in 22 min 29 s; extracted -0.1177 setup; stopped in the ECO
+2026-12-25,tcc_port,study M6 (0.576 um M6 straps),365c207+pdn,global_route,-0.0071,-0.0188,-0.0027,0,,4126.1,,,five extra GR iterations; M6 usage 25.1%; IR estimate 0.27% VDD 0.25% VSS at the crossings; hold buffers 8.10%
+2026-12-25,tcc_port,study HB (delay-cell hold repair),365c207+hold,global_route,0.0001,0,0.0040,0,,4015.9,,,release grid; hold buffers 5.58%
+2026-12-25,tcc_port,run H0,8309c97 without setup limit,global_route,-0.0307,-0.5643,-0.0027,0,,4033.9,,,three HB1xp67 on the update loop's shared fan-out; hold buffers 5.96%; stopped
+2026-12-25,tcc_port,run H1,8309c97 (comments differ),global_route,-0.0000,0,0.0036,0,,4018.1,,,hold buffers 5.61%; stopped to finish comments
+2026-12-25,tcc_port,run H,8309c97,final,-0.0381,-0.7849,-0.0063,0,0,4106.8,,,GR +0.8/+1.6 ps 7.54%; extracted -114.8 ps (reset into a clock-gate enable); ECO DRT-1231 then 3108 stuck; with the pin list routed clean; not kept
+2026-12-25,tcc_port,run J first draw,db591ca,final,0.0046,0,0.0001,0,0,4049.9,,59,signoff: 26 passed; failed electrical (scan_en port buffer) and clocks (60.6 ps at TT); IR traffic 0.279% MBIST 0.347% VDD
+2026-12-25,tcc_port,run J,8d97a94,final,0.0013,0,0.0001,0,0,4050.0,,59,signoff run signoff/tcc_port.toml and tcc_port_mbist.toml --record: SIGNOFF PASS 28 each; hold buffers 6.28%; utilization at synthesis 54.32%
+2026-12-25,tcc_top,run T15 probe (run H views),db591ca,slew,0.0045,0,-0.0463,0,,6147.4,,,scratch through the second global route; hold buffers 10.30%; not kept
+2026-12-25,tcc_top,run T15,8d97a94,global_route,-0.0407,-0.1831,-0.0134,7,,6026.1,,,figures before the first session's repairs; that session routed with 0 overflow and ended at 8.57% hold buffers; second session's global route left 7 wire overflow on 15 nets and the flow stopped
