@@ -31,21 +31,21 @@ built from the mended RTL ("Release 1.1").
 | partition hold, every mode, FF | at least 0 | +0.07 ps | as above |
 | partition clock slew, TT | at most 60 ps | 59.8 ps (`prev_desc_q[3]`) | as above |
 | partition IR drop, fed at the top's M7 crossings | at most 0.5% | traffic 0.279% VDD, 0.254% VSS (66.5 mW); parallel MBIST 0.347% VDD, 0.338% VSS (73.7 mW) | `signoff/tcc_port.toml` and `signoff/tcc_port_mbist.toml` on run J |
-| top setup, every mode, SS | at least 0 | not yet measured | run T15, in progress |
-| top hold, every mode | at least 0 | not yet measured | as above |
-| top slew at every pin, SS | at most 320 ps | not yet measured | as above |
-| top clock slew, TT | at most 60 ps | not yet measured | as above |
-| top IR drop, traffic | at most 1.9% | not yet measured | as above |
-| top IR drop, parallel MBIST | at most 1.9% | not yet measured | run T15, in progress |
-| top power, traffic | | not yet measured | run T15, in progress |
-| utilization at synthesis | 53% partition, 52% top strip | 54.32% partition (pending row `tcc_port.utilization`); top not yet measured | `make check_targets`, run J and run T15 |
-| SLVT share | at most 32% | 16.12% partition; top not yet measured | as above |
-| hold buffers | under 8% partition, 10% top | 6.28% partition; top not yet measured | as above |
-| scan chains | 8 per level, within 2% | 571 to 572 flops, 0.18% (partition); top not yet measured | as above |
-| scan share of signal wirelength | under 3% | scan-only routed wire 3.68% partition (pending); top not yet measured | as above; attempts in `runs/2026-12-24-scan-ends-study.rst` and `runs/2026-12-24-top-scan-order-study.rst` |
-| clock arrivals at registers | within 5% of the period of the mean | partition -29.7 to +40.6 ps SS, -27.1 to +42.3 ps FF; top not yet measured | as above, extracted |
-| partition clock pins at the top | within 10 ps | not yet measured | as above |
-| top detailed routing time | about one hour | not yet measured | run T15 |
+| top setup, every mode, SS | at least 0 | not measured on release 1.1 (run T15 stopped at its second global route) | run T15 |
+| top hold, every mode | at least 0 | not measured on release 1.1 (run T15 stopped at its second global route) | as above |
+| top slew at every pin, SS | at most 320 ps | not measured on release 1.1 (run T15 stopped at its second global route) | as above |
+| top clock slew, TT | at most 60 ps | not measured on release 1.1 (run T15 stopped at its second global route) | as above |
+| top IR drop, traffic | at most 1.9% | not measured on release 1.1 (run T15 stopped at its second global route) | as above |
+| top IR drop, parallel MBIST | at most 1.9% | not measured on release 1.1 (run T15 stopped at its second global route) | run T15 |
+| top power, traffic | | not measured on release 1.1 (run T15 stopped at its second global route) | run T15 |
+| utilization at synthesis | 53% partition, 52% top strip | 54.32% partition (pending row `tcc_port.utilization`); top not measured on release 1.1 | `make check_targets`, run J and run T15 |
+| SLVT share | at most 32% | 16.12% partition; top not measured on release 1.1 | as above |
+| hold buffers | under 8% partition, 10% top | 6.28% partition; top 8.57% after the first global-route session of run T15, not final | as above |
+| scan chains | 8 per level, within 2% | 571 to 572 flops, 0.18% (partition); top not measured on release 1.1 | as above |
+| scan share of signal wirelength | under 3% | scan-only routed wire 3.68% partition (pending); top not routed on release 1.1 | as above; attempts in `runs/2026-12-24-scan-ends-study.rst` and `runs/2026-12-24-top-scan-order-study.rst` |
+| clock arrivals at registers | within 5% of the period of the mean | partition -29.7 to +40.6 ps SS, -27.1 to +42.3 ps FF; top not measured on release 1.1 | as above, extracted |
+| partition clock pins at the top | within 10 ps | not measured on release 1.1 (run T15 stopped at its second global route) | as above |
+| top detailed routing time | about one hour | not measured on release 1.1 (run T15 stopped at its second global route) | run T15 |
 | coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage on `2f84c01` (partition) and `055d0f6` (top) |
 | mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at both levels | as above |
 
@@ -54,12 +54,14 @@ The sign-off figures of both levels (power, slack, areas) are in
 
 ## Status
 
-Release 1.1's partition is built and signed off; its top (run T15) is
-being built on the partition's views. The partition is run J, built from an
-empty build folder on a new machine: `signoff run signoff/tcc_port.toml
---record -j 4` and `signoff run signoff/tcc_port_mbist.toml --record -j 4`
-both gave SIGNOFF PASS, 28 checks each (layout of `8d97a94`, sign-off
-configuration of `2f84c01`; `runs/signoff.csv`). Records:
+Release 1.1's partition is built and signed off; its top is not. The
+partition is run J, built from an empty build folder on a new machine:
+`signoff run signoff/tcc_port.toml --record -j 4` and `signoff run
+signoff/tcc_port_mbist.toml --record -j 4` both gave SIGNOFF PASS, 28 checks
+each (layout of `8d97a94`, sign-off configuration of `2f84c01`;
+`runs/signoff.csv`). The top, run T15, was built on run J's views through
+its first global-route session; the second session's global route left 7
+wire overflow on 15 nets, and the flow stopped there, as it must. Records:
 `runs/2026-12-25-mend-build.rst`, `runs/runs.csv`, `runs/signoff.csv`.
 
 <img src="doc/images/tcc_port_route.png" alt="tcc_port after routing, run J" width="480">
@@ -70,30 +72,40 @@ Closed:
   +1.3 ps at SS, hold +0.07 ps at FF, clock slew 59.8 ps at TT, drop fed at
   the top's M7 crossings 0.279% VDD and 0.254% VSS (66.5 mW) in traffic and
   0.347% and 0.338% (73.7 mW) in parallel MBIST, against 0.5%.
+- Own checks on run J's final partition: `make check_scan_enable
+  SCAN_ENABLE_LEVELS=tcc_port` (4,609 loads of `scan_en` timed in shift
+  and capture, setup +1,137.9 ps, hold +1,084.5 ps at least), `make
+  check_scan_sim_port` (all 8 chains through the hand-off definitions, three
+  loads and captures), `make handoff check_handoff_sdc
+  HANDOFF_LEVELS=tcc_port` (every mode and corner within 0.1 ps of the
+  flow's SDCs) and `make check_targets` (one miss, listed below).
 - The top bench's two surviving control mutants (the log's clear window,
   the slave's write-data hold) are caught (`055d0f6`): 30 of 30 and 20 of
   20 at both levels.
-- Own checks run this session: `make model` (pipeline 64,710 states,
-  observer 541,228) and `make model-faults` (12 of 12 caught), `make
-  check_rdc_synth` (PASSED on the top's synthesis netlist), CI on a clean
-  clone of `365c207` (6 passed, 0 failed), and `make check_targets` on run
-  J's partition (one miss, listed below).
+- Also run in this session: `make model` (pipeline 64,710 states, observer
+  541,228) and `make model-faults` (12 of 12 caught), `make
+  check_rdc_synth` (PASSED on the top's synthesis netlist), and `.ci/run`
+  on clean clones of `365c207` and `4e8d908` (see "Use").
 
 Open:
 
-- The top, run T15: building; no figure of release 1.1's top exists yet.
-  The own checks on the final netlists (`make check_sim`, `make
-  check_flat`, `make check_chains`, `make handoff`, `make
-  check_handoff_sdc`, `make check_rdc`, `make check_scan_enable`) have not
-  been run on release 1.1.
+- The top of release 1.1 (run T15): the second global-route session left
+  7 wire overflow on 15 nets after the first session had added 6,131 cells
+  (5,760 of them `HB1xp67` hold cells, hold buffers 8.57%); the 3D router
+  writes no congestion map, so where it lies is not known. No detailed
+  route, top sign-off, top MBIST drop or own check on the top's final
+  netlist (`make check_sim`, `check_flat`, `check_chains`, `handoff`,
+  `check_rdc`, `check_scan_enable` at the top) exists for release 1.1. A
+  probe of the top on an earlier partition draw reached 10.30% hold
+  buffers against 10% at the same point.
 - `signoff/pending`: the partition's utilization at synthesis is 54.32%
   against 53% within 1 point, since the mend added logic and the outline is
   frozen; scan-only routed wire is 3.68% of the partition's signal wire
-  (run J) against 3% (the top's figure is release 1.0's, 9.98%).
-- Margins are thin: partition setup +1.3 ps at SS and hold +0.07 ps at FF,
-  clock slew 59.8 ps against 60 ps. Sign-off read run J's setup 5.1 ps worse
-  than the swap stage's own timing (+1.3 against +6.4 ps); the cause was
-  not traced.
+  (run J) against 3%, and release 1.0's top read 9.98%.
+- Margins are thin: partition setup +1.3 ps at SS, hold +0.07 ps at FF,
+  clock slew 59.8 ps against 60 ps. Sign-off read run J's setup 5.1 ps
+  worse than the swap stage's own timing, and `sta` on the hand-off SDCs
+  reads -0.16 ps at SS in `mbist`; neither difference was traced.
 - The ECO stage of the top still does not finish its routing; `make
   signoff` from an empty build folder has not been timed to a pass; builds
   do not repeat exactly (`optimize_mirroring`, global routing).
@@ -101,13 +113,18 @@ Open:
   `/opt/signoff/sdc.tcl`; capture pulses only `clk_core`; the `trst_n` case
   does not prove the instruction register's asynchronous reset; one SPEF
   serves every corner; the register-file model's clock check sees only its
-  own two clocks; DRC at sign-off samples windows.
+  own two clocks; DRC at sign-off samples windows. The scan simulation
+  bench parses an indented `#   ` line as a comment.
+- `make all` streams the partition's GDS after the top's placement, so a
+  partition sign-off started before `make` ends can read the previous GDS
+  (it happened once here, and LVS failed on a swapped cell until the GDS
+  was streamed again).
 
 ## Release 1.1
 
 Release 1.1 is the mend of release 1.0 that the defects below called for,
 laid out once at both levels: the partition as run J and the top as run T15
-(`runs/2026-12-25-mend-build.rst`). At the commit of these notes the partition gives SIGNOFF PASS in both configurations and the top is being built; release 1.1 is not complete.
+(`runs/2026-12-25-mend-build.rst`). At the commit of these notes the partition gives SIGNOFF PASS in both configurations and the top is not laid out, so release 1.1 is not complete and not signed off.
 
 Changes from release 1.0, each with a test in the project's own benches
 that fails on release 1.0 and passes on 1.1:
@@ -178,11 +195,11 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: function checks, coverage and mutants of both levels, the flow through placement of `tcc_port` and the top's synthesis, the early constraint checks and the partition's floorplan check |
 | `make` | both levels from the RTL to their routed databases and GDS, with the partition's views |
-| `make signoff` | both levels built, then `signoff run --record` on the partition, its parallel MBIST configuration and the top, and the top's drop in the parallel MBIST scenario (`SIGNOFF_CORES`, default 12); from empty, building took 2 h 47 min at `cda5dfc`, and that run stopped at the partition's sign-off |
+| `make signoff` | both levels built, then `signoff run --record` on the partition, its parallel MBIST configuration and the top, and the top's drop in the parallel MBIST scenario (`SIGNOFF_CORES`, default 12); from empty, building took 2 h 47 min at `cda5dfc`, and that run stopped at the partition's sign-off; not run on release 1.1 |
 | `make build/tcc_top/6_slew.odb` | the top's second global route: hold, then slew and setup, repaired again on the routes that detailed routing follows (the first, `6_global.odb`, repairs after the clock tree; the detail step, `6_route.odb`, routes globally a third time) |
 | `make build/tcc_top/7_final.gds` | the top's final views and GDS from the swap stage (`build/tcc_top/6_swap.odb`), which balances the partition clock pins and mends the last hold misses of the routed top by threshold-voltage swaps, without routing; `TOP_FINAL_FROM=6_eco` takes the ECO stage instead, whose routing does not finish in a session, and `TOP_FINAL_FROM=6_route` the routed database as it is |
 | `make rc_correlation` | the per-layer wire resistance and capacitance that the top's global-route estimates use (`flow/tcc_top/layer_rc.tcl`), from the routed top's DEF and extraction (`RC_NOTE` names the run) |
-| `make tcc_port_back` | the partition from synthesis to its routed, extracted database and GDS (`build/tcc_port/7_final.*`) |
+| `make tcc_port_back` | the partition from synthesis to its routed, extracted database and GDS (`build/tcc_port/7_final.*`): after detailed routing, an ECO stage on the block's own extraction (`6_eco.odb`) and a swap stage (`6_swap.odb`) that mends the last setup, hold and clock-slew misses by threshold-voltage twins, without routing |
 | `make abstract` | the partition's abstract LEF and its slow, typical and fast timing views, one corner a session, from the routed block (`PORT_VIEW_STAGE=3_place` takes the placement instead) |
 | `make tcc_port`, `make tcc_top` | synthesis, floorplan with its power grid, placement and a static IR estimate |
 | `make scan`, `make check_scan` | the partition's eight scan chains and the chain file (`build/tcc_port/scan_chains.txt`), with its check |
@@ -203,7 +220,7 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 A stage is redone when the content of its inputs changes, not their dates.
 Every OpenROAD stage runs through `scripts/flow/openroad.sh`, which sources
 its script, so that a script edited while a stage runs cannot change that
-run. A clean clone of the release-notes commit `0b90365` with an empty HOME
-ran `.ci/run` to `ci: 6 passed, 0 failed` in about 20 minutes, started
-beside a sign-off run (alone, on `e8b1b4b`: 9 min 50 s). Later commits
-change the README only.
+run. A clean clone of `4e8d908` with an empty HOME ran `.ci/run` to `ci: 6
+passed, 0 failed` in about 21 minutes, beside other runs on the machine.
+Later commits change the README, the run records and `signoff/pending`
+only.
