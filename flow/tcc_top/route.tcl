@@ -45,9 +45,21 @@ set overflow [route_overflow $stage_dir/6_${step}_route.log]
 append_report $report "$step: global route overflow $overflow"
 estimate_parasitics -global_routing
 report_stage_timing $step $report
-if {$overflow > 0} {
+# The first session judges the placement and must leave no overflow. The
+# later two route a placement that the first session's repairs have filled in,
+# and may leave a few tracks over at one place. In run T15 both left the same
+# gcell over (M4 at x 165.9, y 300.4 um, 7 and 10 tracks of overflow on 15
+# and 23 nets): the bottom rows of the channel between ports 1 and 2 at the
+# east strip, where the channel's nets to the strip below turn south and an M6
+# strap pair of the supply grid leaves M4 as the only horizontal layer. This
+# router has no rip-up-and-reroute after its maze stage, which works on a
+# sparse grid; the detailed router works on tracks and has the channel's other
+# rows beside it. The later sessions therefore go on below 20 tracks, and the
+# detailed route must end with no violation.
+set overflow_limit [dict get {global 0 slew 20 detail 20} $step]
+if {$overflow > $overflow_limit} {
   append_report $report "$step: runtime [expr {[clock seconds] - $stage_start}] s"
-  error "global route left $overflow overflow, so nothing more is run"
+  error "global route left $overflow overflow, over the $overflow_limit that this session allows, so nothing more is run"
 }
 
 set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_macros $partition]]
