@@ -202,6 +202,120 @@ append_report $report [format "%s registers beyond the window after the swaps: %
 
 mend_hold fast 1
 
+# LAUNCH CLOCK OF A HOLD MISS
+# A scan link from one register to the next has no cell on its data side to
+# swap, and where the launching register's clock arrives far ahead of the
+# capturing one's, the capture leaf's SLVT twin is not enough. On run T16 the
+# MBIST result registers' gated branch of clk_core runs from its clock gate in
+# the channel between ports 0 and 1 to the channel between ports 1 and 2 and
+# back to the strip; extracted, its wires were faster than their estimate
+# and the launch came 89 ps earlier than at placement. The scan links from
+# bist_results[92], [82] and [391] read hold -54.7 ps at SS and -27.4 ps at
+# FF. The buffers and clock gates from the launching register's clock pin
+# back towards the root take their RVT twins, nearest the register first,
+# which delays the launch at the cost of setup out of their registers and
+# hold into them. A swap stands by the rules of mend_hold: the endpoint
+# gains, the worst hold at neither corner gets worse, and setup at SS holds.
+proc launch_clock_cells {path_end depth} {
+  set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
+  if {$start eq "NULL" || $start eq ""} {
+    return {}
+  }
+  set clock_iterm [[$start getInst] findITerm CLK]
+  set cells {}
+  while {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL" && [llength $cells] < $depth} {
+    set driver ""
+    foreach driver_iterm [[$clock_iterm getNet] getITerms] {
+      if {[$driver_iterm isOutputSignal]} {
+        set driver [$driver_iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      set clock_iterm [$driver findITerm A]
+    } elseif {[regexp {^ICG} $master]} {
+      set clock_iterm [$driver findITerm CLK]
+    } else {
+      break
+    }
+    lappend cells $driver
+  }
+  return $cells
+}
+proc mend_hold_at_launch {corner depth} {
+  global report swaps
+  set tried [dict create]
+  set unmended [dict create]
+  for {set round 0} {$round < 120} {incr round} {
+    set hold [worst $corner min]
+    if {$hold >= 0} {
+      break
+    }
+    set path_end ""
+    foreach path [find_timing_paths -path_delay min -corner $corner -sort_by_slack -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max 0] {
+      if {![dict exists $unmended [get_full_name [$path pin]]]} {
+        set path_end $path
+        break
+      }
+    }
+    if {$path_end eq ""} {
+      break
+    }
+    set pin [$path_end pin]
+    set endpoint [get_full_name $pin]
+    set setup [worst slow max]
+    set both [worst_hold]
+    set before [hold_slack $pin]
+    set swapped 0
+    foreach inst [launch_clock_cells $path_end $depth] {
+      set name [$inst getName]
+      set twin [rvt_twin $inst]
+      if {$twin eq "" || [dict exists $tried $name]} {
+        continue
+      }
+      dict set tried $name 1
+      set master [[$inst getMaster] getName]
+      set held [$inst isDoNotTouch]
+      if {$held} {
+        unset_dont_touch [get_cells $name]
+      }
+      replace_cell $name $twin
+      read_extraction
+      set new_hold [worst $corner min]
+      set new_both [worst_hold]
+      set new_setup [worst slow max]
+      set after [hold_slack $pin]
+      if {$after > $before + 0.05 && $new_hold >= $hold - 0.001 && $new_both >= min(0.0, $both) - 0.001 \
+          && $new_setup >= min(0.0, $setup)} {
+        append_report $report [format "%s %s to %s on the launch clock of %s: hold %.2f to %.2f ps, worst hold %s %.2f to %.2f ps, setup SS %.2f to %.2f ps" \
+          $name $master $twin $endpoint $before $after $corner $hold $new_hold $setup $new_setup]
+        incr swaps
+        set swapped 1
+      } else {
+        replace_cell $name $master
+        read_extraction
+      }
+      if {$held} {
+        set_dont_touch [get_cells $name]
+      }
+      if {$swapped} {
+        break
+      }
+    }
+    if {!$swapped} {
+      append_report $report [format "no swap on the launch clock mends %s (%.2f ps)" $endpoint $before]
+      dict set unmended $endpoint 1
+    }
+  }
+}
+foreach corner {slow fast} {
+  mend_hold_at_launch $corner 8
+}
+
 # TAP INPUTS AT EACH CORNER'S OWN REFERENCE
 # Sign-off times each corner in a session of its own, where a port budget
 # counts from the register nearest that corner's mean arrival. With both
