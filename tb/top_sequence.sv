@@ -1574,12 +1574,14 @@ class tcc_top_sequence;
 
     start_up(1'b1);
 
-    // after trst_n: IDCODE selected, MBIST results clear
+    // after trst_n: IDCODE selected, DONE clear. The fail and row bits have
+    // no reset and are a result only while DONE is 1, so before the first run
+    // they are not checked.
     tap_idcode_check("after trst_n");
     tap_ir_check(IR_MBIST_STATUS);
     tap_dr(MBIST_STATUS_BITS, '0, out, update);
-    if (out[MBIST_STATUS_BITS-1:0] !== '0)
-      fail($sformatf("MBIST_STATUS is not clear after reset: %h", out[MBIST_STATUS_BITS-1:0]));
+    if (out[0] !== 1'b0)
+      fail($sformatf("MBIST_STATUS DONE is not 0 after reset: %b", out[0]));
 
     // BYPASS, unused codes and IDCODE
     tap_bypass_check(IR_BYPASS);

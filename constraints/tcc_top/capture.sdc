@@ -40,8 +40,9 @@ set_multicycle_path -hold 1 -from [get_ports rst_core_n]
 # definitions changes it in the first nanosecond of a 10 ns cycle without a
 # clock pulse, at least one core period after the last. Setup is therefore
 # checked nine core periods (9999 ps) after the cycle starts, and hold against
-# the pulse before it. The paths to hclk and tck registers, which do not pulse
-# in capture, keep the one-period bound of the crossings below.
+# the pulse before it. The hclk and tck registers do not pulse in capture, and
+# their next pulse is the unload's first shift pulse, which also rises at
+# least 9 ns after the change; their bound is set after the crossings below.
 set_input_delay {*}$core -max 1000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_multicycle_path -setup 9 -from [get_ports scan_en]
@@ -58,3 +59,11 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_max_delay 1111 -to [get_ports scan_out*]
 
 source constraints/tcc_top/crossings.tcl
+
+# scan_en into the hclk and tck registers. The crossings bound clk_core's
+# paths into them to one receiving period, 3.333 ns into hclk, since there
+# a synchronized qualifier acts after it. scan_en is the tester's and has no
+# such qualifier: the test procedure gives it at least 9 ns to the next pulse
+# of any clock, so these paths get the nine core periods of its paths into
+# clk_core registers. Hold stays unchecked, as for every crossing.
+set_max_delay 9999 -from [get_ports scan_en] -to [get_clocks {hclk tck}]
