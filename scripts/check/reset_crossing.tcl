@@ -126,6 +126,35 @@ if {[llength $clock_gates] == 0} {
   error "no clock gate cells found in the kit's Liberty"
 }
 
+# The scan flops' next state is written in the Liberty as the sum of products
+# "(!D * !SE) + (!D * !SI) + (SE * !SI)", a multiplexer with its consensus term
+# (!D * !SI). With scan_en held at 0 that term keeps SI in the cone of the
+# next value, although it adds no function: a scan link from a flop that
+# hresetn resets would count as a second reset flop read. Each scan flop's
+# next state is therefore modelled as the multiplexer that the function
+# equals, SE ? !SI : !D, and the check stops unless every scan flop of the kit
+# has exactly that function.
+set scan_function "(!D * !SE) + (!D * !SI) + (SE * !SI)"
+set scan_flops {}
+foreach {vt suffix} $vt_flavours {
+  set file [open $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib]
+  set text [read $file]
+  close $file
+  foreach {match name} [regexp -all -inline {cell\s*\(\s*(SDF\w+)\s*\)} $text] {
+    set start [string first $match $text]
+    set next [string first "cell (" $text [expr {$start + [string length $match]}]]
+    set body [string range $text $start [expr {$next < 0 ? "end" : $next - 1}]]
+    set function ""
+    if {![regexp {next_state\s*:\s*"([^"]*)"} $body -> function] || $function ne $scan_function} {
+      error "$name: next state \"$function\", not \"$scan_function\""
+    }
+    lappend scan_flops $name
+  }
+}
+if {[llength $scan_flops] == 0} {
+  error "no scan flop cells found in the kit's Liberty"
+}
+
 # ANALYSIS MODELS
 # Every state element becomes a multiplexer that gives its value after the
 # rising edge of the clocks: the new value where its clock or enable is
@@ -220,6 +249,24 @@ foreach line $library {
     dict lappend input_pins $module $pin
   } elseif {$line eq "end"} {
     if {[llength $states] > 0} {
+      if {$module in $scan_flops} {
+        # The Liberty's ff gives two state cells, IQN and its inverse, both
+        # loaded from the one next-state function
+        set functions [lsort -unique [lmap state $states {dict get [lindex $state 1] D}]]
+        if {[llength $functions] != 1} {
+          error "$module: its state cells load [llength $functions] next-state functions, one expected"
+        }
+        lappend body "  wire \$tcc_scan_not_d" "  wire \$tcc_scan_not_si" "  wire \$tcc_scan_next" \
+          "  cell \$_NOT_ \$tcc_scan_inv_d" "    connect \\A \\D" "    connect \\Y \$tcc_scan_not_d" "  end" \
+          "  cell \$_NOT_ \$tcc_scan_inv_si" "    connect \\A \\SI" "    connect \\Y \$tcc_scan_not_si" "  end" \
+          "  cell \$_MUX_ \$tcc_scan_mux" "    connect \\A \$tcc_scan_not_d" "    connect \\B \$tcc_scan_not_si" \
+          "    connect \\S \\SE" "    connect \\Y \$tcc_scan_next" "  end"
+        set states [lmap state $states {
+          lassign $state state_type state_connections
+          dict set state_connections D "\$tcc_scan_next"
+          list $state_type $state_connections
+        }]
+      }
       set index 0
       foreach state $states {
         set lines [state_model {*}[lreplace $state 1 0 $index]]
