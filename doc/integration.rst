@@ -18,9 +18,11 @@ are frozen with the RTL at commit ``24cdf9b``: the partition is
 section "RTL freeze"). Sign-off counts 23,263 cells in each partition after
 synthesis (run E) and 25,076 in the top's own logic (run T4).
 
-Release 1.1 is partition run J and top run T15, both finished through
-their swap stages. Figures below name their runs. Those of runs E and T13
-are of release 1.0 and were not measured again on release 1.1. Formats, rules and the derivation of every
+Release 1.1 is partition run J and top run T16, both finished through
+their swap stages. The partition signs off; the top fails sign-off on the
+spread of ``clk_core`` at its registers (see "Known limitations"). Figures
+below name their runs. Those of runs E and T13 are of release 1.0 and were
+not measured again on release 1.1. Formats, rules and the derivation of every
 budget are in the specification. Every port and register is specified cycle
 by cycle in "Sioule-TCC interface", and the TAP, chains and test procedure in
 "Production test".
@@ -67,11 +69,11 @@ header lists the arrivals, which differ by corner. The check times every mode an
 the worst setup and hold slack over all paths, from inputs and to outputs,
 to agree within 0.1 ps, with the same count of unconstrained endpoints.
 
-The partition's folder was built from run E's final views and checked: its
-SDCs gave the flow SDCs' worst slack within 0.0005 ps in every mode and
-corner, and its LEF, Liberty and GDS read back (commit ``1fb59e4``, and
-again on the rebuild at ``da98bfd``). The top's folder was built from run
-T13's closing views and checked the same way. The TAP instruction
+For release 1.1 the partition's folder was built from run J's final views
+and the top's from run T16's, and checked: their SDCs gave the flow SDCs'
+worst slack within 0.1 ps in every mode and corner (the top's within 0.0005
+ps), and their LEF and Liberty read back (``make handoff
+check_handoff_sdc``). The TAP instruction
 table is in "Production test", section "TAP instructions (``tcc_top``)".
 
 Floorplan and the partition abstract
@@ -114,11 +116,12 @@ The partition's timing views give the latency of ``clk_core`` inside it as
 the minimum and maximum clock tree path at the pin. The top's clock stage
 takes their mean, 233.2 ps at SS and 150.5 ps at FF (run T2, on the views of
 run E's routed, extracted block), and clocks its own registers that much
-after the partition pins. On run T13 the four pins receive the clock at 234.1
-to 236.3 ps at SS and 151.8 to 155.9 ps at FF (2.2 and 4.1 ps apart, against
+after the partition pins. On run T16 the four pins receive the clock at 232.1
+to 234.1 ps at SS and 152.3 to 153.1 ps at FF (2.0 and 0.9 ps apart, against
 the 10 ps of the requirements), and the top's ``clk_core`` registers have a
-mean insertion of 504.7 ps at SS, with arrivals from -54.5 to +36.9 ps
-around it. The partition trunk and branch nets are routed at twice the
+mean insertion of 528.2 ps at SS, with arrivals from -125.9 to +81.3 ps
+around it, outside the 55.6 ps window (run T13 of release 1.0: -54.5 to
++36.9 ps). The partition trunk and branch nets are routed at twice the
 layers' spacing. The views are written with ``scan_en`` and
 ``test_mode`` free, so they also carry a falling-edge arc from ``clk_core`` to
 each ``scan_out`` (350 ps at SS, 190 ps at FF, run T5's views).
@@ -386,8 +389,8 @@ level                 scenario        power (mW)  VDD    VSS    limit  run
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 ``tcc_port``          traffic         66.5        0.28%  0.25%  0.5%   sign-off of run J, fed at the M7 crossings
 ``tcc_port``          parallel MBIST  73.7        0.35%  0.34%  0.5%   MBIST sign-off of run J, fed at the M7 crossings
-``tcc_top``           traffic         292.3       0.60%  0.96%  1.9%   sign-off of run T13, fed at the bumps
-``tcc_top``           parallel MBIST  316.0       0.59%  1.05%  1.9%   ``--only power,ir`` on run T13's final views     
+``tcc_top``           traffic         296.1       0.66%  0.96%  1.9%   sign-off of run T16, fed at the bumps
+``tcc_top``           parallel MBIST  316.8       0.65%  0.88%  1.9%   ``--only power,ir`` on run T16's final views     
 ``tcc_top`` estimate  traffic         292.3       0.61%  1.00%  1.9%   the flow's estimate on run T7's placement
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 
@@ -395,33 +398,39 @@ The partition's sign-off feeds it at the crossings of the top's M7 straps,
 where the chip feeds it (``power.sources`` in
 ``signoff/tcc_port.common.toml``, written by ``make crossing_sources``).
 With release 1.0's 0.288 um M6 straps, parallel MBIST read 0.502% VDD there
-(run B, "Partition drop fed at the top's M7 crossings"). The top's rows are
-of release 1.0 until run T15 is signed off.
+(run B, "Partition drop fed at the top's M7 crossings").
 
 Known limitations
 -----------------
 
 As of the committed records:
 
-* The top signs off on run T13 (layout at commit ``13e151e``, swap stage at
-  ``2005839``): SIGNOFF PASS, 29 checks, setup +5.3 ps at SS and hold +5.6
-  ps at SS, +1.2 ps at TT and +5.6 ps at FF in every mode. The TAP inputs'
-  hold comes from threshold-voltage swaps on the routed top: three ``tck``
-  clock buffers took their SLVT twins, and ``tap_tms`` into
-  ``u_tap.state_q[3]`` was 5.7 ps short at TT before (run T12).
+* The top of release 1.1 (run T16, layout at ``8d4639a``, swap stage at
+  ``3ceccd9``, sign-off configuration at ``15cb540``) fails sign-off on one
+  check, ``clocks``: ``port_skew`` of ``clk_core`` in ``capture``, 125.9 ps
+  at SS against 55.6 ps, where every register counts as a port register.
+  The 412 registers behind the clock gate ``_37766_`` (MBIST result and
+  status registers) arrive up to 126 ps before the mean; their branch runs
+  across two channels and the strip. Every other check passes: setup
+  +11.5 ps at SS, hold +1.1 ps. Its hold margin comes from
+  threshold-voltage swaps on the routed top, among them RVT twins on the
+  launch clock of three scan links out of the MBIST result registers.
+  Release 1.0's top (run T13) signed off with SIGNOFF PASS, 29 checks.
 * The ECO stage, which could buffer on the routed top, did not finish its
   routing on runs T7 and T8. The top's final views come from the swap stage,
   which balances the partition clock pins and mends hold by
   threshold-voltage swaps without routing.
-* ``signoff/pending`` holds one miss: scan-only routed wire is 4.04% of the
-  partition's signal wire (run E) and 9.98% of the top's (run T13) against
-  3%.
-* Margins are thin: partition setup +2.0 ps and hold +1.4 ps, hold buffers
-  7.85% of cell area against 8% (run E); at the top hold +1.2 ps at TT after
-  the swaps, setup +5.3 ps at SS and clock slew 55.8 ps against 60 ps at TT
-  (run T13). All but 30 of the top's 7,821 hold buffers are the kit's delay
-  cells ``HB1xp67`` to ``HB4xp67``, which the platform's dont_use list otherwise bars, 7.92% of
-  cell area against 10%.
+* ``signoff/pending`` holds the project's own misses: scan-only routed wire
+  is 3.68% of the partition's signal wire (run J) and 10.21% of the top's
+  (run T16) against 3%; the partition's utilization at synthesis is 54.32%
+  against 53%; the top's register and log macro clock arrivals (run T16).
+* Margins are thin: partition setup +1.3 ps at SS, hold +0.07 ps at FF and
+  clock slew 59.8 ps against 60 ps at TT (run J); at the top setup +11.5 ps
+  at SS, hold +1.1 ps after the swaps, and +0.1 ps at FF in flat timing
+  across both levels (run T16). The top's hold buffers are 8.91% of cell
+  area against 10% (8,705 cells, run T16), 8,583 of them the kit's
+  delay cells ``HB1xp67`` to ``HB4xp67``, which the platform's dont_use list
+  otherwise bars.
 * The SRAM macros (``fakeregfile_128x64``, ``fakeram7_256x256``) have a LEF
   and a typical-only Liberty view and no layout. The GDS holds them as empty
   cells, so DRC and LVS do not see inside them. Timing uses the typical view

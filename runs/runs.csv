@@ -68,3 +68,8 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-25,tcc_port,run J,8d97a94,final,0.0013,0,0.0001,0,0,4050.0,,59,signoff run signoff/tcc_port.toml and tcc_port_mbist.toml --record: SIGNOFF PASS 28 each; hold buffers 6.28%; utilization at synthesis 54.32%
 2026-12-25,tcc_top,run T15 probe (run H views),db591ca,slew,0.0045,0,-0.0463,0,,6147.4,,,scratch through the second global route; hold buffers 10.30%; not kept
 2026-12-25,tcc_top,run T15,8d97a94,global_route,-0.0407,-0.1831,-0.0134,7,,6026.1,,,figures before the first session's repairs; that session routed with 0 overflow and ended at 8.57% hold buffers; second session's global route left 7 wire overflow on 15 nets and the flow stopped
+2026-12-25,tcc_top,run T16,8d4639a,global_route,0.0153,0,0.0127,10,,6056.5,,,"T15's first session repeated exactly; second session 7 tracks of overflow at one gcell, third 10 (allowed below 20 from 8d4639a); figures of the third session's global route (hold at FF); hold buffers 8.91%"
+2026-12-25,tcc_top,run T16,8d4639a,detail_route,,,,,0,,,,"0 violations in 1 h 09 min 43 s at 14 threads (12,117 markers after the first pass)"
+2026-12-25,tcc_top,run T16,3ceccd9,swap,0.0115,0,-0.0547,,,,,,"extracted before the swaps: hold -54.7 ps SS, -27.4 ps FF on scan links out of the MBIST result registers; 17 swaps (RVT twins on their launch clock among them) to hold +1.1 SS, +6.9 TT, +1.5 FF in 3,673 s"
+2026-12-25,tcc_top,run T16 first sign-off draw,3ceccd9,final,,,,,,,,,"stopped after 551 s: slack failed (capture setup -302.6 ps, scan_en into an hclk register's SI) and gatesim failed (test=tap expected unreset MBIST result bits clear); both mended in 15cb540"
+2026-12-25,tcc_top,run T16,15cb540,final,0.0115,0,0.0011,0,0,6056.6,,58.51,"signoff run signoff/tcc_top.toml --record -j 12: SIGNOFF FAIL, 28 passed, clocks failed (port_skew of clk_core in capture 125.9 ps SS against 55.6); IR 0.66% VDD 0.96% VSS at 296.1 mW; MBIST IR 0.65% / 0.88% at 316.8 mW"

@@ -35,25 +35,25 @@ tcc_port_mbist,setup_slack_ns,0.001278
 tcc_port_mbist,synth_cells,24566
 tcc_port_mbist,timed_endpoints,50873
 tcc_port_mbist,wire_length_um,225613
-tcc_top,bench_ahb_core_wait_cycles,6
+tcc_top,bench_ahb_core_wait_cycles,7
 tcc_top,bench_latency_cycles,5
 tcc_top,bench_mbist_cycles,2673
-tcc_top,bench_mbist_end_ns,4305
-tcc_top,bench_mbist_start_ns,1285
+tcc_top,bench_mbist_end_ns,4325
+tcc_top,bench_mbist_start_ns,1305
 tcc_top,bench_mpps,900
-tcc_top,bench_workload_end_ns,2358
-tcc_top,bench_workload_start_ns,62
-tcc_top,cell_area_um2,5976.41
+tcc_top,bench_workload_end_ns,2368
+tcc_top,bench_workload_start_ns,72
+tcc_top,cell_area_um2,6056.59
 tcc_top,core_area_um2,83083.7
 tcc_top,die_area_um2,84501
-tcc_top,excepted_endpoints,5412
-tcc_top,exceptions,37
-tcc_top,hold_slack_ns,0.001153
-tcc_top,max_delays_ns,24.444
-tcc_top,multicycles,3
+tcc_top,excepted_endpoints,33989
+tcc_top,exceptions,39
+tcc_top,hold_slack_ns,0.001078
+tcc_top,max_delays_ns,34.443
+tcc_top,multicycles,21
 tcc_top,period_ns,1.111
-tcc_top,power_mw,292.251
-tcc_top,setup_slack_ns,0.005348
-tcc_top,synth_cells,25076
-tcc_top,timed_endpoints,97933
-tcc_top,wire_length_um,426033
+tcc_top,power_mw,296.065
+tcc_top,setup_slack_ns,0.011451
+tcc_top,synth_cells,23980
+tcc_top,timed_endpoints,116401
+tcc_top,wire_length_um,432749
