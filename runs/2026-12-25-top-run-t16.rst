@@ -185,7 +185,10 @@ Own checks on run T16's final netlists
   and stops unless the kit's function is that one. Then 97 flops read one
   flop that ``hresetn`` resets and none two (PASSED); ``check_rdc_synth``
   passes, and ``check_rdc_fault`` still fails on its test case with the same
-  counts as before.
+  counts as before. That test case has no scan flop, so a copy of the final
+  netlist with ``phase_wdata_q[19]``'s D tied to ``issued_q``'s output was
+  checked by hand (scratch copy, not kept): FAILED, 1 flop reading
+  ``first_q`` and ``issued_q``, as it must.
 - ``make check_targets``: three misses at the top, each with a row in
   ``signoff/pending``: ``clk_core`` registers from their mean -125.9 to
   +81.3 ps at SS and -86.5 to +100.3 ps at FF, the log macros' clock pins

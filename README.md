@@ -248,7 +248,7 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 | `make check_flat`, `make check_flat_fault` | flat timing in `sta` of both levels' final netlists and SPEF, every mode at the slow and fast corners |
 | `make check_targets`, `make check_targets_fault` | the targets that `signoff` does not measure, against `signoff/pending` |
 | `make handoff`, `make check_handoff_sdc`, `make check_handoff_sdc_fault` | each level's hand-off folder (`build/handoff/LEVEL`: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, one stand-alone SDC per mode and corner, chain file), read back; the SDC check compares worst slack per mode and corner in `sta` with the flow's SDCs (`HANDOFF_LEVELS=tcc_port` for the partition alone) |
-| `make check_rdc`, `make check_rdc_synth`, `make check_rdc_fault` | the reset-domain check of `hresetn`'s assertion on the top's final (or synthesis) netlist: a flop that `hresetn` does not reset must not read `hresetn`, nor two or more flops that it resets |
+| `make check_rdc`, `make check_rdc_synth`, `make check_rdc_fault` | the reset-domain check of `hresetn`'s assertion on the top's final (or synthesis) netlist: a flop that `hresetn` does not reset must not read `hresetn`, nor two or more flops that it resets; scan flops are modelled as the multiplexer that their Liberty function equals, with `scan_en` held at 0 |
 | `make check_scan_enable`, `make check_scan_enable_fault` | `scan_en` timing at each level in shift and capture at SS on the final databases: every load on a timed path from the port, worst setup and hold slack |
 | `make check_chains`, `make check_chains_fault` | the chain definition files from the final databases (`build/test/LEVEL_chains.txt`) checked against the final Verilog netlists |
 | `make crossing_sources` | the partition's sign-off feed points at the crossings of the top's M7 straps with its M6 straps (`power.sources` in `signoff/tcc_port.common.toml`), from the routed partition's DEF |
@@ -261,7 +261,6 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 A stage is redone when the content of its inputs changes, not their dates.
 Every OpenROAD stage runs through `scripts/flow/openroad.sh`, which sources
 its script, so that a script edited while a stage runs cannot change that
-run. A clean clone of `4e8d908` with an empty HOME ran `.ci/run` to `ci: 6
-passed, 0 failed` in about 21 minutes, beside other runs on the machine.
-Later commits change the README, the run records and `signoff/pending`
-only.
+run. A clean clone of `09225d0` with an empty HOME ran `.ci/run` to `ci: 6
+passed, 0 failed` in about 20 minutes. Later commits change the README and
+the run records only.
