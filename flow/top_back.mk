@@ -30,7 +30,7 @@ check_top_scan: $(TOP)/4_scan.odb $(TOP)/scan_chains.txt
 
 # TOP CLOCK TREE
 $(TOP)/5_cts.stamp: $(TOP)/4_scan.odb $(PARTITION_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/tcc_top/setup.tcl flow/tcc_top/clock.tcl \
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_SDC) $(LIB_TOP_BACK) flow/tcc_top/setup.tcl flow/tcc_top/layer_rc.tcl flow/tcc_top/clock.tcl \
 	  $(OPENROAD_VERSION)
 $(TOP)/5_cts.odb: $(TOP)/5_cts.stamp
 	SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/tcc_top/clock.tcl 2>&1 | tee $(TOP)/5_cts.log

@@ -85,6 +85,20 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# CLOCK WIRE ESTIMATE
+# The tree is built on M5's figures, but its long nets are routed higher and
+# came out faster. On run T16's routed top, register clock arrivals estimated
+# with M6's figures from the extraction correlation put 967 of 1,010 leaves
+# within 10 ps of the extraction (relative to the mean), against 922 with
+# M5's, and the widest miss at 58 ps instead of 89 ps. The balancing below
+# uses M6's figures.
+set handle [open flow/tcc_top/layer_rc.tcl]
+if {![regexp {set_layer_rc -layer M6 -resistance (\S+) -capacitance (\S+)} [read $handle] - resistance capacitance]} {
+  error "flow/tcc_top/layer_rc.tcl gives no figures for M6"
+}
+close $handle
+set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 estimate_parasitics -placement
 
 # FAR SINKS
@@ -99,8 +113,16 @@ estimate_parasitics -placement
 # registers of one leaf, ahead of the balancing below, which sees the latency
 # it adds. On run T9's tree this left no register clock pin over 55 ps at TT
 # in the placement estimate (scratch probe).
+#
+# A far register hangs instead on the nearest leaf of its own branch within
+# half that distance, where there is one. On run T16's tree a free register
+# in the channel between ports 1 and 2 hung on a leaf in the channel below,
+# 90 um away, and behind its far-sink buffer was clocked 51 ps after the
+# registers' mean at the fast corner, with a leaf of its branch 35 um away
+# (scratch run of the clock stage).
 set far_sink_distance 80.0
-set far_sinks [dict create]
+set leaf_nets {}
+set far_candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -114,15 +136,51 @@ foreach net [$block getNets] {
   if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
+  set input [[$driver getInst] findITerm A]
+  if {[catch {clock_source $input} source]} {
+    continue
+  }
+  set gate [clock_gate_of $input]
+  set branch $source/[expr {$gate eq "" ? "" : [$gate getName]}]
   lassign [$driver getAvgXY] found driver_x driver_y
+  set registers 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
       continue
     }
+    incr registers
     lassign [$iterm getAvgXY] found x y
     if {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 > $far_sink_distance} {
-      dict lappend far_sinks [$net getName] $iterm
+      lappend far_candidates [list $iterm $net $branch]
     }
+  }
+  if {$registers > 0} {
+    lappend leaf_nets [list $net $driver_x $driver_y $branch]
+  }
+}
+set far_sinks [dict create]
+set rehung 0
+foreach candidate $far_candidates {
+  lassign $candidate iterm net branch
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set nearest_distance [expr {$far_sink_distance / 2.0}]
+  foreach leaf $leaf_nets {
+    lassign $leaf leaf_net leaf_x leaf_y leaf_branch
+    set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / 1000.0}]
+    if {$leaf_branch eq $branch && $leaf_net ne $net && $distance < $nearest_distance} {
+      set nearest $leaf_net
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest ne ""} {
+    $iterm disconnect
+    $iterm connect $nearest
+    append_report $report [format "far sink %s moved from %s to %s, %.1f um away" \
+      [[$iterm getInst] getName] [$net getName] [$nearest getName] $nearest_distance]
+    incr rehung
+  } else {
+    dict lappend far_sinks [$net getName] $iterm
   }
 }
 set far_count 0
@@ -151,67 +209,66 @@ dict for {name iterms} $far_sinks {
   puts "far sinks: [llength $iterms] registers of $name behind [$buffer getName]"
   incr far_count
 }
+
+# GATE DRIVERS
+# A clock gate drives the first buffer of its own tree, which the tree
+# builder puts in the middle of the gate's registers. On run T16 gate
+# _37766_, whose 402 MBIST result registers lie in three channels and the
+# strip, drove 84 um of wire from an ICGx1 at 252 ps of slew on the estimate
+# and 187 ps on the extraction, and its registers were clocked 65 to 89 ps
+# earlier than estimated, where other branches moved by 10 ps or less. A
+# gate whose loads are more than gate_drive_distance away gets a tree buffer
+# beside its output, which drives that wire instead.
+set gate_drive_distance 20.0
+set gate_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$output getAvgXY] found gate_x gate_y
+  set farthest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set farthest [expr {max($farthest, (abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0)}]
+    }
+  }
+  if {$farthest > $gate_drive_distance} {
+    set name clk_gate_drive[$inst getName]
+    set buffer [add_clock_buffer $name $clock_buffer $net \
+      [list [expr {$gate_x / 1000.0 + 2.0}] [expr {$gate_y / 1000.0}]]]
+    move_loads $net [output_net $buffer] [list $name]
+    lappend gate_drivers $buffer
+    append_report $report [format "gate %s drives loads up to %.1f um away through %s" [$inst getName] $farthest $name]
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
-# GATED BRANCHES
-# The tree builder leaves the registers behind different clock gates up to
-# 50 ps apart, which scan chains that pass from one gate to the next turn
-# into hold misses. Each gate whose registers are clocked early gets delay
-# buffers ahead of its clock pin, up to the free registers' mean, in two
-# passes: whole nominal steps first, then the nearest count of the step just
-# seen.
-set gate_delays {}
-set before [gate_latencies $clock_port]
-set free_slow [lindex [dict get $before free] 0]
-set step 20.0
-foreach pass {1 2} {
-  set groups [gate_latencies $clock_port]
-  set added [dict create]
-  dict for {gate values} $groups {
-    set missing [expr {$gate eq "free" ? 0.0 : ($free_slow - [lindex $values 0]) / $step}]
-    set count [expr {$pass == 1 ? int(floor($missing)) : int(round($missing))}]
-    if {$count > 0} {
-      set inst [$block findInst $gate]
-      lappend gate_delays {*}[delay_pin [$inst findITerm CLK] clk_gate_wait$gate $delay_buffer $count]
-      dict set added $gate $count
-    }
-  }
-  estimate_parasitics -placement
-  set steps {}
-  set now [gate_latencies $clock_port]
-  dict for {gate count} $added {
-    lappend steps [expr {([lindex [dict get $now $gate] 0] - [lindex [dict get $groups $gate] 0]) / $count}]
-  }
-  if {[llength $steps] > 0} {
-    set step [expr {max(5.0, [tcl::mathop::+ {*}$steps] / [llength $steps])}]
-  }
-}
-foreach {label groups} [list before $before after [gate_latencies $clock_port]] {
-  set means {}
-  dict for {gate values} $groups {
-    if {$gate ne "free"} {
-      lappend means [lindex $values 0]
-    }
-  }
-  append_report $report [format "clock gates %s balancing: %d gates, register means %.1f to %.1f ps slow, free registers %.1f ps" \
-    $label [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [lindex [dict get $groups free] 0]]
-}
-append_report $report "gate delay buffers [llength $gate_delays]"
-
-# TCK LEAVES
-# The tree builder leaves the TAP's data register, which runs through the
-# channels between the partitions, on leaves from 324 to 421 ps at SS (run
-# T2), and its own shift path then misses hold by up to 73 ps. Each leaf
-# buffer of tck whose registers are early gets delay buffers ahead of its
-# input, up to the 90th percentile of the leaves' means at each corner: whole
-# nominal steps first, then the count that leaves the smaller miss at the
-# worse corner, with the step just seen.
+# LEAF BUFFERS
 # A leaf buffer drives no other clock cell, so a delay ahead of it moves its
-# own registers alone
+# own registers alone. The tree builder's dummy loads, inverters whose output
+# drives nothing, do not count, and the registers behind a far-sink buffer
+# count with the leaf ahead of it.
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc drives_only_sinks {inst} {
   foreach iterm [[output_net $inst] getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG|HB)} [[$load getMaster] getName]]
+        && ![dummy_load $load] && ![string match clk_far_sink_* [$load getName]]} {
       return 0
     }
   }
@@ -222,6 +279,9 @@ proc leaf_latencies {clock} {
   set sums [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
     set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver ne "" && [string match clk_far_sink_* [[$driver getInst] getName]]} {
+      set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+    }
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
         || ![drives_only_sinks [$driver getInst]]} {
       continue
@@ -241,6 +301,140 @@ proc quantile {values fraction} {
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
+# The count of delay buffers that brings a leaf closest to its target at the
+# worse corner, if it is farther than the tolerance and one gains 3 ps
+proc delay_count {gap_slow gap_fast step_slow step_fast tolerance} {
+  set best [expr {max(abs($gap_slow), abs($gap_fast))}]
+  set count 0
+  if {$best <= $tolerance} {
+    return 0
+  }
+  for {set n 1} {$n <= 8} {incr n} {
+    set miss [expr {max(abs($gap_slow + $n * $step_slow), abs($gap_fast + $n * $step_fast))}]
+    if {$miss < $best - 3.0} {
+      set best $miss
+      set count $n
+    }
+  }
+  return $count
+}
+
+# Mean delay of one buffer at each corner over the leaves just delayed,
+# given as {count slow fast} before the delay, or the steps given
+proc measured_steps {added now step_slow step_fast} {
+  set slow_steps {}
+  set fast_steps {}
+  dict for {leaf entry} $added {
+    lassign $entry count slow fast
+    lappend slow_steps [expr {([lindex [dict get $now $leaf] 0] - $slow) / $count}]
+    lappend fast_steps [expr {([lindex [dict get $now $leaf] 1] - $fast) / $count}]
+  }
+  if {[llength $slow_steps] == 0} {
+    return [list $step_slow $step_fast]
+  }
+  return [list [expr {max(5.0, [tcl::mathop::+ {*}$slow_steps] / [llength $slow_steps])}] \
+    [expr {max(3.0, [tcl::mathop::+ {*}$fast_steps] / [llength $fast_steps])}]]
+}
+
+# LEAVES WITHIN A BRANCH
+# The tree that the tree builder gives one clock gate can reach its leaves
+# over very different wire: on run T16 the 402 MBIST result registers behind
+# _37766_, in three channels and the strip, were clocked from 79 ps before to
+# 50 ps after the registers' mean. Before the gates are balanced against
+# each other, each leaf buffer that is early against the 90th percentile of
+# its branch's leaves gets delay buffers ahead of it, as many as leave the
+# smaller miss at the worse corner. Raising every leaf to its branch's latest
+# instead took 1,094 delay buffers against 513 on scratch runs of this stage,
+# with 82 ps more latency and the same window within 3 ps.
+set leaf_tolerance 15.0
+set branch_target 0.9
+set branch_leaf_delays {}
+set step_slow 22.0
+set step_fast 14.5
+foreach pass {1 2} {
+  set branches [dict create]
+  dict for {leaf values} [leaf_latencies $clock_port] {
+    set gate [clock_gate_of [[$block findInst $leaf] findITerm A]]
+    dict set branches [expr {$gate eq "" ? "free" : [$gate getName]}] $leaf $values
+  }
+  set added [dict create]
+  dict for {branch members} $branches {
+    if {[dict size $members] < 2} {
+      continue
+    }
+    set target_slow [quantile [lmap {leaf values} $members {lindex $values 0}] $branch_target]
+    set target_fast [quantile [lmap {leaf values} $members {lindex $values 1}] $branch_target]
+    dict for {leaf values} $members {
+      lassign $values slow fast
+      set count [delay_count [expr {$slow - $target_slow}] [expr {$fast - $target_fast}] $step_slow $step_fast $leaf_tolerance]
+      if {$count > 0} {
+        lappend branch_leaf_delays {*}[delay_pin [[$block findInst $leaf] findITerm A] \
+          clk_leaf_wait_[string map {. _} $leaf] $delay_buffer $count]
+        dict set added $leaf [list $count $slow $fast]
+      }
+    }
+  }
+  estimate_parasitics -placement
+  lassign [measured_steps $added [leaf_latencies $clock_port] $step_slow $step_fast] step_slow step_fast
+  append_report $report [format "leaves within a branch, pass %d: %d delayed, step %.1f ps slow, %.1f ps fast" \
+    $pass [dict size $added] $step_slow $step_fast]
+}
+append_report $report "leaf delay buffers within branches [llength $branch_leaf_delays]"
+
+# GATED BRANCHES
+# The tree builder leaves the registers behind different clock gates up to
+# 50 ps apart, which scan chains that pass from one gate to the next turn
+# into hold misses. Each gate whose registers are clocked early gets delay
+# buffers ahead of its clock pin, as many as bring its registers' mean
+# closest to the free registers' mean at the worse corner, in two passes, the
+# second with the step that the first showed.
+set gate_delays {}
+set gate_tolerance 5.0
+set before [gate_latencies $clock_port]
+lassign [dict get $before free] free_slow free_fast
+set step_slow 22.0
+set step_fast 12.0
+foreach pass {1 2} {
+  set groups [gate_latencies $clock_port]
+  set added [dict create]
+  dict for {gate values} $groups {
+    if {$gate eq "free"} {
+      continue
+    }
+    lassign $values slow fast
+    set count [delay_count [expr {$slow - $free_slow}] [expr {$fast - $free_fast}] $step_slow $step_fast $gate_tolerance]
+    if {$count > 0} {
+      set inst [$block findInst $gate]
+      lappend gate_delays {*}[delay_pin [$inst findITerm CLK] clk_gate_wait$gate $delay_buffer $count]
+      dict set added $gate [list $count $slow $fast]
+    }
+  }
+  estimate_parasitics -placement
+  lassign [measured_steps $added [gate_latencies $clock_port] $step_slow $step_fast] step_slow step_fast
+}
+foreach {label groups} [list before $before after [gate_latencies $clock_port]] {
+  set slows {}
+  set fasts {}
+  dict for {gate values} $groups {
+    if {$gate ne "free"} {
+      lappend slows [lindex $values 0]
+      lappend fasts [lindex $values 1]
+    }
+  }
+  append_report $report [format "clock gates %s balancing: %d gates, register means %.1f to %.1f ps slow, %.1f to %.1f ps fast, free registers %.1f ps slow, %.1f ps fast" \
+    $label [llength $slows] [tcl::mathfunc::min {*}$slows] [tcl::mathfunc::max {*}$slows] \
+    [tcl::mathfunc::min {*}$fasts] [tcl::mathfunc::max {*}$fasts] {*}[lrange [dict get $groups free] 0 1]]
+}
+append_report $report "gate delay buffers [llength $gate_delays]"
+
+# TCK LEAVES
+# The tree builder leaves the TAP's data register, which runs through the
+# channels between the partitions, on leaves from 324 to 421 ps at SS (run
+# T2), and its own shift path then misses hold by up to 73 ps. Each leaf
+# buffer of tck whose registers are early gets delay buffers ahead of its
+# input, up to the 90th percentile of the leaves' means at each corner: whole
+# nominal steps first, then the count that leaves the smaller miss at the
+# worse corner, with the step just seen.
 set leaf_delays {}
 set leaves [leaf_latencies tck]
 set leaf_target_slow [quantile [lmap {leaf values} $leaves {lindex $values 0}] 0.9]
@@ -295,6 +489,169 @@ foreach {label groups} [list before $leaves after [leaf_latencies tck]] {
 }
 append_report $report [format "tck leaf delay buffers %d, target %.1f ps slow, %.1f ps fast" [llength $leaf_delays] \
   $leaf_target_slow $leaf_target_fast]
+
+# REGISTER LEAVES
+# In capture, scan_en reaches every clk_core register, and sign-off holds
+# each one to within 5% of the period of their mean at every corner. Leaves
+# can still lie outside after the balancing above, where their own wire is
+# long: wire is as slow at the fast corner as at the slow one, and on run
+# T16 the free leaves in the east of the channel between ports 1 and 2 were
+# clocked 60 ps after the mean at the fast corner. Each leaf buffer whose registers are more than leaf_tolerance from the mean
+# at either corner takes whichever move brings the worse corner closest:
+# delay buffers ahead of it, or its input moved to an earlier buffer of the
+# same branch (behind the same clock gate, or behind none) within
+# rehook_distance. A move that reads worse on the next estimate is undone.
+set rehook_distance 60.0
+set window [expr {0.05 * [get_property [get_clocks $clock_port] period]}]
+
+proc register_means {clock} {
+  set groups [register_latencies $clock]
+  return [list [lindex [dict get $groups slow,all] 1] [lindex [dict get $groups fast,all] 1]]
+}
+
+# Buffers and gates of a clock's tree that drive other clock cells, as
+# {output_iterm context} by instance name, where the context is the clock
+# gate in front of them, or the gate itself
+proc tree_drivers {clock} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+      set output [$inst findITerm GCLK]
+      set context [$inst getName]
+    } elseif {[string match BUF* $master] && ![string match clk_*_wait* [$inst getName]]} {
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+      set gate [clock_gate_of $input]
+      set context [expr {$gate eq "" ? "" : [$gate getName]}]
+    } else {
+      continue
+    }
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" || [$input getNet] eq "NULL"
+        || [catch {clock_source $input} source] || $source ne $clock} {
+      continue
+    }
+    if {[string match BUF* $master] && [drives_only_sinks $inst]} {
+      continue
+    }
+    dict set found [$inst getName] [list $output $context]
+  }
+  return $found
+}
+
+proc report_register_extremes {report label clock} {
+  set groups [register_latencies $clock]
+  foreach corner {slow fast} {
+    lassign [dict get $groups $corner,all] low mean high count
+    append_report $report [format "%s registers %s, %s: %.1f to %+.1f ps from the mean of %.1f ps" \
+      $clock $label $corner [expr {$low - $mean}] [expr {$high - $mean}] $mean]
+  }
+}
+
+proc leaf_miss {slow fast} {
+  return [expr {max(abs($slow), abs($fast))}]
+}
+
+set register_leaf_delays {}
+set rehooks 0
+report_register_extremes $report "before the leaf balancing" $clock_port
+foreach pass {1 2 3} {
+  lassign [register_means $clock_port] mean_slow mean_fast
+  set leaves [leaf_latencies $clock_port]
+  set drivers [tree_drivers $clock_port]
+  set driver_times [dict create]
+  dict for {name entry} $drivers {
+    lassign $entry output context
+    set pin [get_pins $name/[[$output getMTerm] getName]]
+    dict set driver_times $name [list [vertex_latency $pin $clock_port slow] [vertex_latency $pin $clock_port fast]]
+  }
+  set added [dict create]
+  set moved [dict create]
+  dict for {leaf values} $leaves {
+    lassign $values slow fast
+    set gap_slow [expr {$slow - $mean_slow}]
+    set gap_fast [expr {$fast - $mean_fast}]
+    set best [leaf_miss $gap_slow $gap_fast]
+    if {$best <= $leaf_tolerance} {
+      continue
+    }
+    set choice ""
+    set count [delay_count $gap_slow $gap_fast $step_slow $step_fast $leaf_tolerance]
+    if {$count > 0} {
+      set best [leaf_miss [expr {$gap_slow + $count * $step_slow}] [expr {$gap_fast + $count * $step_fast}]]
+      set choice [list delay $count]
+    }
+    set inst [$block findInst $leaf]
+    set input [$inst findITerm A]
+    set gate [clock_gate_of $input]
+    set context [expr {$gate eq "" ? "" : [$gate getName]}]
+    lassign [pin_xy $input] leaf_x leaf_y
+    set input_slow [pin_latency $leaf/A $clock_port slow]
+    set input_fast [pin_latency $leaf/A $clock_port fast]
+    set old_driver [[net_driver [$input getNet]] getInst]
+    dict for {name entry} $drivers {
+      lassign $entry output driver_context
+      if {$driver_context ne $context || $name eq [$old_driver getName]} {
+        continue
+      }
+      lassign [pin_xy $output] x y
+      set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / 1000.0}]
+      if {$distance > $rehook_distance} {
+        continue
+      }
+      lassign [dict get $driver_times $name] out_slow out_fast
+      set miss [leaf_miss [expr {$gap_slow - $input_slow + $out_slow + 0.3 * $distance}] \
+        [expr {$gap_fast - $input_fast + $out_fast + 0.2 * $distance}]]
+      if {$miss < $best - 3.0} {
+        set best $miss
+        set choice [list move $name]
+      }
+    }
+    switch [lindex $choice 0] {
+      delay {
+        set count [lindex $choice 1]
+        lappend register_leaf_delays {*}[delay_pin $input clk_leaf_wait_[string map {. _} $leaf] $delay_buffer $count]
+        dict set added $leaf [list $count $slow $fast]
+      }
+      move {
+        set old_net [$input getNet]
+        $input disconnect
+        $input connect [[lindex [dict get $drivers [lindex $choice 1]] 0] getNet]
+        dict set moved $leaf [list $old_net [leaf_miss $gap_slow $gap_fast]]
+      }
+    }
+  }
+  estimate_parasitics -placement
+
+  # Undo the moves that did not pay
+  lassign [register_means $clock_port] mean_slow mean_fast
+  set now [leaf_latencies $clock_port]
+  set undone 0
+  dict for {leaf entry} $moved {
+    lassign $entry old_net miss_before
+    lassign [dict get $now $leaf] slow fast
+    if {[leaf_miss [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}]] >= $miss_before} {
+      set input [[$block findInst $leaf] findITerm A]
+      $input disconnect
+      $input connect $old_net
+      incr undone
+    } else {
+      incr rehooks
+    }
+  }
+  if {$undone > 0} {
+    estimate_parasitics -placement
+    set now [leaf_latencies $clock_port]
+  }
+  lassign [measured_steps $added $now $step_slow $step_fast] step_slow step_fast
+  append_report $report [format "register leaves pass %d: %d delayed, %d moved, %d moves undone, step %.1f ps slow, %.1f ps fast" \
+    $pass [dict size $added] [dict size $moved] $undone $step_slow $step_fast]
+}
+
+report_register_extremes $report "after the leaf balancing" $clock_port
+append_report $report [format "register leaf delay buffers %d, leaves moved %d, window %.1f ps" \
+  [llength $register_leaf_delays] $rehooks $window]
 
 # COMMON ROOT
 # The port's driver sees one buffer, which then feeds the register tree and
@@ -529,7 +886,7 @@ estimate_parasitics -placement
 # global_connect skips cells marked dont_touch, so their supply pins are
 # joined first
 global_connect
-set built [list $common_root {*}$gate_delays {*}$leaf_delays {*}$trunk_cells {*}[concat {*}[dict values $branch_cells]] {*}$trunk_delays {*}$register_delays {*}$macro_buffers]
+set built [list $common_root {*}$gate_drivers {*}$branch_leaf_delays {*}$gate_delays {*}$leaf_delays {*}$register_leaf_delays {*}$trunk_cells {*}[concat {*}[dict values $branch_cells]] {*}$trunk_delays {*}$register_delays {*}$macro_buffers]
 foreach inst $built {
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [[output_net $inst] getName]]
@@ -593,4 +950,17 @@ tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance 
 tee -file $report -append -quiet {report_design_area}
 append_report $report "overflow and router violations: not routed at this stage"
 report_runtime $report
+
+# REGISTER WINDOW
+# The stage stops, and writes no database, where a clk_core register already
+# lies outside the sign-off window on its own estimate
+report_register_extremes $report "at the end of the stage" $clock_port
+set groups [register_latencies $clock_port]
+foreach corner {slow fast} {
+  lassign [dict get $groups $corner,all] low mean high
+  if {$mean - $low > $window || $high - $mean > $window} {
+    error [format "clk_core registers reach %.1f to %+.1f ps from the mean at the %s corner, outside %.1f ps" \
+      [expr {$low - $mean}] [expr {$high - $mean}] $corner $window]
+  }
+}
 write_db $stage_dir/5_cts.odb
