@@ -490,6 +490,112 @@ foreach {label groups} [list before $leaves after [leaf_latencies tck]] {
 append_report $report [format "tck leaf delay buffers %d, target %.1f ps slow, %.1f ps fast" [llength $leaf_delays] \
   $leaf_target_slow $leaf_target_fast]
 
+# LATE SUBTREES
+# Wire is as slow at the fast corner as at the slow one, so leaves at the
+# end of long wires run later against the mean at the fast corner, and no
+# delay elsewhere in their branch helps: on run T16 the free leaves in the
+# east of the channel between ports 1 and 2, 92 um above their buffer in
+# the channel below, extracted 99 ps after the mean at the fast corner, 19 ps
+# later than their estimate with M6's figures. Every leaf more than late_limit after the mean at
+# either corner keeps its path from the tree's top, and at each cell of that
+# path the other loads go behind a tree buffer, which clocks every other
+# register one buffer later. This repeats while a late leaf remains, at
+# most late_rounds times.
+set late_limit 20.0
+set late_rounds 3
+
+proc register_means {clock} {
+  set groups [register_latencies $clock]
+  return [list [lindex [dict get $groups slow,all] 1] [lindex [dict get $groups fast,all] 1]]
+}
+
+proc clock_input {inst} {
+  set pin [$inst findITerm A]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm CLK]
+  }
+  return $pin
+}
+
+proc clock_output {inst} {
+  set pin [$inst findITerm Y]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm GCLK]
+  }
+  return $pin
+}
+
+proc report_register_extremes {report label clock} {
+  set groups [register_latencies $clock]
+  foreach corner {slow fast} {
+    lassign [dict get $groups $corner,all] low mean high count
+    append_report $report [format "%s registers %s, %s: %.1f to %+.1f ps from the mean of %.1f ps" \
+      $clock $label $corner [expr {$low - $mean}] [expr {$high - $mean}] $mean]
+  }
+}
+
+set late_buffers {}
+for {set round 1} {$round <= $late_rounds} {incr round} {
+  lassign [register_means $clock_port] mean_slow mean_fast
+  set late {}
+  dict for {leaf values} [leaf_latencies $clock_port] {
+    lassign $values slow fast
+    if {$slow - $mean_slow > $late_limit || $fast - $mean_fast > $late_limit} {
+      lappend late $leaf
+      append_report $report [format "late subtrees, round %d: %s %+.1f ps slow, %+.1f ps fast" \
+        $round $leaf [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}]]
+    }
+  }
+  if {[llength $late] == 0} {
+    break
+  }
+
+  # The path stops below the tree's top, whose input is the clock port
+  set path {}
+  foreach leaf $late {
+    set inst [$block findInst $leaf]
+    while {1} {
+      set net [[clock_input $inst] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        break
+      }
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[$inst getName] in $path} {
+        break
+      }
+      lappend path [$inst getName]
+    }
+  }
+  set kept [list {*}$path {*}$late]
+  foreach name $path {
+    set inst [$block findInst $name]
+    set net [[clock_output $inst] getNet]
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $kept} {
+        incr others
+      }
+    }
+    if {$others == 0} {
+      continue
+    }
+    set buffer_name clk_late_wait_[string map {. _} $name]_$round
+    lassign [pin_xy [clock_output $inst]] x y
+    set buffer [add_clock_buffer $buffer_name $clock_buffer $net \
+      [list [expr {[ord::dbu_to_microns $x] + 2.0}] [ord::dbu_to_microns $y]]]
+    move_loads $net [output_net $buffer] [list {*}$kept $buffer_name]
+    lappend late_buffers $buffer
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_register_extremes $report "after the late subtrees" $clock_port
+append_report $report "late subtree buffers [llength $late_buffers]"
+
 # REGISTER LEAVES
 # In capture, scan_en reaches every clk_core register, and sign-off holds
 # each one to within 5% of the period of their mean at every corner. Leaves
@@ -503,11 +609,6 @@ append_report $report [format "tck leaf delay buffers %d, target %.1f ps slow, %
 # rehook_distance. A move that reads worse on the next estimate is undone.
 set rehook_distance 60.0
 set window [expr {0.05 * [get_property [get_clocks $clock_port] period]}]
-
-proc register_means {clock} {
-  set groups [register_latencies $clock]
-  return [list [lindex [dict get $groups slow,all] 1] [lindex [dict get $groups fast,all] 1]]
-}
 
 # Buffers and gates of a clock's tree that drive other clock cells, as
 # {output_iterm context} by instance name, where the context is the clock
@@ -538,15 +639,6 @@ proc tree_drivers {clock} {
     dict set found [$inst getName] [list $output $context]
   }
   return $found
-}
-
-proc report_register_extremes {report label clock} {
-  set groups [register_latencies $clock]
-  foreach corner {slow fast} {
-    lassign [dict get $groups $corner,all] low mean high count
-    append_report $report [format "%s registers %s, %s: %.1f to %+.1f ps from the mean of %.1f ps" \
-      $clock $label $corner [expr {$low - $mean}] [expr {$high - $mean}] $mean]
-  }
 }
 
 proc leaf_miss {slow fast} {
@@ -886,7 +978,7 @@ estimate_parasitics -placement
 # global_connect skips cells marked dont_touch, so their supply pins are
 # joined first
 global_connect
-set built [list $common_root {*}$gate_drivers {*}$branch_leaf_delays {*}$gate_delays {*}$leaf_delays {*}$register_leaf_delays {*}$trunk_cells {*}[concat {*}[dict values $branch_cells]] {*}$trunk_delays {*}$register_delays {*}$macro_buffers]
+set built [list $common_root {*}$gate_drivers {*}$branch_leaf_delays {*}$gate_delays {*}$leaf_delays {*}$late_buffers {*}$register_leaf_delays {*}$trunk_cells {*}[concat {*}[dict values $branch_cells]] {*}$trunk_delays {*}$register_delays {*}$macro_buffers]
 foreach inst $built {
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [[output_net $inst] getName]]
