@@ -25,6 +25,16 @@ set swap_spef $stage_dir/6_route.spef
 read_extraction
 report_stage_timing extracted $report
 
+# SETUP
+# On run T17 the last global route read setup -10.4 ps at SS into a log
+# macro's data input, launched from a register at the late end of the clock
+# window, through three hold buffers that the macro's 55 ps of hold had put
+# on the path. Cells on a path short of setup take their SLVT twins first,
+# where the endpoint gains and no hold gets worse below 0, so that the hold
+# swaps below start from met setup, which they then keep.
+mend_setup slow 60 1.0
+report_stage_timing setup $report
+
 # PARTITION CLOCK PINS
 # The four partition pins read 1.3 ps apart on run T9's last global route and
 # 24.7 ps at SS, 22.3 ps at FF on its extraction, u_port1 the earliest and
