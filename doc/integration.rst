@@ -18,9 +18,8 @@ are frozen with the RTL at commit ``24cdf9b``: the partition is
 section "RTL freeze"). Sign-off counts 23,263 cells in each partition after
 synthesis (run E) and 25,076 in the top's own logic (run T4).
 
-Release 1.1 is partition run J and top run T16, both finished through
-their swap stages. The partition signs off; the top fails sign-off on the
-spread of ``clk_core`` at its registers (see "Known limitations"). Figures
+Release 1.1 is partition run J and top run T17, both finished through
+their swap stages, and both sign off. Figures
 below name their runs. Those of runs E and T13 are of release 1.0 and were
 not measured again on release 1.1. Formats, rules and the derivation of every
 budget are in the specification. Every port and register is specified cycle
@@ -116,12 +115,11 @@ The partition's timing views give the latency of ``clk_core`` inside it as
 the minimum and maximum clock tree path at the pin. The top's clock stage
 takes their mean, 233.2 ps at SS and 150.5 ps at FF (run T2, on the views of
 run E's routed, extracted block), and clocks its own registers that much
-after the partition pins. On run T16 the four pins receive the clock at 232.1
-to 234.1 ps at SS and 152.3 to 153.1 ps at FF (2.0 and 0.9 ps apart, against
+after the partition pins. On run T17 the four pins receive the clock at 240.1
+to 242.4 ps at SS and 153.5 to 155.4 ps at FF (2.2 and 1.8 ps apart, against
 the 10 ps of the requirements), and the top's ``clk_core`` registers have a
-mean insertion of 528.2 ps at SS, with arrivals from -125.9 to +81.3 ps
-around it, outside the 55.6 ps window (run T13 of release 1.0: -54.5 to
-+36.9 ps). The partition trunk and branch nets are routed at twice the
+mean insertion of 522.0 ps at SS, with arrivals from -35.1 to +31.9 ps
+around it at SS and -13.5 to +42.3 ps at FF, inside the 55.6 ps window. The partition trunk and branch nets are routed at twice the
 layers' spacing. The views are written with ``scan_en`` and
 ``test_mode`` free, so they also carry a falling-edge arc from ``clk_core`` to
 each ``scan_out`` (350 ps at SS, 190 ps at FF, run T5's views).
@@ -389,8 +387,8 @@ level                 scenario        power (mW)  VDD    VSS    limit  run
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 ``tcc_port``          traffic         66.5        0.28%  0.25%  0.5%   sign-off of run J, fed at the M7 crossings
 ``tcc_port``          parallel MBIST  73.7        0.35%  0.34%  0.5%   MBIST sign-off of run J, fed at the M7 crossings
-``tcc_top``           traffic         296.1       0.66%  0.96%  1.9%   sign-off of run T16, fed at the bumps
-``tcc_top``           parallel MBIST  316.8       0.65%  0.88%  1.9%   ``--only power,ir`` on run T16's final views     
+``tcc_top``           traffic         296.6       0.64%  0.96%  1.9%   sign-off of run T17, fed at the bumps
+``tcc_top``           parallel MBIST  317.6       0.63%  0.88%  1.9%   ``--only power,ir`` on run T17's final views     
 ``tcc_top`` estimate  traffic         292.3       0.61%  1.00%  1.9%   the flow's estimate on run T7's placement
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 
@@ -405,30 +403,26 @@ Known limitations
 
 As of the committed records:
 
-* The top of release 1.1 (run T16, layout at ``8d4639a``, swap stage at
-  ``3ceccd9``, sign-off configuration at ``15cb540``) fails sign-off on one
-  check, ``clocks``: ``port_skew`` of ``clk_core`` in ``capture``, 125.9 ps
-  at SS against 55.6 ps, where every register counts as a port register.
-  The 412 registers behind the clock gate ``_37766_`` (MBIST result and
-  status registers) arrive up to 126 ps before the mean; their branch runs
-  across two channels and the strip. Every other check passes: setup
-  +11.5 ps at SS, hold +1.1 ps. Its hold margin comes from
-  threshold-voltage swaps on the routed top, among them RVT twins on the
-  launch clock of three scan links out of the MBIST result registers.
-  Release 1.0's top (run T13) signed off with SIGNOFF PASS, 29 checks.
+* The top of release 1.1 (run T17, clock stage at ``86f3461``, swap stage
+  and sign-off at ``9f03bb6``) signs off with setup +3.2 ps at SS and hold
+  +2.1 ps at FF. Its setup margin comes from SLVT twins on one log macro
+  input's path, and its clock tree holds the registers within the window
+  by delay buffers ahead of leaves and gates and by 17 buffers that clock
+  all but the latest subtrees one stage later.
 * The ECO stage, which could buffer on the routed top, did not finish its
   routing on runs T7 and T8. The top's final views come from the swap stage,
   which balances the partition clock pins and mends hold by
   threshold-voltage swaps without routing.
 * ``signoff/pending`` holds the project's own misses: scan-only routed wire
-  is 3.68% of the partition's signal wire (run J) and 10.21% of the top's
-  (run T16) against 3%; the partition's utilization at synthesis is 54.32%
-  against 53%; the top's register and log macro clock arrivals (run T16).
+  is 3.68% of the partition's signal wire (run J) and 10.03% of the top's
+  (run T17) against 3%; the partition's utilization at synthesis is 54.32%
+  against 53%; the top's hold buffers are 14.60% of its cell area against
+  10% (run T17).
 * Margins are thin: partition setup +1.3 ps at SS, hold +0.07 ps at FF and
-  clock slew 59.8 ps against 60 ps at TT (run J); at the top setup +11.5 ps
-  at SS, hold +1.1 ps after the swaps, and +0.1 ps at FF in flat timing
-  across both levels (run T16). The top's hold buffers are 8.91% of cell
-  area against 10% (8,705 cells, run T16), 8,583 of them the kit's
+  clock slew 59.8 ps against 60 ps at TT (run J); at the top setup +3.2 ps
+  at SS, hold +2.1 ps after the swaps, and +0.1 ps at FF in flat timing
+  across both levels (run T17). The top's hold buffers are 14.60% of cell
+  area against 10% (15,330 cells, run T17), 15,281 of them the kit's
   delay cells ``HB1xp67`` to ``HB4xp67``, which the platform's dont_use list
   otherwise bars.
 * The SRAM macros (``fakeregfile_128x64``, ``fakeram7_256x256``) have a LEF

@@ -73,3 +73,9 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-25,tcc_top,run T16,3ceccd9,swap,0.0115,0,-0.0547,,,,,,"extracted before the swaps: hold -54.7 ps SS, -27.4 ps FF on scan links out of the MBIST result registers; 17 swaps (RVT twins on their launch clock among them) to hold +1.1 SS, +6.9 TT, +1.5 FF in 3,673 s"
 2026-12-25,tcc_top,run T16 first sign-off draw,3ceccd9,final,,,,,,,,,"stopped after 551 s: slack failed (capture setup -302.6 ps, scan_en into an hclk register's SI) and gatesim failed (test=tap expected unreset MBIST result bits clear); both mended in 15cb540"
 2026-12-25,tcc_top,run T16,15cb540,final,0.0115,0,0.0011,0,0,6056.6,,58.51,"signoff run signoff/tcc_top.toml --record -j 12: SIGNOFF FAIL, 28 passed, clocks failed (port_skew of clk_core in capture 125.9 ps SS against 55.6); IR 0.66% VDD 0.96% VSS at 296.1 mW; MBIST IR 0.65% / 0.88% at 316.8 mW"
+2026-12-26,tcc_top,run T17 first attempt,88b2ed0,clock,,,,,,,,,"clock stage: clk_core registers -17.7 to +39.6 ps SS, -12.4 to +40.3 ps FF from the mean (estimate); first global route +62.4 ps at FF, stopped in the second session"
+2026-12-26,tcc_top,run T17,86f3461,clock,,,,,,5768.0,,,"clk_core registers -19.6 to +36.4 ps SS, -12.9 to +31.1 ps FF from the mean (estimate); 17 late-subtree buffers; hold buffers 4.86%"
+2026-12-26,tcc_top,run T17,86f3461,global_route,-0.0104,-0.011,0.0105,0,,6496.5,,,"no overflow in any session; hold buffers 14.60% (8,467 HB1 at the first session); setup miss on a log macro input; registers -17.6 to +40.0 ps SS, -15.2 to +44.4 ps FF"
+2026-12-26,tcc_top,run T17,86f3461,detail_route,,,,,0,,,,"0 violations in 1 h 12 min 10 s at 14 threads"
+2026-12-26,tcc_top,run T17,9f03bb6,swap,0.0032,0,0.0021,,,,,,"extracted before the swaps: setup -32.5 ps SS on u_log_b wd_in[126], hold -0.2 ps FF; 4 swaps (3 SLVT for setup, 1 RVT for hold) in 1,432 s; clk_core registers -35.1 to +31.9 ps SS, -13.4 to +42.3 ps FF"
+2026-12-26,tcc_top,run T17,9f03bb6,final,0.0032,0,0.0021,0,0,6496.5,44885,60.72,"signoff run signoff/tcc_top.toml --record -j 12: SIGNOFF PASS, 29 checks; port_skew clk_core capture 35.1 ps SS, 30.4 TT, 42.3 FF; IR 0.64% VDD 0.96% VSS at 296.6 mW"

@@ -9,7 +9,7 @@ error summary by rule and port, a 256-entry context log in two RAMs, and
 production test: full scan, memory BIST on all 50 macros and an IEEE 1149.1
 TAP. It is built in ASAP7 at a 900 MHz core clock.
 
-<img src="doc/images/tcc_top_route.png" alt="tcc_top after detailed routing, run T16 (release 1.1)" width="160">
+<img src="doc/images/tcc_top_route.png" alt="tcc_top after detailed routing, run T17 (release 1.1)" width="160">
 
 `doc/plan.rst` is the specification, with its floorplan, budgets and the
 model-checking results. `doc/interface.rst` gives every port and register,
@@ -19,34 +19,34 @@ notes for chip integration.
 ## Targets
 
 Every target of the requirements against its measured figure, with the run
-and commit that gave it. The partition is run J and the top run T16, both
+and commit that gave it. The partition is run J and the top run T17, both
 built from the mended RTL ("Release 1.1").
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | at least 596 Mpps | 900 Mpps at both levels | sign-off bench, partition run J (`2f84c01`) and top run T16 (`15cb540`) |
+| throughput | at least 596 Mpps | 900 Mpps at both levels | sign-off bench, partition run J (`2f84c01`) and top run T17 (`9f03bb6`) |
 | latency | at most 10 cycles | 5 at both levels | as above |
-| March C- on every macro | at most 4,000 cycles | 1,282 (partition), 2,673 for all 50 through the TAP (top bench, `15cb540`) | as above |
+| March C- on every macro | at most 4,000 cycles | 1,282 (partition), 2,673 for all 50 through the TAP (top bench, `9f03bb6`) | as above |
 | partition setup, every mode, SS | at least 0 | +1.3 ps | partition sign-off of run J, commit `8d97a94`, `runs/signoff.csv` |
 | partition hold, every mode, FF | at least 0 | +0.07 ps | as above |
 | partition clock slew, TT | at most 60 ps | 59.8 ps (`prev_desc_q[3]`) | as above |
 | partition IR drop, fed at the top's M7 crossings | at most 0.5% | traffic 0.279% VDD, 0.254% VSS (66.5 mW); parallel MBIST 0.347% VDD, 0.338% VSS (73.7 mW) | `signoff/tcc_port.toml` and `signoff/tcc_port_mbist.toml` on run J |
-| top setup, every mode, SS | at least 0 | +11.5 ps | sign-off of run T16, `15cb540` (SIGNOFF FAIL on `clocks` alone), `runs/signoff.csv` |
-| top hold, every mode | at least 0 | +1.1 ps | as above |
-| top slew at every pin, SS | at most 320 ps | 271.2 ps (`u_tap.instruction_q[3]` RESETN) | as above |
-| top clock slew, TT | at most 60 ps | 52.9 ps (`u_tap.state_q[0]`) | as above |
-| top IR drop, traffic | at most 1.9% | 0.66% VDD, 0.96% VSS (296.1 mW) | as above |
-| top IR drop, parallel MBIST | at most 1.9% | 0.65% VDD, 0.88% VSS (316.8 mW) | `signoff run signoff/tcc_top_mbist.toml --only power,ir` on run T16 |
-| top power, traffic | | 296.1 mW | sign-off of run T16, `15cb540` (SIGNOFF FAIL on `clocks` alone), `runs/signoff.csv` |
-| utilization at synthesis | 53% partition, 52% top strip | 54.32% partition (pending row `tcc_port.utilization`); 51.63% top strip | `make check_targets`, run J and run T16 |
-| SLVT share | at most 32% | 16.12% partition; 8.67% top | as above |
-| hold buffers | under 8% partition, 10% top | 6.28% partition; 8.91% top | as above |
+| top setup, every mode, SS | at least 0 | +3.2 ps | sign-off of run T17, `9f03bb6` (SIGNOFF PASS), `runs/signoff.csv` |
+| top hold, every mode | at least 0 | +2.1 ps (FF) | as above |
+| top slew at every pin, SS | at most 320 ps | 277.8 ps (`u_tap.instruction_q[3]` RESETN) | as above |
+| top clock slew, TT | at most 60 ps | 50.9 ps (`u_tap.u_sync_done.meta_q`) | as above |
+| top IR drop, traffic | at most 1.9% | 0.64% VDD, 0.96% VSS (296.6 mW) | as above |
+| top IR drop, parallel MBIST | at most 1.9% | 0.63% VDD, 0.88% VSS (317.6 mW) | `signoff run signoff/tcc_top_mbist.toml --only power,ir` on run T17 |
+| top power, traffic | | 296.6 mW | sign-off of run T17, `9f03bb6` (SIGNOFF PASS), `runs/signoff.csv` |
+| utilization at synthesis | 53% partition, 52% top strip | 54.32% partition (pending row `tcc_port.utilization`); 51.63% top strip | `make check_targets`, run J and run T17 |
+| SLVT share | at most 32% | 16.12% partition; 7.33% top | as above |
+| hold buffers | under 8% partition, 10% top | 6.28% partition; 14.60% top, **missed** (pending row `tcc_top.hold_buffer_share`) | as above |
 | scan chains | 8 per level, within 2% | 571 to 572 flops, 0.18% (partition); 1,099 each, 0.00% (top) | as above |
-| scan share of signal wirelength | under 3% | scan-only routed wire 3.68% partition, 10.21% top (both pending) | as above; attempts in `runs/2026-12-24-scan-ends-study.rst` and `runs/2026-12-24-top-scan-order-study.rst` |
-| clock arrivals at registers | within 5% of the period of the mean | partition -29.7 to +40.6 ps SS, -27.1 to +42.3 ps FF; top `clk_core` -125.9 to +81.3 ps SS, -86.5 to +100.3 ps FF, **missed** (pending row `tcc_top.clock_skew`; sign-off `clocks` fails on it in `capture`), log macros' clock pins -70.7 ps at SS, **missed** (pending row `tcc_top.macro_clock_pins`) | as above, extracted |
-| partition clock pins at the top | within 10 ps | 2.0 ps apart at SS, 0.9 ps at FF | as above |
-| top detailed routing time | about one hour | 1 h 09 min 43 s at 14 threads, 0 violations | run T16 |
-| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage on `2f84c01` (partition) and `15cb540` (top, run T16) |
+| scan share of signal wirelength | under 3% | scan-only routed wire 3.68% partition, 10.03% top (both pending) | as above; attempts in `runs/2026-12-24-scan-ends-study.rst` and `runs/2026-12-24-top-scan-order-study.rst` |
+| clock arrivals at registers | within 5% of the period of the mean | partition -29.7 to +40.6 ps SS, -27.1 to +42.3 ps FF; top `clk_core` -35.1 to +31.9 ps SS, -13.5 to +42.3 ps FF (sign-off `port_skew` in `capture` 35.1 ps SS, 30.4 ps TT, 42.3 ps FF), log macros' clock pins -14.5 to +5.7 ps | as above, extracted |
+| partition clock pins at the top | within 10 ps | 2.2 ps apart at SS, 1.8 ps at FF | as above |
+| top detailed routing time | about one hour | 1 h 12 min 10 s at 14 threads, 0 violations | run T17 |
+| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage on `2f84c01` (partition) and `9f03bb6` (top, run T17) |
 | mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at both levels | as above |
 
 The sign-off figures of both levels (power, slack, areas) are in
@@ -54,17 +54,15 @@ The sign-off figures of both levels (power, slack, areas) are in
 
 ## Status
 
-Release 1.1's partition is built and signed off. Its top is routed and
-fails sign-off on one check, `clocks`: the spread of `clk_core` at the
-registers in `capture`. The partition is run J: `signoff run
-signoff/tcc_port.toml --record -j 4` and `signoff run
+Release 1.1 is built and signed off at both levels. The partition is run
+J: `signoff run signoff/tcc_port.toml --record -j 4` and `signoff run
 signoff/tcc_port_mbist.toml --record -j 4` both gave SIGNOFF PASS, 28
 checks each (layout of `8d97a94`, sign-off configuration of `2f84c01`). The
-top is run T16 on run J's views (layout of `8d4639a`, swap stage of
-`3ceccd9`): `signoff run signoff/tcc_top.toml --record -j 12` at `15cb540`
-gave SIGNOFF FAIL, 28 passed, `clocks` failed. Records:
-`runs/2026-12-25-mend-build.rst` (partition),
-`runs/2026-12-25-top-run-t16.rst` (top), `runs/runs.csv`,
+top is run T17 on run J's views (clock stage of `86f3461`, swap stage of
+`9f03bb6`): `signoff run signoff/tcc_top.toml --record -j 12` at `9f03bb6`
+gave SIGNOFF PASS, 29 checks. Records: `runs/2026-12-25-mend-build.rst`
+(partition), `runs/2026-12-26-top-run-t17.rst` (top),
+`runs/2026-12-25-top-run-t16.rst` (the top's previous run), `runs/runs.csv`,
 `runs/signoff.csv`.
 
 <img src="doc/images/tcc_port_route.png" alt="tcc_port after routing, run J" width="480">
@@ -75,63 +73,59 @@ Closed:
   +1.3 ps at SS, hold +0.07 ps at FF, clock slew 59.8 ps at TT, drop fed at
   the top's M7 crossings 0.279% VDD and 0.254% VSS (66.5 mW) in traffic and
   0.347% and 0.338% (73.7 mW) in parallel MBIST, against 0.5%.
-- `tcc_top`, run T16: every sign-off check but `clocks` passes (slack 90 of
-  90 with setup +11.5 ps and hold +1.1 ps, IR 0.66% VDD and 0.96% VSS at
-  296.1 mW, DRC, LVS, gate-level simulation of the synthesized and final
-  netlists, bench, coverage, mutants, crossings, equivalence). Parallel
-  MBIST drop on the same views: 0.65% VDD, 0.88% VSS at 316.8 mW.
-  Detailed routing: 0 violations in 1 h 09 min 43 s at 14 threads.
-- Own checks on run T16's final netlists: `make check_flat` (every mode,
-  setup +11.5 ps at SS, hold +0.1 ps at FF), `make check_sim` (scan through
-  every chain at both levels, three captures, MBIST through the TAP in
-  2,664 cycles, reset X on RTL and netlist), `make check_chains`, `make
-  check_rdc` (97 flops read one flop that `hresetn` resets, none two),
-  `make check_scan_enable` (both levels, shift and capture, every load
-  timed; the top's capture setup +4,926 ps), and `make check_targets`
+- `tcc_top`, run T17: SIGNOFF PASS. `clk_core` at the registers in
+  `capture` within 35.1 ps of the mean at SS, 30.4 ps at TT and 42.3 ps at
+  FF (55.6 ps allowed; run T16 read 125.9 ps), slack 90 of 90 with setup
+  +3.2 ps at SS and hold +2.1 ps at FF, clock slew 50.9 ps at TT, IR 0.64%
+  VDD and 0.96% VSS at 296.6 mW, DRC, LVS, gate-level simulation of the
+  synthesized and final netlists, bench, coverage, mutants, crossings,
+  equivalence. Parallel MBIST drop on the same views: 0.63% VDD, 0.88% VSS at 317.6 mW.
+  Detailed routing: 0 violations in 1 h 12 min 10 s at 14 threads, from
+  global routes with no overflow.
+- The top's clock stage now balances leaves within each branch and against
+  the registers' mean at both corners, keeps the paths of late leaves while
+  the rest of the tree waits one buffer, and stops when a register lies
+  outside the window on its estimate (`88b2ed0`, `86f3461`). The swap stage
+  mends setup with SLVT twins before its hold swaps (`9f03bb6`).
+- Own checks on run T17's final netlists: `make check_flat` (every mode,
+  setup +3.2 ps at SS, hold +0.1 ps at FF), `make check_sim` (scan through every chain at
+  both levels, three captures, MBIST through the TAP in 2,664 cycles from
+  three start phases, reset X on RTL and netlist), `make check_chains`,
+  `make check_rdc` (97 flops read one flop that `hresetn` resets, none
+  two), `make check_scan_enable` (both levels, shift and capture, every
+  load timed; the top's capture setup +4,876 ps), and `make check_targets`
   (three misses, all in `signoff/pending`, listed below).
-- Hand-off: `make handoff check_handoff_sdc` for the top (run T16) and for
-  the partition (run J): every mode and corner of the hand-off SDCs within
-  0.1 ps of the flow's SDCs (the top's within 0.0005 ps). `make
-  check_scan_sim_port` on run J's hand-off chain definitions.
+- Hand-off: HANDOFF_LINE and for the partition (run J):
+  every mode and corner of the hand-off SDCs within 0.1 ps of the flow's
+  SDCs. `make check_scan_sim_port` on run J's hand-off chain definitions.
 - The top bench's two surviving control mutants (the log's clear window,
   the slave's write-data hold) are caught (`055d0f6`): 30 of 30 and 20 of
   20 at both levels.
 
 Open:
 
-- Top register skew. The clock stage left `clk_core` at the registers
-  -78.7 to +98.2 ps around the mean on its own estimate, and the extraction
-  reads -125.9 to +81.3 ps at SS, against 55.6 ps (5% of the period).
-  Sign-off's `port_skew` fails on it in `capture`, where every register is
-  a port register (125.9 ps at SS, 245 of 8,249 registers over). The early
-  end is the 412 registers behind the clock gate `_37766_` (MBIST result
-  and status registers), whose branch wanders across two channels and the
-  strip; the swap stage's VT twins brought 76 of them inside. The fix is a
-  new tree for that branch with a check of the registers' extremes at the
-  clock stage, and a rebuild from there; not started. Pending rows
-  `tcc_top.clock_skew` and `tcc_top.macro_clock_pins` (the log macros'
-  clock pins -70.7 ps at SS).
-- Top global route: the second and third sessions left 7 and 10 tracks of
-  overflow at one gcell (the channel between ports 1 and 2 at the east
-  strip, under an M6 strap pair), and detailed routing was started on them
-  (it ended with 0 violations). That breaks the working rule of routing in
-  detail only from a global route without overflow; moving the top's M6
-  straps off the channels' bottom rows would remove the cause and was not
-  tried.
-- The top's hold margin comes from threshold-voltage swaps on the launch
-  clock of three scan links, whose extracted branch was 89 ps faster than
-  its estimate; the margins are +1.1 ps at SS and +0.1 ps at FF in flat
-  timing.
+- The top's hold buffers are 14.60% of its cell area against 10% (pending
+  row `tcc_top.hold_buffer_share`; run T16 read 8.91%). The new clock tree's
+  first global route read hold -26.3 ps at FF over many endpoints, and its
+  repair took 8,467 delay cells against run T16's 5,760; most of the extra
+  chains end at logic cells. Which of the clock stage's changes causes it
+  was not traced.
+- Margins are thin: the top's setup is +3.2 ps at SS after three SLVT
+  swaps on one log macro input, and hold +0.1 ps at FF in flat timing
+  across both levels; the partition's setup +1.3 ps at SS, hold +0.07 ps at
+  FF, clock slew 59.8 ps against 60 ps. Sign-off read run J's setup 5.1 ps
+  worse than the swap stage's own timing, and `sta` on the hand-off SDCs
+  reads -0.16 ps at SS in `mbist`; neither difference was traced.
+- The `_37766_` branch (MBIST result registers across three channels and
+  the strip) still extracts about 30 ps earlier than the clock stage's
+  estimate at SS, now inside the window (-35.1 ps). The log macros' clock
+  pins stand within 15 ps of the mean, not the 50 ps ahead that the clock
+  stage aims for; a scratch stage that chose their buffers differently put
+  them at -80 and -1 ps and was dropped.
 - `signoff/pending`: the partition's utilization at synthesis is 54.32%
   against 53% within 1 point, since the mend added logic and the outline is
   frozen; scan-only routed wire is 3.68% of the partition's signal wire
-  (run J) and 10.21% of the top's (run T16) against 3%.
-- Margins are thin: partition setup +1.3 ps at SS, hold +0.07 ps at FF,
-  clock slew 59.8 ps against 60 ps. Sign-off read run J's setup 5.1 ps
-  worse than the swap stage's own timing, and `sta` on the hand-off SDCs
-  reads -0.16 ps at SS in `mbist`; neither difference was traced.
-- The top's swap stage took 61 minutes, since it reads the extraction again
-  at three corners after each trial.
+  (run J) and 10.03% of the top's (run T17) against 3%.
 - The ECO stage of the top still does not finish its routing; `make
   signoff` from an empty build folder has not been timed to a pass; builds
   do not repeat exactly (`optimize_mirroring`, global routing).
@@ -149,11 +143,10 @@ Open:
 ## Release 1.1
 
 Release 1.1 is the mend of release 1.0 that the defects below called for,
-laid out once at both levels: the partition as run J and the top as run T16
-(`runs/2026-12-25-mend-build.rst`, `runs/2026-12-25-top-run-t16.rst`).
-At the commit of these notes the partition gives SIGNOFF PASS in both
-configurations and the top gives SIGNOFF FAIL on one check, `clocks`
-(register skew in `capture`), so release 1.1 is not signed off.
+laid out once at both levels: the partition as run J and the top as run T17
+(`runs/2026-12-25-mend-build.rst`, `runs/2026-12-26-top-run-t17.rst`).
+The partition gives SIGNOFF PASS in both configurations and the top SIGNOFF
+PASS.
 
 Changes from release 1.0, each with a test in the project's own benches
 that fails on release 1.0 and passes on 1.1:
@@ -211,8 +204,11 @@ threshold-voltage swap stage after the partition's ECO, and the ECO puts
 `scan_en`'s input buffer back where the repairs took it out (`8309c97`,
 `db591ca`, `2f84c01`, `8d97a94`). At the top, the second and third
 global-route sessions go on below 20 tracks of overflow, where the first
-must leave none (`8d4639a`), and the swap stage also gives the buffers of a
-hold miss's launch clock their RVT twins (`3ceccd9`). `check_rdc` models
+must leave none (`8d4639a`; run T17's sessions left none), the swap stage
+gives the buffers of a hold miss's launch clock their RVT twins (`3ceccd9`)
+and mends setup with SLVT twins first (`9f03bb6`), and the clock stage
+holds every `clk_core` register within the sign-off window on its own
+estimate (`88b2ed0`, `86f3461`; run T16 failed sign-off on that window). `check_rdc` models
 the scan flops as the multiplexer that their Liberty function equals, so
 that a scan link with `scan_en` held at 0 no longer counts as a read
 (`7a02a9c`). No ECO or metal-change script of release 1.0 is needed by this
