@@ -69,7 +69,7 @@ the worst setup and hold slack over all paths, from inputs and to outputs,
 to agree within 0.1 ps, with the same count of unconstrained endpoints.
 
 For release 1.1 the partition's folder was built from run J's final views
-and the top's from run T16's, and checked: their SDCs gave the flow SDCs'
+and the top's from run T17's, and checked: their SDCs gave the flow SDCs'
 worst slack within 0.1 ps in every mode and corner (the top's within 0.0005
 ps), and their LEF and Liberty read back (``make handoff
 check_handoff_sdc``). The TAP instruction

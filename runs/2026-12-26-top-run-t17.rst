@@ -219,3 +219,12 @@ Not done
   macro at -80 ps on a scratch stage, so the choice was left as it is.
 - The clock stage's estimate of the ``_37766_`` branch is still about 30 ps
   late at SS against the extraction.
+
+Hand-off and CI
+---------------
+
+``make handoff check_handoff_sdc HANDOFF_LEVELS=tcc_top`` on run T17's
+final views (1,026 s): LEF and Liberty read back, and every mode and
+corner of the hand-off SDCs within 0.0005 ps of the flow's SDCs (setup
++3.23 ps at SS and hold +2.09 ps at FF in ``capture``). ``.ci/run`` on a
+clean clone of ``66a2808`` with an empty HOME: ``ci: 6 passed, 0 failed``.

@@ -88,16 +88,18 @@ Closed:
   outside the window on its estimate (`88b2ed0`, `86f3461`). The swap stage
   mends setup with SLVT twins before its hold swaps (`9f03bb6`).
 - Own checks on run T17's final netlists: `make check_flat` (every mode,
-  setup +3.2 ps at SS, hold +0.1 ps at FF), `make check_sim` (scan through every chain at
-  both levels, three captures, MBIST through the TAP in 2,664 cycles from
-  three start phases, reset X on RTL and netlist), `make check_chains`,
+  setup +3.2 ps at SS, hold +0.1 ps at FF), `make check_sim` (scan
+  through every chain at both levels, three captures, MBIST through the TAP
+  in 2,664 cycles from three start phases, reset X on RTL and netlist),
+  `make check_chains`,
   `make check_rdc` (97 flops read one flop that `hresetn` resets, none
   two), `make check_scan_enable` (both levels, shift and capture, every
   load timed; the top's capture setup +4,876 ps), and `make check_targets`
   (three misses, all in `signoff/pending`, listed below).
-- Hand-off: HANDOFF_LINE and for the partition (run J):
-  every mode and corner of the hand-off SDCs within 0.1 ps of the flow's
-  SDCs. `make check_scan_sim_port` on run J's hand-off chain definitions.
+- Hand-off: `make handoff check_handoff_sdc` for the top (run T17) and for
+  the partition (run J): every mode and corner of the hand-off SDCs within
+  0.1 ps of the flow's SDCs (the top's within 0.0005 ps; its LEF and
+  Liberty read back). `make check_scan_sim_port` on run J's hand-off chain definitions.
 - The top bench's two surviving control mutants (the log's clear window,
   the slave's write-data hold) are caught (`055d0f6`): 30 of 30 and 20 of
   20 at both levels.
@@ -257,6 +259,6 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 A stage is redone when the content of its inputs changes, not their dates.
 Every OpenROAD stage runs through `scripts/flow/openroad.sh`, which sources
 its script, so that a script edited while a stage runs cannot change that
-run. A clean clone of `09225d0` with an empty HOME ran `.ci/run` to `ci: 6
-passed, 0 failed` in about 20 minutes. Later commits change the README and
-the run records only.
+run. A clean clone of `66a2808` with an empty HOME ran `.ci/run` to `ci: 6
+passed, 0 failed` in about 24 minutes. Later commits change the README and
+the integration notes only.
