@@ -260,5 +260,5 @@ A stage is redone when the content of its inputs changes, not their dates.
 Every OpenROAD stage runs through `scripts/flow/openroad.sh`, which sources
 its script, so that a script edited while a stage runs cannot change that
 run. A clean clone of `66a2808` with an empty HOME ran `.ci/run` to `ci: 6
-passed, 0 failed` in about 24 minutes. Later commits change the README and
+passed, 0 failed` in about 21 minutes. Later commits change the README and
 the integration notes only.
