@@ -79,8 +79,8 @@ Closed:
   +3.2 ps at SS and hold +2.1 ps at FF, clock slew 50.9 ps at TT, IR 0.64%
   VDD and 0.96% VSS at 296.6 mW, DRC, LVS, gate-level simulation of the
   synthesized and final netlists, bench, coverage, mutants, crossings,
-  equivalence. Parallel MBIST drop on the same views: 0.63% VDD, 0.88% VSS at 317.6 mW.
-  Detailed routing: 0 violations in 1 h 12 min 10 s at 14 threads, from
+  equivalence. Parallel MBIST drop on the same views: 0.63% VDD, 0.88%
+  VSS at 317.6 mW. Detailed routing: 0 violations in 1 h 12 min 10 s at 14 threads, from
   global routes with no overflow.
 - The top's clock stage now balances leaves within each branch and against
   the registers' mean at both corners, keeps the paths of late leaves while
@@ -91,15 +91,15 @@ Closed:
   setup +3.2 ps at SS, hold +0.1 ps at FF), `make check_sim` (scan
   through every chain at both levels, three captures, MBIST through the TAP
   in 2,664 cycles from three start phases, reset X on RTL and netlist),
-  `make check_chains`,
-  `make check_rdc` (97 flops read one flop that `hresetn` resets, none
+  `make check_chains`, `make check_rdc` (97 flops read one flop that `hresetn` resets, none
   two), `make check_scan_enable` (both levels, shift and capture, every
   load timed; the top's capture setup +4,876 ps), and `make check_targets`
   (three misses, all in `signoff/pending`, listed below).
 - Hand-off: `make handoff check_handoff_sdc` for the top (run T17) and for
   the partition (run J): every mode and corner of the hand-off SDCs within
   0.1 ps of the flow's SDCs (the top's within 0.0005 ps; its LEF and
-  Liberty read back). `make check_scan_sim_port` on run J's hand-off chain definitions.
+  Liberty read back). `make check_scan_sim_port` on run J's hand-off chain
+  definitions.
 - The top bench's two surviving control mutants (the log's clear window,
   the slave's write-data hold) are caught (`055d0f6`): 30 of 30 and 20 of
   20 at both levels.
@@ -210,7 +210,8 @@ must leave none (`8d4639a`; run T17's sessions left none), the swap stage
 gives the buffers of a hold miss's launch clock their RVT twins (`3ceccd9`)
 and mends setup with SLVT twins first (`9f03bb6`), and the clock stage
 holds every `clk_core` register within the sign-off window on its own
-estimate (`88b2ed0`, `86f3461`; run T16 failed sign-off on that window). `check_rdc` models
+estimate (`88b2ed0`, `86f3461`; run T16 failed sign-off on that window).
+`check_rdc` models
 the scan flops as the multiplexer that their Liberty function equals, so
 that a scan link with `scan_en` held at 0 no longer counts as a read
 (`7a02a9c`). No ECO or metal-change script of release 1.0 is needed by this
