@@ -97,12 +97,14 @@ module tcc_port_mbist (
 
   // COMPARE
   // Read data is checked in the cycle after the read. A read issued in the
-  // cycle a new start is taken belongs to the old run and is not checked.
+  // cycle a new start is taken belongs to the old run and is not checked,
+  // and neither is one issued while the mode is 0: the run stops at that
+  // edge, and its compare would fall in the stop cycle.
   always_ff @(posedge clk) begin
     if (!rst_n)
       check_q <= 1'b0;
     else
-      check_q <= read && !start_take;
+      check_q <= read && !start_take && mode;
   end
 
   always_ff @(posedge clk) begin

@@ -75,7 +75,9 @@ module tcc_log_bist (
 
   // COMPARE
   // The macro returns read data a cycle after the read, so the expected bit
-  // and row follow it by one register.
+  // and row follow it by one register. A read issued while bist_mode is 0 is
+  // not compared: the run stops at that edge, and its compare would fall in
+  // the stop cycle.
   logic       compare_q;
   logic       expect_q;
   logic [7:0] compare_row_q;
@@ -85,7 +87,7 @@ module tcc_log_bist (
     if (!rst_n) begin
       compare_q <= 1'b0;
     end else begin
-      compare_q <= running_q & read_op & !start;
+      compare_q <= running_q & read_op & !start & bist_mode;
     end
   end
 

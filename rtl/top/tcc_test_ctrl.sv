@@ -82,15 +82,17 @@ module tcc_test_ctrl (
       collecting_q <= 1'b0;
     end else if (bist_start_q) begin
       collecting_q <= 1'b1;
-    end else if (done_all_q || !bist_mode_q) begin
+    end else if (done_all_q) begin
       collecting_q <= 1'b0;
     end
   end
 
   // RESULTS
-  // No reset: they load only while a run is collecting, so they hold the
+  // No reset: they load from a start until DONE rises, so they hold the
   // run's results through a core reset until the next start, and the TAP
-  // captures them without a synchronizer.
+  // captures them without a synchronizer. Clearing the mode does not end the
+  // loading: an engine's last compares land a cycle or two after its mode
+  // falls, and DONE may still rise from them.
   logic [3:0][11:0] port_fail_q;
   logic [3:0][83:0] port_addr_q;
   logic [1:0]       log_fail_q;
