@@ -250,17 +250,21 @@ class tcc_port_bench;
           bist_phase = BIST_HELD;
         end else if (cycle > bist_taken + 1290) begin
           fail("bist_done did not rise");
-          bist_phase = BIST_HELD;
-          bist_done_cycle = cycle;
+          bist_phase = BIST_STOPPED;
+          bist_stop_cycle = cycle;
         end
       end
       BIST_HELD:
         if (port.bist_done !== 1'b1 || port.bist_fail !== bist_expect_fail || port.bist_addr !== bist_expect_addr)
           fail($sformatf("MBIST result not held: %b %h %h", port.bist_done, port.bist_fail, port.bist_addr));
       BIST_STOPPED:
-        if (port.bist_done !== 1'b0)
-          fail("bist_done rose after the run was stopped by the end of MBIST mode");
-        else if (cycle > bist_stop_cycle + 2
+        if (port.bist_done !== 1'b0) begin
+          fail($sformatf("bist_done rose %0d cycles after the start was taken, in a run stopped after %0d",
+                         cycle - bist_taken, bist_stop_cycle + 1 - bist_taken));
+          bist_expect_fail = port.bist_fail;
+          bist_expect_addr = port.bist_addr;
+          bist_phase = BIST_HELD;
+        end else if (cycle > bist_stop_cycle + 2
                  && (port.bist_fail !== bist_expect_fail || port.bist_addr !== bist_expect_addr)) begin
           fail($sformatf("stopped run shows bist_fail %h bist_addr %h, expected %h %h",
                          port.bist_fail, port.bist_addr, bist_expect_fail, bist_expect_addr));
@@ -424,11 +428,16 @@ class tcc_port_bench;
     drive_rst_n = !asserted;
   endtask
 
+  // A fall of bist_mode stops a run one cycle later. A run whose last compare
+  // comes before that cycle still completes, with bist_done rising by then.
   task set_bist_mode(bit mode);
     drive_bist_mode = mode;
     if (!mode && bist_phase == BIST_RUNNING) begin
-      bist_phase = BIST_STOPPED;
       bist_stop_cycle = cycle + 1;
+      if (bist_latency == 0 && bist_stop_cycle + 1 >= bist_taken + 1280)
+        fail("traffic: bist_mode falls near the end of a run before any run has given the latency");
+      if (bist_latency == 0 || bist_taken + bist_latency > bist_stop_cycle + 1)
+        bist_phase = BIST_STOPPED;
     end
   endtask
 
@@ -1070,6 +1079,55 @@ class tcc_port_bench;
       fail("traffic: model not cleared by MBIST mode");
   endtask
 
+  // A start taken at once after a reset, then bist_mode held for each length
+  // around the run's end. Lengths count the cycles with bist_mode 1, the start's
+  // included, so the run stops after as many cycles as the length.
+  localparam int HOLD_SHORTEST = 1270;
+  localparam int HOLD_LONGEST = 1295;
+
+  task sweep_bist_hold();
+    int     completed;
+    int     stopped;
+    bit     expect_done;
+    longint done_cycle;
+
+    completed = 0;
+    stopped = 0;
+    for (int hold = HOLD_SHORTEST; hold <= HOLD_LONGEST; hold++) begin
+      reset_dut(4);
+      set_bist_mode(1'b1);
+      bist_expect_fail = '0;
+      bist_expect_addr = '0;
+      bist_start_pulse();
+      idle(hold - 1);
+      set_bist_mode(1'b0);
+      expect_done = bist_phase != BIST_STOPPED;
+
+      // watch past the latest bist_done
+      done_cycle = 0;
+      while (cycle < bist_taken + 1300) begin
+        step();
+        if (port.bist_done === 1'b1 && done_cycle == 0)
+          done_cycle = cycle;
+      end
+
+      if (expect_done && done_cycle == 0)
+        fail($sformatf("bist_mode held %0d cycles: bist_done low, expected %0d cycles after the start was taken, before the stop at %0d",
+                       hold, bist_latency, hold));
+      else if (!expect_done && done_cycle != 0)
+        fail($sformatf("bist_mode held %0d cycles: bist_done rose %0d cycles after the start was taken, expected low after the stop at %0d",
+                       hold, done_cycle - bist_taken, hold));
+      if (done_cycle != 0)
+        completed++;
+      else
+        stopped++;
+    end
+    $display("test=%s: bist_mode held %0d to %0d cycles, %0d runs completed, %0d stopped",
+             test_name, HOLD_SHORTEST, HOLD_LONGEST, completed, stopped);
+    if (completed == 0 || stopped == 0)
+      fail("traffic: bist_mode lengths gave only one outcome");
+  endtask
+
   task run_mbist();
     int unsigned conns [4];
     longint      start_cycle;
@@ -1152,6 +1210,8 @@ class tcc_port_bench;
     // the core reset clears the result
     reset_dut(2);
     open_connection(conns[0], 0);
+
+    sweep_bist_hold();
   endtask
 
   // true when part occurs in name
