@@ -48,7 +48,7 @@
       "+test=log",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=tap",
+      "+test=tap +tcc_coupling_inst=u_log_a +tcc_coupling_victim=255 +tcc_coupling_bit=201",
       "+test=mbist",
       "+test=mbist_fault +tcc_stuck_inst=dut +tcc_stuck_row=40 +tcc_stuck_bit=3 +tcc_stuck_value=1 +tcc_fault=disturb +tcc_fault_inst=u_port2 +tcc_fault_aggressor=10 +tcc_fault_victim=25 +tcc_fault_bit=7",
       "+test=mbist_reset +tcc_stuck_inst=u_log +tcc_stuck_row=200 +tcc_stuck_bit=100 +tcc_stuck_value=0 +tcc_fault=alias +tcc_fault_inst=u_port +tcc_fault_aggressor=60 +tcc_fault_victim=20",

@@ -15,6 +15,10 @@ module fakeram7_256x256 (
   // +tcc_stuck_row=N +tcc_stuck_bit=B +tcc_stuck_value=V, and
   // +tcc_fault=alias|disturb +tcc_fault_inst=TEXT +tcc_fault_aggressor=A
   // +tcc_fault_victim=B +tcc_fault_bit=K for the two-row faults.
+  // +tcc_coupling_inst=TEXT +tcc_coupling_victim=V +tcc_coupling_bit=K add a
+  // coupling fault of this model alone. A write of 0 over 1 at bit K of any
+  // row below V sets bit K of row V, so with V at 255 only the last read of
+  // March C- finds it.
   bit          stuck_on;
   int unsigned stuck_row;
   int unsigned stuck_bit;
@@ -24,6 +28,9 @@ module fakeram7_256x256 (
   int unsigned fault_aggressor;
   int unsigned fault_victim;
   int unsigned fault_bit;
+  bit          coupling_on;
+  int unsigned coupling_victim;
+  int unsigned coupling_bit;
 
   function automatic bit name_has(string name, string part);
     if (part.len() == 0 || part.len() > name.len())
@@ -67,6 +74,19 @@ module fakeram7_256x256 (
       if (fault_bit > 255)
         $error("%m: +tcc_fault_bit=%0d lies outside the word", fault_bit);
     end
+
+    coupling_on = 1'b0;
+    if ($value$plusargs("tcc_coupling_inst=%s", part) && name_has($sformatf("%m"), part)) begin
+      coupling_on = 1'b1;
+      if (!$value$plusargs("tcc_coupling_victim=%d", coupling_victim))
+        $error("%m: +tcc_coupling_inst needs +tcc_coupling_victim");
+      else if (coupling_victim == 0 || coupling_victim > 255)
+        $error("%m: +tcc_coupling_victim=%0d must lie from 1 to 255", coupling_victim);
+      if (!$value$plusargs("tcc_coupling_bit=%d", coupling_bit))
+        coupling_bit = 0;
+      if (coupling_bit > 255)
+        $error("%m: +tcc_coupling_bit=%0d lies outside the word", coupling_bit);
+    end
   end
 
   // ACCESS
@@ -82,6 +102,9 @@ module fakeram7_256x256 (
         if (stuck_on && addr_in == stuck_row[7:0])
           word[stuck_bit] = stuck_value[0];
         mem[addr_in] <= word;
+        if (coupling_on && addr_in < coupling_victim[7:0] && mem[addr_in][coupling_bit[7:0]] === 1'b1
+            && word[coupling_bit[7:0]] === 1'b0)
+          mem[coupling_victim[7:0]][coupling_bit[7:0]] <= 1'b1;
         if ((alias_on || disturb_on) && addr_in == fault_aggressor[7:0]) begin
           word = mem[fault_victim[7:0]];
           if (alias_on)

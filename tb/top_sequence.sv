@@ -1567,11 +1567,16 @@ class tcc_top_sequence;
   task run_tap();
     logic [511:0] out;
     longint       update;
+    longint       start;
+    longint       seen;
     logic [3:0]   unused [$];
     bit           fail_bit [MACROS];
     int           row [MACROS];
+    bit           coupling_fail [MACROS];
+    int           coupling_row [MACROS];
     bit           tdo;
 
+    coupling_result(coupling_fail, coupling_row);
     start_up(1'b1);
 
     // after trst_n: IDCODE selected, DONE clear. The fail and row bits have
@@ -1703,17 +1708,200 @@ class tcc_top_sequence;
     log_check(1'b0, 0, "after trst_n in mid-March");
     summary_check();
 
-    // a full run afterwards still passes
-    mbist_ctrl(1'b1, 1'b1, update);
-    mbist_poll(4000, update, update);
+    // a full run afterwards finds the coupling fault
+    mbist_ctrl(1'b1, 1'b1, start);
+    mbist_poll(4000, start, seen);
+    mbist_status_check(coupling_fail, coupling_row, "after a run that follows an aborted one");
+    epoch++;
+    mbist_ctrl(1'b0, 1'b0, update);
+    wait_bist(1'b0, "after MBIST mode was left");
+
+    mbist_stop_sweep(mbist_status(1'b1, coupling_fail, coupling_row), int'(seen - start));
+    wait_bist(1'b0, "after the last clear of MODE");
+  endtask
+
+  // COUPLING FAULT OF THE LOG MACROS
+  // The log macro model's +tcc_coupling_* fault sets bit K of the victim row
+  // when a row below it has bit K written from 1 to 0. Only bit K can differ,
+  // so it alone is followed. The register file model has no such fault.
+  function automatic void coupling_march(int rows, int victim, output bit failed, output int first_row);
+    bit memory [256];
+    int read_value [6];
+    int write_value [6];
+    read_value = '{-1, 0, 1, 0, 1, 0};
+    write_value = '{0, 1, 0, 1, 0, -1};
+    foreach (memory[n])
+      memory[n] = 1'b0;
+    failed = 1'b0;
+    first_row = 0;
+    for (int element = 0; element < 6; element++)
+      for (int step = 0; step < rows; step++) begin
+        int row;
+        row = (element == 3 || element == 4) ? rows - 1 - step : step;
+        if (read_value[element] >= 0 && !failed && memory[row] != (read_value[element] == 1)) begin
+          failed = 1'b1;
+          first_row = row;
+        end
+        if (write_value[element] >= 0) begin
+          if (row < victim && memory[row] && write_value[element] == 0)
+            memory[victim] = 1'b1;
+          memory[row] = write_value[element] == 1;
+        end
+      end
+  endfunction
+
+  // result of a whole run with the coupling fault alone
+  task coupling_result(output bit fail_bit [MACROS], output int row [MACROS]);
+    string part;
+    int    victim;
+    int    matched;
     foreach (fail_bit[m]) begin
       fail_bit[m] = 1'b0;
       row[m] = 0;
     end
-    mbist_status_check(fail_bit, row, "after a run that follows an aborted one");
+    if (!$value$plusargs("tcc_coupling_inst=%s", part) || !$value$plusargs("tcc_coupling_victim=%d", victim)) begin
+      fatal("bench: this run needs +tcc_coupling_inst and +tcc_coupling_victim on a log macro");
+      return;
+    end
+    matched = 0;
+    for (int m = 48; m < MACROS; m++)
+      if (name_has(m == 48 ? "tcc_top_tb.dut.u_log.u_log_a" : "tcc_top_tb.dut.u_log.u_log_b", part)) begin
+        coupling_march(LOG_MBIST_ROWS, victim, fail_bit[m], row[m]);
+        matched++;
+      end
+    if (matched == 0)
+      fatal($sformatf("bench: +tcc_coupling_inst=%s names no log macro", part));
+    for (int m = 48; m < MACROS; m++)
+      if (fail_bit[m])
+        $display("MBIST coupling fault: macro %0d fails first at row %0d", m, row[m]);
+  endtask
+
+  // MODE CLEARED ACROSS THE END OF A RUN
+  // Each try starts a run and clears MODE by an Update-DR in the middle of the
+  // core cycle delay cycles after that of the start. Only the run's last read
+  // finds the coupling fault, so a DONE 1 with compares lost at the stop shows
+  // in log macro A's result. The delays that stop the run lie below one
+  // boundary, which is searched for between 2,550 cycles, too early for the
+  // log engine's 2,560 operations, and the DONE time of a whole run. Every
+  // delay from four cycles below it to three above is then tried.
+  localparam int STOP_EARLIEST = 2550;
+  localparam int STOP_BELOW = 4;
+  localparam int STOP_ABOVE = 3;
+
+  task mbist_stop_sweep(logic [MBIST_STATUS_BITS-1:0] expected, int done_delay);
+    int lo;
+    int hi;
+    int done_one;
+    int done_zero;
+    int wrong;
+
+    if (done_delay <= STOP_EARLIEST) begin
+      fail($sformatf("MBIST stop sweep: a whole run was seen done %0d cycles after its start", done_delay));
+      return;
+    end
+
+    // boundary search, DONE alone
+    lo = STOP_EARLIEST;
+    hi = done_delay;
+    while (hi - lo > 1) begin
+      int middle;
+      bit done;
+      bit differs;
+      middle = (lo + hi) / 2;
+      mbist_stop_try(middle, 1'b0, expected, done, differs);
+      if (done)
+        hi = middle;
+      else
+        lo = middle;
+    end
+
+    // sweep across the boundary
+    done_one = 0;
+    done_zero = 0;
+    wrong = 0;
+    for (int delay = hi - STOP_BELOW; delay <= hi + STOP_ABOVE; delay++) begin
+      bit done;
+      bit differs;
+      mbist_stop_try(delay, 1'b1, expected, done, differs);
+      if (done)
+        done_one++;
+      else
+        done_zero++;
+      if (differs)
+        wrong++;
+    end
+    $display("MBIST stop sweep: clears %0d to %0d cycles after the start, first DONE 1 at %0d; %0d with DONE 0, %0d with DONE 1, %0d of them with other results",
+             hi - STOP_BELOW, hi + STOP_ABOVE, hi, done_zero, done_one, wrong);
+    if (done_zero == 0 || done_one == 0)
+      fail("MBIST stop sweep: the clears did not span the end of the run");
+    if (wrong != 0)
+      fail($sformatf("MBIST_STATUS held DONE 1 with other results than a whole run after %0d clears of MODE", wrong));
+  endtask
+
+  // One run, stopped by MODE clear delay cycles after its start. DONE is
+  // shifted out first, and the rest only when it is 1 and judge is set.
+  task mbist_stop_try(int delay, bit judge, logic [MBIST_STATUS_BITS-1:0] expected, output bit done,
+                      output bit differs);
+    longint       start;
+    longint       clear;
+    real          hold;
+    bit           tdo;
+    logic [511:0] out;
+
+    // a run, then Run-Test/Idle until the clear can be placed
+    mbist_ctrl(1'b1, 1'b1, start);
+    forever begin
+      tap_move(1'b0);
+      hold = tap_fall_edge_ns + (real'(start + delay - tap_fall_cycle) + 0.5) * core_period_ns - tap_fall_ns - 140.0;
+      if (hold < 20.0)
+        break;
+    end
+    if (hold < 0.0)
+      fatal($sformatf("bench: a clear %0d cycles after the start cannot be placed", delay));
+    tck_hold_ns = hold;
+
+    // MODE clear
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    clear = tap_fall_cycle;
     epoch++;
-    mbist_ctrl(1'b0, 1'b0, update);
-    wait_bist(1'b0, "after MBIST mode was left");
+    if (clear - start != delay)
+      fail($sformatf("bench: clear placed %0d cycles after the start, %0d wanted", clear - start, delay));
+
+    // MBIST_STATUS
+    tap_ir_check(IR_MBIST_STATUS);
+    out = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_step(1'b0, 1'b0, tdo);
+    out[0] = tdo;
+    if (tdo === 1'b1 && judge) begin
+      for (int n = 1; n < MBIST_STATUS_BITS; n++) begin
+        tap_step(n == MBIST_STATUS_BITS - 1, 1'b0, tdo);
+        out[n] = tdo;
+      end
+    end else begin
+      tap_move(1'b1);
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+
+    if (out[0] !== 1'b0 && out[0] !== 1'b1)
+      fail($sformatf("MBIST_STATUS DONE reads %b after a clear %0d cycles into a run", out[0], delay));
+    done = out[0] === 1'b1;
+    differs = done && judge && out[MBIST_STATUS_BITS-1:0] !== expected;
+    if (differs) begin
+      $display("MBIST_STATUS after a clear of MODE %0d cycles after the start reads DONE 1 with other results:", delay);
+      for (int bit_index = 1; bit_index < MBIST_STATUS_BITS; bit_index++)
+        if (out[bit_index] !== expected[bit_index])
+          $display("  bit %0d reads %b, expected %b", bit_index, out[bit_index], expected[bit_index]);
+    end
   endtask
 
   // RUN: MBIST
