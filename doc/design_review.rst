@@ -25,14 +25,18 @@ signoff/tcc_port.toml --only design,bench``). They are ``workload``,
 ``forward``, ``rules``, ``accept``, ``queue``, ``reset``, ``mbist``, two
 ``mbist_fault`` runs (stuck cells, an address alias and a write disturb),
 ``cases`` and ``random`` with seeds 1 and 2. The ``mbist`` run includes a
-one-cycle ``bist_mode`` pulse and a start in the first cycle of the mode, and
-``cases`` plays the descriptor files in ``tests/cases/``. Coverage is 99.1% of
-lines and 97.9% of branches, and the bench catches 30 of 30 and 20 of 20
-mutants.
+one-cycle ``bist_mode`` pulse, a start in the first cycle of the mode, and
+``bist_mode`` held for each length from 1,270 to 1,295 cycles after a start
+taken at once, and ``cases`` plays the descriptor files in ``tests/cases/``.
+Coverage is 100% of lines and branches, and the bench catches 30 of 30 and
+20 of 20 mutants.
 
 The top testbench ``tcc_top_tb`` passes all twelve of its runs
 (``signoff run signoff/tcc_top.toml --only bench``): ``workload``, ``ahb``,
-``log``, ``reset_core``, ``reset_ahb``, ``tap``, ``mbist``, ``mbist_fault``
+``log``, ``reset_core``, ``reset_ahb``, ``tap`` (with a coupling fault in
+log macro A that only the last read of March C- finds, and MODE cleared at
+each core-cycle offset from four before to three after the end of the run),
+``mbist``, ``mbist_fault``
 (a stuck cell and a write disturb), ``mbist_reset`` (an address alias and a
 stuck log cell, then MBIST_STATUS captured after a core reset at 0 to 40
 core cycles before Capture-DR), ``reset_race`` (core resets against a

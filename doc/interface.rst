@@ -200,8 +200,9 @@ instruction register, the TDO enable and MODE, and nothing else. It needs no
   reaches the partitions' ``bist_mode`` at the third or fourth rising edge of
   ``clk_core`` after it.
 * The fail and row bits of MBIST_STATUS are a result only while DONE is 1.
-  After a stopped run on fault-free macros they read 0 (``tcc_top_tb
-  test=tap``).
+  After a run stopped before its first failing compare they read 0, and a
+  clear of MODE near the end of a run gives either DONE 0 or DONE 1 with the
+  results of every compare of the run (``tcc_top_tb test=tap``).
 * The AHB slave, the core-side registers, the partitions' checking and the
   timestamp are not reset. Transfers across a TAP reset are answered as at
   any other time.
