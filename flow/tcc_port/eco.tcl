@@ -116,7 +116,8 @@ lassign [eco_changes $masters $origins] changed rerouted
 # detailed route that follows in the same session did not converge on run H
 # (3,108 violations after 64 iterations), so their nets are routed afresh
 # from the start.
-foreach pin [list {w1_state_q\[168\]$_DFF_P_/SI} {s3_prior_q\[154\]$_DFF_P_/SE}] {
+foreach pin [list {w1_state_q\[168\]$_DFF_P_/SI} {s3_prior_q\[154\]$_DFF_P_/SE} \
+    {u_queue.entry_q\[901\]$_DFF_P_/SE}] {
   set net [[find_pin $pin] getNet]
   dict set rerouted [$net getName] $net
 }
