@@ -65,10 +65,12 @@ if {$overflow > $overflow_limit} {
 set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_macros $partition]]
 append_report $report [format "%s: partition pins spread %.1f ps" $step [pin_spread $partitions $clock_port]]
 set register_groups [register_latencies $clock_port]
+set log_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_256x256"] -filter "is_clock"]
 foreach corner {slow fast} {
   lassign [dict get $register_groups $corner,all] low mean high
-  append_report $report [format "%s: %s registers %s %.1f to %+.1f ps from the mean of %.1f ps" \
-    $step $clock_port $corner [expr {$low - $mean}] [expr {$high - $mean}] $mean]
+  append_report $report [format "%s: %s registers %s %.1f to %+.1f ps from the mean of %.1f ps, log macros %s ps" \
+    $step $clock_port $corner [expr {$low - $mean}] [expr {$high - $mean}] $mean \
+    [join [lmap pin $log_clock_pins {format %+.1f [expr {[vertex_latency $pin $clock_port $corner] - $mean}]}] " "]]
 }
 
 # The partition pins' latencies on these routes, for the balancing after the
