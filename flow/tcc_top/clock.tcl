@@ -760,15 +760,23 @@ set root_net [output_net $common_root]
 # about 30 ps of clock-to-Q and wire after their edge at the fast corner. Its
 # clock pin is therefore set about 50 ps (30 ps at the fast corner) ahead of
 # the registers' mean, which costs its inputs nothing of their period. The
-# macro gets a buffer of its own beside the core tree buffer, ahead of every
-# clock gate, whose output comes closest to that time near the pin.
-set macro_lead 50.0
+# macro gets a buffer of its own beside a buffer of the tree builder whose
+# output comes at or before that time near the pin, and delay buffers make up
+# the rest. The delay buffers that this stage adds at leaves and gates are no
+# siblings: hung on their input nets on run T17, the macros read -5 and -19 ps
+# from the mean on this estimate and came out 37 ps after it at the fast
+# corner on the first global route, and their inputs took 1,250 hold cells.
+set macro_lead_slow 50.0
+set macro_lead_fast 30.0
 set register_mean [mean_clock_arrival $clock_port slow]
+set register_mean_fast [mean_clock_arrival $clock_port fast]
+set target_slow [expr {$register_mean - $macro_lead_slow}]
+set target_fast [expr {$register_mean_fast - $macro_lead_fast}]
 set tree_buffers {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
-  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
-      || [[$output getNet] getSigType] ne "CLOCK"} {
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]
+      || $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
     continue
   }
   if {[catch {clock_source [$inst findITerm A]} source] || $source ne $clock_port
@@ -778,6 +786,7 @@ foreach inst [$block getInsts] {
   lappend tree_buffers [list $inst [pin_latency [$inst getName]/Y $clock_port slow]]
 }
 set macro_buffers {}
+set repeat_length 40.0
 foreach inst $log_macros {
   lassign [pin_xy [$inst findITerm clk]] pin_x pin_y
   set ranked {}
@@ -785,18 +794,62 @@ foreach inst $log_macros {
     lassign $candidate buffer arrival
     lassign [pin_xy [$buffer findITerm Y]] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-    set offset [expr {abs($arrival - ($register_mean - $macro_lead))}]
-    lappend ranked [list [expr {$offset + $distance / 4.0}] $buffer]
+    set estimate [expr {$arrival + $distance / 4.0 + ($distance > $repeat_length ? $step_slow : 0.0)}]
+    if {$estimate <= $target_slow} {
+      lappend ranked [list [expr {$target_slow - $estimate + $distance / 4.0}] $buffer]
+    }
+  }
+  if {$ranked eq {}} {
+    error "no tree buffer reaches [$inst getName]/clk ahead of [format %.1f $target_slow] ps"
   }
   set sibling [lindex [lsort -real -index 0 $ranked] 0 1]
-  # The buffer stands 2 um from the pin, towards the middle of the strip
+  set source_net [[$sibling findITerm A] getNet]
+  set name clk_[string map {. _} [$inst getName]]
+
+  # The buffer stands 2 um from the pin, towards the middle of the strip, or
+  # just above the macro where that spot lies inside it. Legalized from
+  # inside, macro A's buffer went to the far side of the macro, 35 um away.
   set die_middle [expr {[[$block getDieArea] xMax] / 2}]
-  set x [expr {[ord::dbu_to_microns $pin_x] + ($pin_x < $die_middle ? 2.0 : -2.0)}]
-  set buffer [add_clock_buffer clk_[string map {. _} [$inst getName]] [[$sibling getMaster] getName] \
-    [[$sibling findITerm A] getNet] [list $x [ord::dbu_to_microns $pin_y]]]
+  set x [expr {$pin_x + ($pin_x < $die_middle ? 2000 : -2000)}]
+  set y $pin_y
+  set box [$inst getBBox]
+  if {$x > [$box xMin] && $x < [$box xMax]} {
+    set y [expr {[$box yMax] + [ord::microns_to_dbu $row_height]}]
+  }
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+
+  # A far source gets a repeater beside its driver, which then drives the
+  # long wire on a net of its own. Hung straight on a tree net 100 um away,
+  # macro B's buffer saw a 64 ps input slew on this estimate and 99 ps on the
+  # global route, where it came 31 ps later.
+  lassign [pin_xy [net_driver $source_net]] driver_x driver_y
+  set driver_x [ord::dbu_to_microns $driver_x]
+  set driver_y [ord::dbu_to_microns $driver_y]
+  if {abs($driver_x - $x) + abs($driver_y - $y) > $repeat_length} {
+    set repeater [add_clock_buffer ${name}_repeater $clock_buffer $source_net \
+      [list [expr {$driver_x + ($x > $driver_x ? 2.0 : -2.0)}] $driver_y]]
+    lappend macro_buffers $repeater
+    set source_net [output_net $repeater]
+  }
+  set buffer [add_clock_buffer $name $clock_buffer $source_net [list $x $y]]
   [$inst findITerm clk] connect [output_net $buffer]
   lappend macro_buffers $buffer
-  append_report $report "log macro [$inst getName] clocked beside [$sibling getName]"
+
+  estimate_parasitics -placement
+  set pin_slow [pin_latency [$inst getName]/clk $clock_port slow]
+  set pin_fast [pin_latency [$inst getName]/clk $clock_port fast]
+  set count [delay_count [expr {$pin_slow - $target_slow}] [expr {$pin_fast - $target_fast}] \
+    $step_slow $step_fast 5.0]
+  if {$count > 0} {
+    lappend macro_buffers {*}[delay_pin [$inst findITerm clk] clk_macro_wait_[string map {. _} [$inst getName]] \
+      $delay_buffer $count]
+    estimate_parasitics -placement
+  }
+  append_report $report [format "log macro %s clocked beside %s with %d delay buffers: %.1f ps slow, %.1f ps fast from the mean" \
+    [$inst getName] [$sibling getName] $count \
+    [expr {[pin_latency [$inst getName]/clk $clock_port slow] - $register_mean}] \
+    [expr {[pin_latency [$inst getName]/clk $clock_port fast] - $register_mean_fast}]]
 }
 
 # PARTITION TRUNK
