@@ -12,7 +12,8 @@ tcc_port_back: $(PORT)/7_final.gds $(PORT)/7_final.odb
 
 # PARTITION CLOCK TREE
 $(PORT)/5_cts.stamp: $(PORT)/4_scan.odb FORCE
-	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_BACK) flow/tcc_port/setup.tcl flow/tcc_port/clock.tcl $(OPENROAD_VERSION)
+	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_BACK) flow/lib/scan.tcl flow/lib/top.tcl flow/tcc_port/setup.tcl flow/tcc_port/clock.tcl \
+	  $(OPENROAD_VERSION)
 $(PORT)/5_cts.odb: $(PORT)/5_cts.stamp
 	SDC_FILE=$(PORT_SDC) $(OPENROAD) flow/tcc_port/clock.tcl 2>&1 | tee $(PORT)/5_cts.log
 

@@ -24,6 +24,15 @@ tee -file $report -append "global_route -congestion_iterations 50 -congestion_re
 estimate_parasitics -global_routing
 report_stage_timing global $report
 
+# REGISTER WINDOW ON THESE ROUTES
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_port]
+foreach corner {slow fast} {
+  set times [dict values [dict map {pin corners} $latencies {sta::time_sta_ui [dict get $corners $corner]}]]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  append_report $report [format "registers %s: %.1f to %+.1f ps from the mean of %.1f ps" \
+    $corner [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}] $mean]
+}
+
 # REPAIR ON GLOBAL ROUTES
 repair_design
 global_route -start_incremental
