@@ -135,7 +135,11 @@ if {$step eq "global"} {
   # the extraction, has not yet routed in the time of a session. The margin
   # is therefore 40%.
   repair_design -slew_margin 40
-  repair_timing -setup -repair_tns 100 -max_passes 10
+  # The setup repair takes out no buffer. Taking one out hangs its loads on
+  # a routed net whose route does not reach them, and the repair then stopped
+  # on RSZ-0074 (a scratch run on the mended RTL's placement: net _09740_
+  # reached 10 of its 14 pins).
+  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
   lassign [added_area $before_repair] added_count added_area
   append_report $report [format "cells added at global route %d, %.1f um2" $added_count $added_area]
   report_hold_buffers $report
@@ -189,7 +193,7 @@ if {$step eq "global"} {
   repair_design -slew_margin 40
   source flow/tcc_top/layer_rc.tcl
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100 -max_passes 10
+  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
   lassign [added_area $before_repair] added_count added_area
   append_report $report [format "cells added at the second global route %d, %.1f um2" $added_count $added_area]
   report_hold_buffers $report
