@@ -79,3 +79,9 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-26,tcc_top,run T17,86f3461,detail_route,,,,,0,,,,"0 violations in 1 h 12 min 10 s at 14 threads"
 2026-12-26,tcc_top,run T17,9f03bb6,swap,0.0032,0,0.0021,,,,,,"extracted before the swaps: setup -32.5 ps SS on u_log_b wd_in[126], hold -0.2 ps FF; 4 swaps (3 SLVT for setup, 1 RVT for hold) in 1,432 s; clk_core registers -35.1 to +31.9 ps SS, -13.4 to +42.3 ps FF"
 2026-12-26,tcc_top,run T17,9f03bb6,final,0.0032,0,0.0021,0,0,6496.5,44885,60.72,"signoff run signoff/tcc_top.toml --record -j 12: SIGNOFF PASS, 29 checks; port_skew clk_core capture 35.1 ps SS, 30.4 TT, 42.3 FF; IR 0.64% VDD 0.96% VSS at 296.6 mW"
+2026-12-26,tcc_port,run K,7dae862,eco,0.0122,0,-0.0072,,0,4067.9,,,"mended RTL (0ad50d9); first ECO stopped on DRT-1231 at u_queue.entry_q[901] SE and its same-session retry left 1,083 violations; with that net routed afresh 0 violations; hold buffers 6.47%"
+2026-12-26,tcc_port,run K,7dae862,final,0.0047,0,0.000077,,0,4067.9,24700,,"signoff run signoff/tcc_port.toml and tcc_port_mbist.toml --record -j 3: SIGNOFF FAIL, 27 passed, clocks failed: port_skew capture 77.4/77.3/79.3 ps SS/TT/FF, 200 registers under clkbuf_3_1_0_clk_core_regs (+27 ps at the clock stage's estimate)"
+2026-12-26,tcc_top,scratch on run T17's scan stage,1381c47,global_route,,,,1,,,,,"log macros on a tree builder buffer through a repeater beside its driver: hold buffers 2.32% after the clock stage, about 10.0% after the first global route (run T17: 4.86% and 13.61%); route.tcl at six threads, overflow limit raised for the study"
+2026-12-26,tcc_top,scratch on run K's views,3c4c30f,global_route,-0.0126,-0.0595,,0,,6069.7,,,"mended RTL's placement: log macros 37.4/34.4 ps ahead of the mean at FF; hold buffers 7.08% after the first and 7.34% after the second global route; the first try stopped on RSZ-0074 in the setup repair (buffer removal)"
+2026-12-26,tcc_port,run L,32e5dc3,global_route,0.0043,0,0.0044,0,,4100.0,,,"clock stage judged on a global route: 13 leaves over 40 ps keep their path, 16 buffers ahead of the other loads; registers -42.2 to +25.3 ps SS, -34.8 to +29.0 ps FF on the routes (run K: +61.8/+65.3 ps); hold buffers 7.22%"
+2026-12-26,tcc_port,run L,9ede711,final,0.0080,0,-0.0138,,0,4105.9,24700,,"signoff run signoff/tcc_port.toml and tcc_port_mbist.toml --record -j 6: SIGNOFF FAIL, 26 passed; port_skew capture 43.8/41.5/40.5 ps SS/TT/FF (pass); slack: hold -13.8 ps FF scan_in[3] to s0_first_q SI (flow +3.9 ps); clocks: slew 91.0 ps TT at prev_desc_q[72]"

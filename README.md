@@ -20,7 +20,8 @@ notes for chip integration.
 
 Every target of the requirements against its measured figure, with the run
 and commit that gave it. The partition is run J and the top run T17, both
-built from the mended RTL ("Release 1.1").
+built from release 1.1's RTL ("Release 1.1"); release 1.2's RTL in this tree
+has not been signed off yet ("Status").
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -54,20 +55,55 @@ The sign-off figures of both levels (power, slack, areas) are in
 
 ## Status
 
-Release 1.1 is built and signed off at both levels. The partition is run
-J: `signoff run signoff/tcc_port.toml --record -j 4` and `signoff run
+Release 1.1 is the last build signed off at both levels, and the targets
+table gives its figures. The partition is run J: `signoff run
+signoff/tcc_port.toml --record -j 4` and `signoff run
 signoff/tcc_port_mbist.toml --record -j 4` both gave SIGNOFF PASS, 28
 checks each (layout of `8d97a94`, sign-off configuration of `2f84c01`). The
 top is run T17 on run J's views (clock stage of `86f3461`, swap stage of
 `9f03bb6`): `signoff run signoff/tcc_top.toml --record -j 12` at `9f03bb6`
 gave SIGNOFF PASS, 29 checks. Records: `runs/2026-12-25-mend-build.rst`
-(partition), `runs/2026-12-26-top-run-t17.rst` (top),
-`runs/2026-12-25-top-run-t16.rst` (the top's previous run), `runs/runs.csv`,
+(partition), `runs/2026-12-26-top-run-t17.rst` (top), `runs/runs.csv`,
 `runs/signoff.csv`.
+
+Release 1.2 is in progress. Its RTL (the MBIST stop mend, `0ad50d9`) is
+in this tree at both levels, so `make` no longer rebuilds release 1.1.
+The partition is laid out on it as run L (`9ede711`), whose clock stage brings the registers inside the window (`port_skew` 43.8 ps at SS, 41.5 ps at TT, 40.5 ps at FF against 55.6 ps), but `signoff run signoff/tcc_port.toml --record -j 6` and the parallel MBIST configuration both gave SIGNOFF FAIL, 26 checks passed: `slack` (hold -13.8 ps at FF from `scan_in[3]` to `s0_first_q` SI, five endpoints, where the flow's own timing reads +3.9 ps) and `clocks` (clock slew 91.0 ps at TT against 60 ps at two pins, `prev_desc_q[72]`). The top has not been rebuilt on it yet (run T18). Record:
+`runs/2026-12-26-mbist-stop-mend.rst`.
 
 <img src="doc/images/tcc_port_route.png" alt="tcc_port after routing, run J" width="480">
 
-Closed:
+Closed in release 1.2 so far:
+
+- MBIST stop. A clear of `bist_mode` (partition) or MODE (top) in the last
+  cycles of a run raised DONE without the run's last compares. The engines
+  no longer compare a read issued while the mode is 0, and the top loads the
+  results from a start until DONE rises (`0ad50d9`). Tests, each failing on
+  release 1.1 and passing on the mend: the partition bench's `mbist` run
+  holds `bist_mode` 1,270 to 1,295 cycles after a start (`88a64b2`); the
+  top bench's `tap` run carries a log macro coupling fault that only March
+  C-'s last read finds and clears MODE at each core-cycle offset across the
+  end of the run (`cb34aca`). Coverage 100% of lines and branches and
+  mutants 30 of 30 and 20 of 20 at both levels.
+- Cause of run T17's hold buffers (14.60% against 10%): its clock stage hung
+  the log macros on its own new leaf delay buffers, and the first global
+  route put them 37 ps after the registers' mean at FF, so 6,575 hold
+  chains went into the write-data muxes of the macros' `wd_in` pins (about
+  700 on run T16). Mend: the macros hang on a tree builder buffer through a
+  repeater of their own, with delay buffers to their lead (`1381c47`), and
+  the global-route setup repair takes out no buffer, which had stopped a
+  session on RSZ-0074 (`3c4c30f`). Scratch runs through the second global
+  route on the mended RTL's placement read 7.34%; the routed figure waits
+  for run T18.
+- The partition's clock stage judges its tree on a global route and keeps
+  late leaves' paths while the rest of the tree waits (`32e5dc3`): run K,
+  the first layout of the mended partition, failed `clocks` with 200
+  registers 77 ps (SS) and 79 ps (FF) after the mean against 55.6 ps; run L
+  reads 43.8, 41.5 and 40.5 ps at SS, TT and FF in sign-off.
+- CI: `.ci/run` on a clean clone of `3c4c30f` with an empty HOME gave `ci:
+  6 passed, 0 failed` (16 minutes).
+
+Release 1.1, closed:
 
 - `tcc_port`, run J: SIGNOFF PASS in traffic and in parallel MBIST, setup
   +1.3 ps at SS, hold +0.07 ps at FF, clock slew 59.8 ps at TT, drop fed at
@@ -106,12 +142,31 @@ Closed:
 
 Open:
 
-- The top's hold buffers are 14.60% of its cell area against 10% (pending
-  row `tcc_top.hold_buffer_share`; run T16 read 8.91%). The new clock tree's
-  first global route read hold -26.3 ps at FF over many endpoints, and its
-  repair took 8,467 delay cells against run T16's 5,760; most of the extra
-  chains end at logic cells. Which of the clock stage's changes causes it
-  was not traced.
+- Release 1.2: partition run L fails sign-off on two items. Hold from
+  `scan_in[3]` to the first flop of its chain reads -13.8 ps at FF in
+  sign-off and +3.9 ps in the flow's capture SDC, whose port budgets count
+  from the registers' mean: the difference (17.7 ps) is new with the clock
+  stage's waiting buffers and was not traced. Two clock pins read 91.0 ps of
+  slew at TT (`prev_desc_q[72]`). Both need a mend and a new run from the
+  partition's ECO or clock stage.
+- Release 1.2: the top on the mended RTL and the new partition views (run
+  T18) is not built, so neither level of release 1.2 is signed off, and no
+  own check, hand-off or parallel MBIST drop exists for it. After the
+  partition passes: `make tcc_top_back` from the top's floorplan, then
+  sign-off of both levels, the own checks, and the README's targets, status
+  and release notes brought to the new build.
+- The top's hold buffers stay at release 1.1's 14.60% of cell area against
+  10% (pending row `tcc_top.hold_buffer_share`) until run T18 measures the
+  mend; the scratch figure of 7.34% is a global-route estimate on views
+  that run L replaces.
+- The partition's ECO stage routes its changes in one session and retries
+  there after DRT-1231, which did not converge on runs H, K and L; each pin
+  that stopped it is routed afresh from the start (four pins so far). Run
+  L's ECO met three of them in turn.
+- The MBIST stop test at the top fails on `tcc_test_ctrl.sv` of release 1.1
+  but not on `tcc_log_bist.sv` alone, whose early DONE then carries the last
+  compare's result, which the top allows. No test fails on that engine's
+  half of the mend alone.
 - Margins are thin: the top's setup is +3.2 ps at SS after three SLVT
   swaps on one log macro input, and hold +0.1 ps at FF in flat timing
   across both levels; the partition's setup +1.3 ps at SS, hold +0.07 ps at
@@ -120,10 +175,11 @@ Open:
   reads -0.16 ps at SS in `mbist`; neither difference was traced.
 - The `_37766_` branch (MBIST result registers across three channels and
   the strip) still extracts about 30 ps earlier than the clock stage's
-  estimate at SS, now inside the window (-35.1 ps). The log macros' clock
-  pins stand within 15 ps of the mean, not the 50 ps ahead that the clock
-  stage aims for; a scratch stage that chose their buffers differently put
-  them at -80 and -1 ps and was dropped.
+  estimate at SS, now inside the window (-35.1 ps, run T17). On run T17
+  the log macros' clock pins stand within 15 ps of the mean, not the 50 ps
+  ahead that the clock stage aims for; `1381c47` changes how they are
+  clocked, and the scratch runs put them 34 to 38 ps ahead at FF on the
+  global routes.
 - `signoff/pending`: the partition's utilization at synthesis is 54.32%
   against 53% within 1 point, since the mend added logic and the outline is
   frozen; scan-only routed wire is 3.68% of the partition's signal wire
