@@ -128,9 +128,17 @@ verdict                         SIGNOFF FAIL (clocks)   SIGNOFF FAIL (slack,
 ==============================  ======================  ======================
 
 The flow's capture SDC reads the ``scan_in[3]`` path at +3.9 ps at FF
-(``report_checks`` on the final block with its extraction); its port
-budgets count from the registers' mean arrival, and the 17.7 ps between
-the two readings is new with the waiting buffers and was not traced. The
+(``report_checks`` on the final block with its extraction). Its port
+budgets count from a register that ``at_mean_arrival`` picks as the one
+nearest the mean, and the ECO and swap stages read the SDC before the
+extraction, so the pick is made on timing without parasitics. On run L's
+final block it is ``prev_desc_q[127]``, 25.1, 21.3 and 18.7 ps after the
+extracted means at SS, TT and FF (means 304.8, 229.5 and 188.5 ps), with
+all three corners loaded and with FF alone; sign-off reads the SDC after
+the parasitics, one corner at a time. Run L's waiting buffers split the
+registers into two groups around the mean, where a wrong pick costs most.
+Reading the SDC again after the extraction in those stages is the mend
+to try; it was not run. The
 clock slew miss is at the register that is also the latest (+43.8 ps);
 the swap stage mends clock slew only by SLVT twins of leaf buffers.
 

@@ -144,11 +144,13 @@ Open:
 
 - Release 1.2: partition run L fails sign-off on two items. Hold from
   `scan_in[3]` to the first flop of its chain reads -13.8 ps at FF in
-  sign-off and +3.9 ps in the flow's capture SDC, whose port budgets count
-  from the registers' mean: the difference (17.7 ps) is new with the clock
-  stage's waiting buffers and was not traced. Two clock pins read 91.0 ps of
-  slew at TT (`prev_desc_q[72]`). Both need a mend and a new run from the
-  partition's ECO or clock stage.
+  sign-off and +3.9 ps in the flow's capture SDC. The ECO and swap stages
+  read their SDC before the extraction, so `at_mean_arrival` picks its
+  reference register on timing without parasitics (`prev_desc_q[127]`, 18.7
+  ps after the extracted mean at FF); reading the SDC again after the
+  extraction is the mend to try. Two clock pins read 91.0 ps of slew at TT
+  (`prev_desc_q[72]`, on a gated leaf net), cause not traced. Both need a
+  new run from the partition's ECO or clock stage.
 - Release 1.2: the top on the mended RTL and the new partition views (run
   T18) is not built, so neither level of release 1.2 is signed off, and no
   own check, hand-off or parallel MBIST drop exists for it. After the
