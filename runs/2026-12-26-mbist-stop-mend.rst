@@ -138,9 +138,17 @@ all three corners loaded and with FF alone; sign-off reads the SDC after
 the parasitics, one corner at a time. Run L's waiting buffers split the
 registers into two groups around the mean, where a wrong pick costs most.
 Reading the SDC again after the extraction in those stages is the mend
-to try; it was not run. The
-clock slew miss is at the register that is also the latest (+43.8 ps);
-the swap stage mends clock slew only by SLVT twins of leaf buffers.
+to try; it was not run.
+
+The clock slew miss is at the register that is also the latest (+43.8
+ps), behind clock gate ``_42584_``. At TT on the final extraction the last
+waiting buffer of that gate's tree (``clk_window_wait_clknet_2_0_0__22468__1``,
+three loads, 27.4 fF) reaches ``clkbuf_4_3__f__22468_`` with 89.2 ps of
+slew after 29.2 ps of wire, and that leaf (already an SLVT twin from the
+swap stage) reaches ``prev_desc_q[72]`` with 91.0 ps after 29.9 ps of
+wire. Both wires are long; the waiting buffers took over the loads of the
+tree builder's nets without a repair of those nets, and the swap stage
+mends clock slew only by SLVT twins of leaf buffers. Not mended.
 
 The top's hold buffers
 ----------------------

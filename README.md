@@ -149,8 +149,10 @@ Open:
   reference register on timing without parasitics (`prev_desc_q[127]`, 18.7
   ps after the extracted mean at FF); reading the SDC again after the
   extraction is the mend to try. Two clock pins read 91.0 ps of slew at TT
-  (`prev_desc_q[72]`, on a gated leaf net), cause not traced. Both need a
-  new run from the partition's ECO or clock stage.
+  (`prev_desc_q[72]`): the clock stage's last waiting buffer of gate
+  `_42584_`'s tree drives long wires that no repair looked at after it took
+  them over (89.2 ps at the next leaf's input). Both need a mend and a new
+  run from the partition's clock stage.
 - Release 1.2: the top on the mended RTL and the new partition views (run
   T18) is not built, so neither level of release 1.2 is signed off, and no
   own check, hand-off or parallel MBIST drop exists for it. After the
