@@ -137,8 +137,11 @@ extracted means at SS, TT and FF (means 304.8, 229.5 and 188.5 ps), with
 all three corners loaded and with FF alone; sign-off reads the SDC after
 the parasitics, one corner at a time. Run L's waiting buffers split the
 registers into two groups around the mean, where a wrong pick costs most.
-Reading the SDC again after the extraction in those stages is the mend
-to try; it was not run.
+With the SDC read again after the extraction (probe on the final block),
+the pick is ``u_mbist.check_row_q[4]``, within 0.1 ps of the mean at every
+corner with two or three corners loaded, and the path reads -13.8 ps at FF,
+as sign-off does. Reading the SDC again after the extraction in those
+stages is the mend; it has not been run in them.
 
 The clock slew miss is at the register that is also the latest (+43.8
 ps), behind clock gate ``_42584_``. At TT on the final extraction the last

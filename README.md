@@ -147,8 +147,9 @@ Open:
   sign-off and +3.9 ps in the flow's capture SDC. The ECO and swap stages
   read their SDC before the extraction, so `at_mean_arrival` picks its
   reference register on timing without parasitics (`prev_desc_q[127]`, 18.7
-  ps after the extracted mean at FF); reading the SDC again after the
-  extraction is the mend to try. Two clock pins read 91.0 ps of slew at TT
+  ps after the extracted mean at FF); read again after the extraction, the
+  SDC picks a register within 0.1 ps of the mean and the flow reads -13.8
+  ps, as sign-off does (a probe; the stages are not changed yet). Two clock pins read 91.0 ps of slew at TT
   (`prev_desc_q[72]`): the clock stage's last waiting buffer of gate
   `_42584_`'s tree drives long wires that no repair looked at after it took
   them over (89.2 ps at the next leaf's input). Both need a mend and a new
