@@ -2,16 +2,43 @@ set stage_dir [expr {[info exists env(STAGE_DIR)] ? $env(STAGE_DIR) : "build/$to
 set stage_start [clock seconds]
 
 # A stage after the tree: parasitics first, so that the SDC's port budgets
-# measure the mean arrival on the built tree
-proc open_built_stage {odb sdc estimate} {
+# measure the mean arrival on the built tree with its wires. The reference
+# register that at_mean_arrival picks stays for the session, so the estimate
+# (-placement) or the extraction (a SPEF, read at each corner named) comes
+# before the SDC; read after it, the budgets count from a register picked on
+# the cells' delays alone.
+proc open_built_stage {odb sdc estimate {spef ""} {corners {slow fast}}} {
   global dont_use
   read_db $odb
   set_parasitics
   set_dont_use $dont_use
   set ::clock_tree_built 1
-  read_sdc $sdc
-  if {$estimate ne ""} {
+  if {$spef ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  } elseif {$estimate ne ""} {
     estimate_parasitics $estimate
+  }
+  read_sdc $sdc
+  report_port_reference $sdc
+}
+
+# The register that the SDC's port budgets count from, and how far it lies
+# from the registers' mean at each corner loaded
+proc report_port_reference {sdc} {
+  if {![array exists ::clock_arrival::chosen]} {
+    return
+  }
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock label
+    lassign [::clock_arrival::measure $clock] name pins means
+    set rising [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+    set offsets {}
+    dict for {corner time} [dict get $rising $name] {
+      lappend offsets [format "%s %+.1f ps" $corner [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]]
+    }
+    puts "port budgets of $sdc count from $clock at $label: [join $offsets {, }] from the mean"
   }
 }
 

@@ -14,10 +14,7 @@ set_thread_count 8
 # times scan_en, and otherwise matches the functional one, so it covers both
 # modes.
 read_views $macros
-open_built_stage $stage_dir/6_route.odb constraints/tcc_port/capture.sdc ""
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/6_route.spef
-}
+open_built_stage $stage_dir/6_route.odb constraints/tcc_port/capture.sdc "" $stage_dir/6_route.spef
 set report $stage_dir/6_eco.rpt
 file delete $report
 report_stage_timing extracted $report

@@ -14,11 +14,10 @@ set_thread_count 4
 # prev_desc_q[3]). As in the ECO stage, the capture SDC covers both modes.
 set corners {slow typical fast}
 read_views $macros $corners
-open_built_stage $stage_dir/6_eco.odb constraints/tcc_port/capture.sdc ""
+set swap_spef $stage_dir/6_eco.spef
+open_built_stage $stage_dir/6_eco.odb constraints/tcc_port/capture.sdc "" $swap_spef $corners
 set report $stage_dir/6_swap.rpt
 file delete $report
-set swap_spef $stage_dir/6_eco.spef
-read_extraction
 report_stage_timing extracted $report
 
 mend_setup slow 80 5

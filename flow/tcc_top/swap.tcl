@@ -15,7 +15,14 @@ set_thread_count 4
 set corners {slow typical fast}
 read_views $macros $corners
 read_partition $partition $partition_dir $corners
-open_built_stage $stage_dir/6_route.odb $sdc_file ""
+# The extraction is read before the SDC, as open_built_stage does, so that
+# the port budgets count from a register picked on the routed wires; the
+# guard against nets named as cells runs first, since the SPEF holds the
+# renamed nets.
+read_db $stage_dir/6_route.odb
+set_parasitics
+set_dont_use $dont_use
+set ::clock_tree_built 1
 set report $stage_dir/6_swap.rpt
 file delete $report
 rename_nets_named_as_cells $report
@@ -23,6 +30,8 @@ rename_nets_named_as_cells $report
 source flow/lib/swap.tcl
 set swap_spef $stage_dir/6_route.spef
 read_extraction
+read_sdc $sdc_file
+report_port_reference $sdc_file
 report_stage_timing extracted $report
 
 # SETUP
