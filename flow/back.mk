@@ -19,7 +19,7 @@ $(PORT)/5_cts.odb: $(PORT)/5_cts.stamp
 
 # PARTITION ROUTING
 $(PORT)/6_global.stamp: $(PORT)/5_cts.odb FORCE
-	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_BACK) flow/tcc_port/setup.tcl flow/tcc_port/groute.tcl $(OPENROAD_VERSION)
+	@$(STAMP) $@ $< $(PORT_SDC) $(LIB_BACK) flow/lib/scan.tcl flow/lib/top.tcl flow/tcc_port/setup.tcl flow/tcc_port/groute.tcl $(OPENROAD_VERSION)
 $(PORT)/6_global.odb: $(PORT)/6_global.stamp
 	SDC_FILE=$(PORT_SDC) $(OPENROAD) flow/tcc_port/groute.tcl 2>&1 | tee $(PORT)/6_global.log
 
