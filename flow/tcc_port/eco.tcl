@@ -115,7 +115,8 @@ lassign [eco_changes $masters $origins] changed rerouted
 # from the start.
 foreach pin [list {w1_state_q\[168\]$_DFF_P_/SI} {s3_prior_q\[154\]$_DFF_P_/SE} \
     {u_queue.entry_q\[901\]$_DFF_P_/SE} {u_queue.entry_q\[520\]$_DFF_P_/D} \
-    {u_queue.entry_q\[1469\]$_DFF_P_/SI} {u_queue.entry_q\[765\]$_DFF_P_/SE}] {
+    {u_queue.entry_q\[1469\]$_DFF_P_/SI} {u_queue.entry_q\[765\]$_DFF_P_/SE} \
+    {u_queue.entry_q\[302\]$_DFF_P_/SI}] {
   set net [[find_pin $pin] getNet]
   dict set rerouted [$net getName] $net
 }
