@@ -405,9 +405,10 @@ As of the committed records:
 
 * The RTL of this tree carries the MBIST stop mend of release 1.2 at both
   levels, where a clear of MODE in the last cycles of a run raised DONE
-  without the run's last compares. The partition is laid out on it (run L),
-  which has not passed sign-off; the top that has been laid out and signed
-  off is release 1.1's (run T17).
+  without the run's last compares. The partition is laid out on it (run M)
+  and signs off in both configurations; the top has not been laid out on
+  it, and the top that has been laid out and signed off is release 1.1's
+  (run T17).
 * The top of release 1.1 (run T17, clock stage at ``86f3461``, swap stage
   and sign-off at ``9f03bb6``) signs off with setup +3.2 ps at SS and hold
   +2.1 ps at FF. Its setup margin comes from SLVT twins on one log macro

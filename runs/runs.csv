@@ -85,3 +85,9 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-26,tcc_top,scratch on run K's views,3c4c30f,global_route,-0.0126,-0.0595,,0,,6069.7,,,"mended RTL's placement: log macros 37.4/34.4 ps ahead of the mean at FF; hold buffers 7.08% after the first and 7.34% after the second global route; the first try stopped on RSZ-0074 in the setup repair (buffer removal)"
 2026-12-26,tcc_port,run L,32e5dc3,global_route,0.0043,0,0.0044,0,,4100.0,,,"clock stage judged on a global route: 13 leaves over 40 ps keep their path, 16 buffers ahead of the other loads; registers -42.2 to +25.3 ps SS, -34.8 to +29.0 ps FF on the routes (run K: +61.8/+65.3 ps); hold buffers 7.22%"
 2026-12-26,tcc_port,run L,9ede711,final,0.0080,0,-0.0138,,0,4105.9,24700,,"signoff run signoff/tcc_port.toml and tcc_port_mbist.toml --record -j 6: SIGNOFF FAIL, 26 passed; port_skew capture 43.8/41.5/40.5 ps SS/TT/FF (pass); slack: hold -13.8 ps FF scan_in[3] to s0_first_q SI (flow +3.9 ps); clocks: slew 91.0 ps TT at prev_desc_q[72]"
+2026-12-27,tcc_port,run L rebuilt to its routes,f261634,route,,,,0,0,,,,"run L's clock stage rebuilt exactly on a new machine; extraction (probe): prev_desc_q[72] clock slew 90.1 ps TT, 94.7 ps SS, leaf wire 29.6 ps round register file g_bank[3].g_slice[2] on M2/M3; prev_desc_q[72]/[81] +51.0 ps SS from the mean"
+2026-12-27,tcc_port,scratch: split in the ECO stage,f261634,swap,0.0092,0,-0.0099,,0,,,,"ECO-stage split of clkbuf_4_3__f__22468_ (2 registers) on the extraction; ECO stopped on DRT-1231 at u_queue.entry_q[765] SE (retry 1,307 violations), then routed; extraction after it: hold -23.3 ps FF at s3_prior_q[150] SI, -9.9 ps after 7 swaps; kept out"
+2026-12-27,tcc_port,run M,cdc0cb6,global_route,0.0203,0,0.0020,0,,4099.5,,,"port budgets from a register picked on the estimate; split on the last routes: 2 leaves, 9 registers (prev_desc_q[72] 106.5 ps, [81] 105.0 ps at SS), none left over 55 ps; hold buffers 7.21%"
+2026-12-27,tcc_port,run M,cdc0cb6,route,,,,0,0,,,,"1,975 s; extraction (probe): worst register clock pin 38.3 ps TT; registers -41.5/+31.4 ps SS, -34.2/+40.7 ps FF from the mean"
+2026-12-27,tcc_port,run M,da4367a,eco,0.0096,0,0.0011,,0,4107.0,,,"first ECO stopped on DRT-1231 at u_queue.entry_q[302] SI (retry did not converge); with that pin routed afresh: 0 violations, 67 cells added, 1,080 nets rerouted, hold buffers 7.27%; before its repairs hold -26.9 ps FF; swap stage: no swap"
+2026-12-27,tcc_port,run M,da4367a,final,0.0066,0,0.0006,,0,4107.0,24700,60.04,"signoff run signoff/tcc_port.toml and tcc_port_mbist.toml --record -j 6: SIGNOFF PASS, 28 passed each; hold +2.6 SS/+0.6 TT/+1.1 FF ps; clock slew 38.4 ps TT; port_skew capture 41.6/33.9/40.7 ps; drop 0.286/0.279% (66.6 mW), MBIST 0.347/0.367% (74.0 mW)"

@@ -4,37 +4,37 @@ tcc_port,bench_mbist_cycles,1282
 tcc_port,bench_mbist_end_ns,2979
 tcc_port,bench_mbist_start_ns,1552
 tcc_port,bench_mpps,900
-tcc_port,cell_area_um2,4105.89
+tcc_port,cell_area_um2,4107.04
 tcc_port,core_area_um2,12602.4
 tcc_port,die_area_um2,13121.4
 tcc_port,excepted_endpoints,13827
 tcc_port,exceptions,11
-tcc_port,hold_slack_ns,-0.014785
+tcc_port,hold_slack_ns,0.000588
 tcc_port,multicycles,19
 tcc_port,period_ns,1.111
-tcc_port,power_mw,66.6198
-tcc_port,setup_slack_ns,0.021051
+tcc_port,power_mw,66.6261
+tcc_port,setup_slack_ns,0.006649
 tcc_port,synth_cells,24700
 tcc_port,timed_endpoints,50873
-tcc_port,wire_length_um,224121
+tcc_port,wire_length_um,223979
 tcc_port_mbist,bench_latency_cycles,5
 tcc_port_mbist,bench_mbist_cycles,1282
 tcc_port_mbist,bench_mbist_end_ns,2979
 tcc_port_mbist,bench_mbist_start_ns,1552
 tcc_port_mbist,bench_mpps,900
-tcc_port_mbist,cell_area_um2,4105.89
+tcc_port_mbist,cell_area_um2,4107.04
 tcc_port_mbist,core_area_um2,12602.4
 tcc_port_mbist,die_area_um2,13121.4
 tcc_port_mbist,excepted_endpoints,13827
 tcc_port_mbist,exceptions,11
-tcc_port_mbist,hold_slack_ns,-0.014785
+tcc_port_mbist,hold_slack_ns,0.000588
 tcc_port_mbist,multicycles,19
 tcc_port_mbist,period_ns,1.111
-tcc_port_mbist,power_mw,73.9721
-tcc_port_mbist,setup_slack_ns,0.021051
+tcc_port_mbist,power_mw,73.9705
+tcc_port_mbist,setup_slack_ns,0.006649
 tcc_port_mbist,synth_cells,24700
 tcc_port_mbist,timed_endpoints,50873
-tcc_port_mbist,wire_length_um,224121
+tcc_port_mbist,wire_length_um,223979
 tcc_top,bench_ahb_core_wait_cycles,7
 tcc_top,bench_latency_cycles,5
 tcc_top,bench_mbist_cycles,2673

@@ -20,8 +20,9 @@ notes for chip integration.
 
 Every target of the requirements against its measured figure, with the run
 and commit that gave it. The partition is run J and the top run T17, both
-built from release 1.1's RTL ("Release 1.1"); release 1.2's RTL in this tree
-has not been signed off yet ("Status").
+built from release 1.1's RTL ("Release 1.1"); of release 1.2's RTL in this
+tree the partition is signed off (run M) and the top is not built yet
+("Status").
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -68,13 +69,34 @@ gave SIGNOFF PASS, 29 checks. Records: `runs/2026-12-25-mend-build.rst`
 
 Release 1.2 is in progress. Its RTL (the MBIST stop mend, `0ad50d9`) is
 in this tree at both levels, so `make` no longer rebuilds release 1.1.
-The partition is laid out on it as run L (`9ede711`), whose clock stage brings the registers inside the window (`port_skew` 43.8 ps at SS, 41.5 ps at TT, 40.5 ps at FF against 55.6 ps), but `signoff run signoff/tcc_port.toml --record -j 6` and the parallel MBIST configuration both gave SIGNOFF FAIL, 26 checks passed: `slack` (hold -13.8 ps at FF from `scan_in[3]` to `s0_first_q` SI, five endpoints, where the flow's own timing reads +3.9 ps) and `clocks` (clock slew 91.0 ps at TT against 60 ps at two pins, `prev_desc_q[72]`). The top has not been rebuilt on it yet (run T18). Record:
-`runs/2026-12-26-mbist-stop-mend.rst`.
+The partition is laid out on it as run M (layout of `da4367a`):
+`signoff run signoff/tcc_port.toml --record -j 6` and `signoff run
+signoff/tcc_port_mbist.toml --record -j 6` both give SIGNOFF PASS, 28
+checks each. The top has not been rebuilt on it yet (run T18), so `make
+signoff` has not been run to its end on release 1.2. Record:
+`runs/2026-12-27-partition-run-m.rst` (run M), `runs/2026-12-26-mbist-stop-mend.rst`
+(the RTL mend and its tests).
 
-<img src="doc/images/tcc_port_route.png" alt="tcc_port after routing, run J" width="480">
+<img src="doc/images/tcc_port_route.png" alt="tcc_port after routing, run M (release 1.2)" width="480">
 
 Closed in release 1.2 so far:
 
+- `tcc_port`, run M: SIGNOFF PASS in traffic and in parallel MBIST. Setup
+  +6.6 ps at SS, hold +2.6 ps at SS, +0.6 ps at TT and +1.1 ps at FF in
+  every mode, clock slew 38.4 ps at TT, registers within 41.6 ps (SS), 33.9
+  ps (TT) and 40.7 ps (FF) of the mean against 55.6 ps, drop 0.286% VDD and
+  0.279% VSS at 66.6 mW in traffic and 0.347% and 0.367% at 74.0 mW in
+  parallel MBIST, against 0.5%. Hold buffers 7.27% of cell area (ECO stage).
+- The stages after the clock tree read the estimate or the extraction before
+  the SDC, so the port budgets count from a register picked on the wires
+  that the stage times (`f261634`); each logs that register and its
+  distance from the mean (run M's ECO: 0.3 ps at SS, 0.2 ps at FF).
+- The partition's global-route stage ends by giving each register whose
+  clock pin reads over 55 ps at SS on its last routes a leaf of its own,
+  driven from its leaf's input net and placed at those registers
+  (`cdc0cb6`). The register files block M1 to M4, and a leaf net that
+  reaches registers on a macro's far side goes round its end on M2 and M3.
+  Run M: 2 leaves, 9 registers.
 - MBIST stop. A clear of `bist_mode` (partition) or MODE (top) in the last
   cycles of a run raised DONE without the run's last compares. The engines
   no longer compare a read issued while the mode is 0, and the top loads the
@@ -96,12 +118,10 @@ Closed in release 1.2 so far:
   route on the mended RTL's placement read 7.34%; the routed figure waits
   for run T18.
 - The partition's clock stage judges its tree on a global route and keeps
-  late leaves' paths while the rest of the tree waits (`32e5dc3`): run K,
-  the first layout of the mended partition, failed `clocks` with 200
-  registers 77 ps (SS) and 79 ps (FF) after the mean against 55.6 ps; run L
-  reads 43.8, 41.5 and 40.5 ps at SS, TT and FF in sign-off.
-- CI: `.ci/run` on a clean clone of `3c4c30f` with an empty HOME gave `ci:
-  6 passed, 0 failed` (16 minutes).
+  late leaves' paths while the rest of the tree waits (`32e5dc3`).
+- CI: `.ci/run` on a clean clone of `cdc0cb6` with an empty HOME gave `ci:
+  6 passed, 0 failed`; the commits after it change the ECO stage's pin list
+  and the records.
 
 Release 1.1, closed:
 
@@ -142,37 +162,32 @@ Release 1.1, closed:
 
 Open:
 
-- Release 1.2: partition run L fails sign-off on two items. Hold from
-  `scan_in[3]` to the first flop of its chain reads -13.8 ps at FF in
-  sign-off and +3.9 ps in the flow's capture SDC. The ECO and swap stages
-  read their SDC before the extraction, so `at_mean_arrival` picks its
-  reference register on timing without parasitics (`prev_desc_q[127]`, 18.7
-  ps after the extracted mean at FF); read again after the extraction, the
-  SDC picks a register within 0.1 ps of the mean and the flow reads -13.8
-  ps, as sign-off does (a probe; the stages are not changed yet). Two clock pins read 91.0 ps of slew at TT
-  (`prev_desc_q[72]`): the clock stage's last waiting buffer of gate
-  `_42584_`'s tree drives long wires that no repair looked at after it took
-  them over (89.2 ps at the next leaf's input). Both need a mend and a new
-  run from the partition's clock stage.
-- Release 1.2: the top on the mended RTL and the new partition views (run
-  T18) is not built, so neither level of release 1.2 is signed off, and no
-  own check, hand-off or parallel MBIST drop exists for it. After the
-  partition passes: `make tcc_top_back` from the top's floorplan, then
-  sign-off of both levels, the own checks, and the README's targets, status
-  and release notes brought to the new build.
+- Release 1.2: the top on the mended RTL and run M's partition views (run
+  T18) is not built, so the top of release 1.2 is not signed off, `make
+  signoff` has not reached its end on it, and no own check, hand-off or
+  parallel MBIST drop exists for it. Next: `make tcc_top_back` from the
+  top's floorplan, then the top's sign-off, the own checks, and the
+  README's targets, status and release notes brought to the new build.
 - The top's hold buffers stay at release 1.1's 14.60% of cell area against
   10% (pending row `tcc_top.hold_buffer_share`) until run T18 measures the
   mend; the scratch figure of 7.34% is a global-route estimate on views
-  that run L replaces.
+  that run M replaces.
 - The partition's ECO stage routes its changes in one session and retries
-  there after DRT-1231, which did not converge on runs H, K and L; each pin
-  that stopped it is routed afresh from the start (four pins so far). Run
-  L's ECO met three of them in turn.
+  there after DRT-1231, which has not converged on any run; each pin that
+  stopped it is routed afresh from the start (seven pins so far; run M's
+  ECO met one, its scratch run another). A change of the ECO's inputs can
+  meet a new one, which costs a run of the stage.
+- The partition's final stage reads the functional SDC before its own
+  extraction, so the hold line of its report counts from a register picked
+  without wires: run M's report reads -6.4 ps at FF where sign-off reads
+  +1.1 ps. The stage's databases and views do not depend on it.
 - The MBIST stop test at the top fails on `tcc_test_ctrl.sv` of release 1.1
   but not on `tcc_log_bist.sv` alone, whose early DONE then carries the last
   compare's result, which the top allows. No test fails on that engine's
   half of the mend alone.
-- Margins are thin: the top's setup is +3.2 ps at SS after three SLVT
+- Margins are thin: run M's hold at TT is +0.6 ps, and sign-off read its
+  setup 3.0 ps worse than the swap stage (+6.6 against +9.6 ps at SS). In
+  release 1.1, the top's setup is +3.2 ps at SS after three SLVT
   swaps on one log macro input, and hold +0.1 ps at FF in flat timing
   across both levels; the partition's setup +1.3 ps at SS, hold +0.07 ps at
   FF, clock slew 59.8 ps against 60 ps. Sign-off read run J's setup 5.1 ps
@@ -296,7 +311,7 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: function checks, coverage and mutants of both levels, the flow through placement of `tcc_port` and the top's synthesis, the early constraint checks and the partition's floorplan check |
 | `make` | both levels from the RTL to their routed databases and GDS, with the partition's views |
-| `make signoff` | both levels built, then `signoff run --record` on the partition, its parallel MBIST configuration and the top, and the top's drop in the parallel MBIST scenario (`SIGNOFF_CORES`, default 12); from empty, building took 2 h 47 min at `cda5dfc`, and that run stopped at the partition's sign-off; not run on release 1.1 |
+| `make signoff` | both levels built, then `signoff run --record` on the partition, its parallel MBIST configuration and the top, and the top's drop in the parallel MBIST scenario (`SIGNOFF_CORES`, default 12); from empty, building took 2 h 47 min at `cda5dfc`, and that run stopped at the partition's sign-off; not run to its end on release 1.1 or 1.2 |
 | `make build/tcc_top/6_slew.odb` | the top's second global route: hold, then slew and setup, repaired again on the routes that detailed routing follows (the first, `6_global.odb`, repairs after the clock tree; the detail step, `6_route.odb`, routes globally a third time) |
 | `make build/tcc_top/7_final.gds` | the top's final views and GDS from the swap stage (`build/tcc_top/6_swap.odb`), which balances the partition clock pins and mends the last hold misses of the routed top by threshold-voltage swaps, without routing; `TOP_FINAL_FROM=6_eco` takes the ECO stage instead, whose routing does not finish in a session, and `TOP_FINAL_FROM=6_route` the routed database as it is |
 | `make rc_correlation` | the per-layer wire resistance and capacitance that the top's global-route estimates use (`flow/tcc_top/layer_rc.tcl`), from the routed top's DEF and extraction (`RC_NOTE` names the run) |
