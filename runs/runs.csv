@@ -91,3 +91,4 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-27,tcc_port,run M,cdc0cb6,route,,,,0,0,,,,"1,975 s; extraction (probe): worst register clock pin 38.3 ps TT; registers -41.5/+31.4 ps SS, -34.2/+40.7 ps FF from the mean"
 2026-12-27,tcc_port,run M,da4367a,eco,0.0096,0,0.0011,,0,4107.0,,,"first ECO stopped on DRT-1231 at u_queue.entry_q[302] SI (retry did not converge); with that pin routed afresh: 0 violations, 67 cells added, 1,080 nets rerouted, hold buffers 7.27%; before its repairs hold -26.9 ps FF; swap stage: no swap"
 2026-12-27,tcc_port,run M,da4367a,final,0.0066,0,0.0006,,0,4107.0,24700,60.04,"signoff run signoff/tcc_port.toml and tcc_port_mbist.toml --record -j 6: SIGNOFF PASS, 28 passed each; hold +2.6 SS/+0.6 TT/+1.1 FF ps; clock slew 38.4 ps TT; port_skew capture 41.6/33.9/40.7 ps; drop 0.286/0.279% (66.6 mW), MBIST 0.347/0.367% (74.0 mW)"
+2026-12-27,tcc_top,run T18 front end,5d6ff9e,global_route,0.0046,0,0.0016,0,,5993.3,,,"top on release 1.2 RTL and run M views, up to the second global route (6_slew.odb), not routed; hold buffers 6.47% after the first, 6.63% after the second global route; clk_core registers -20.1/+38.2 ps SS, -16.1/+32.2 ps FF; log macros -63.4/-84.3 ps SS from the mean"

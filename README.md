@@ -170,8 +170,11 @@ Open:
   README's targets, status and release notes brought to the new build.
 - The top's hold buffers stay at release 1.1's 14.60% of cell area against
   10% (pending row `tcc_top.hold_buffer_share`) until run T18 measures the
-  mend; the scratch figure of 7.34% is a global-route estimate on views
-  that run M replaces.
+  mend. Run T18's front end on run M's views (commit `5d6ff9e`, up to
+  its second global route, not routed) reads 6.47% after the first and
+  6.63% after the second global route, with setup +4.6 ps at SS and hold
+  +1.6 ps at FF there; the log macros stand 63 and 84 ps ahead of the mean
+  at SS.
 - The partition's ECO stage routes its changes in one session and retries
   there after DRT-1231, which has not converged on any run; each pin that
   stopped it is routed afresh from the start (seven pins so far; run M's
