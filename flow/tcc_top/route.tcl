@@ -1,5 +1,6 @@
 source flow/tcc_top/setup.tcl
 source flow/lib/openroad.tcl
+source flow/lib/scan.tcl
 source flow/lib/route.tcl
 source flow/lib/top.tcl
 source flow/lib/mesh.tcl
@@ -66,11 +67,15 @@ set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
 append_report $report [format "%s: partition pins spread %.1f ps" $step [pin_spread $partitions $clock_port]]
 set register_groups [register_latencies $clock_port]
 set log_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_256x256"] -filter "is_clock"]
+set log_routed [dict create]
 foreach corner {slow fast} {
   lassign [dict get $register_groups $corner,all] low mean high
+  foreach pin $log_clock_pins {
+    dict set log_routed [get_full_name $pin] $corner [expr {[vertex_latency $pin $clock_port $corner] - $mean}]
+  }
   append_report $report [format "%s: %s registers %s %.1f to %+.1f ps from the mean of %.1f ps, log macros %s ps" \
     $step $clock_port $corner [expr {$low - $mean}] [expr {$high - $mean}] $mean \
-    [join [lmap pin $log_clock_pins {format %+.1f [expr {[vertex_latency $pin $clock_port $corner] - $mean}]}] " "]]
+    [join [lmap pin $log_clock_pins {format %+.1f [dict get $log_routed [get_full_name $pin] $corner]}] " "]]
 }
 
 # The partition pins' latencies on these routes, for the balancing after the
@@ -152,6 +157,48 @@ if {$step eq "global"} {
   # after the repairs, which stop on the parasitics that resizing leaves
   # behind (EST-0104).
   balance_partition_pins_on_routes $step $report $partitions $clock_port $routed_latency
+
+  # LOG MACRO CLOCK PINS ON GLOBAL ROUTES
+  # The clock stage leads the log macros by 50 ps at SS and 30 ps at FF on
+  # its wire estimate, and these routes put them about 25 ps earlier still,
+  # outside the window of 5% of the period. Delay buffers ahead of each
+  # macro's own clock buffer bring it to 40 ps ahead at SS and 24 ps at FF on
+  # these routes, the count that leaves the smaller miss at the worse corner
+  # (one buffer is about 26.5 ps at SS and 15 ps at FF there). They go in
+  # here, so that the next session's hold repair sees them.
+  set macro_lead {slow 40.0 fast 24.0}
+  set macro_step {slow 26.5 fast 15.0}
+  foreach pin $log_clock_pins {
+    set name [get_full_name $pin]
+    set gap_slow [expr {[dict get $log_routed $name slow] + [dict get $macro_lead slow]}]
+    set gap_fast [expr {[dict get $log_routed $name fast] + [dict get $macro_lead fast]}]
+    set count 0
+    set best [expr {max(abs($gap_slow), abs($gap_fast))}]
+    for {set n 1} {$n <= 4} {incr n} {
+      set miss [expr {max(abs($gap_slow + $n * [dict get $macro_step slow]), abs($gap_fast + $n * [dict get $macro_step fast]))}]
+      if {$miss < $best} {
+        set best $miss
+        set count $n
+      }
+    }
+    set macro_buffer [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+    if {$count > 0} {
+      set input [$macro_buffer findITerm A]
+      set held [list [$input getNet] $macro_buffer]
+      foreach object $held {
+        $object setDoNotTouch 0
+      }
+      foreach buffer [delay_pin $input clk_macro_route_wait_[string map {. _} [[[sta::sta_to_db_pin $pin] getInst] getName]] \
+          BUFx4_ASAP7_75t_L $count] {
+        lappend held $buffer [output_net $buffer]
+      }
+      foreach object $held {
+        $object setDoNotTouch 1
+      }
+    }
+    append_report $report [format "%s: log macro %s %+.1f ps slow, %+.1f ps fast on these routes, %d delay buffers ahead of %s" \
+      $step $name [dict get $log_routed $name slow] [dict get $log_routed $name fast] $count [$macro_buffer getName]]
+  }
 
   # LEGALIZE
   detailed_placement
