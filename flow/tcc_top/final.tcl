@@ -19,6 +19,38 @@ set report $stage_dir/7_final.rpt
 file delete $report
 rename_nets_named_as_cells $report
 
+# SUPPLY PINS
+# global_connect skips dont_touch cells, and the global route makes the log
+# macros' delay buffers dont_touch as it adds them, so every cell with a
+# supply pin on no net is tied here with dont_touch lifted for the call.
+set block [ord::get_db_block]
+set untied {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend untied $inst
+      break
+    }
+  }
+}
+foreach inst $untied {
+  $inst setDoNotTouch 0
+}
+global_connect
+set still 0
+foreach inst $untied {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr still
+    }
+  }
+}
+append_report $report "supply pins tied late: [llength $untied] cells[join [lmap inst $untied {string cat " " [$inst getName]}] ,]"
+if {$still > 0} {
+  error "$still supply pins are still on no net"
+}
+
 # DATABASE AND NETLIST
 # The partitions stay instances in the netlist
 write_final_views
