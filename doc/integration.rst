@@ -18,10 +18,10 @@ are frozen with the RTL at commit ``24cdf9b``: the partition is
 section "RTL freeze"). Sign-off counts 23,263 cells in each partition after
 synthesis (run E) and 25,076 in the top's own logic (run T4).
 
-Release 1.1 is partition run J and top run T17, both finished through
+Release 1.2 is partition run M and top run T19, both finished through
 their swap stages, and both sign off. Figures
 below name their runs. Those of runs E and T13 are of release 1.0 and were
-not measured again on release 1.1. Formats, rules and the derivation of every
+not measured again on later releases. Formats, rules and the derivation of every
 budget are in the specification. Every port and register is specified cycle
 by cycle in "Sioule-TCC interface", and the TAP, chains and test procedure in
 "Production test".
@@ -68,11 +68,10 @@ header lists the arrivals, which differ by corner. The check times every mode an
 the worst setup and hold slack over all paths, from inputs and to outputs,
 to agree within 0.1 ps, with the same count of unconstrained endpoints.
 
-For release 1.1 the partition's folder was built from run J's final views
-and the top's from run T17's, and checked: their SDCs gave the flow SDCs'
-worst slack within 0.1 ps in every mode and corner (the top's within 0.0005
-ps), and their LEF and Liberty read back (``make handoff
-check_handoff_sdc``). The TAP instruction
+For release 1.2 the partition's folder was built from run M's final views
+and the top's from run T19's, and checked: their SDCs gave the flow SDCs'
+worst slack within 0.1 ps in every mode and corner (the top's within 0.0005 ps),
+and their LEF and Liberty read back (``make handoff check_handoff_sdc``). The TAP instruction
 table is in "Production test", section "TAP instructions (``tcc_top``)".
 
 Floorplan and the partition abstract
@@ -115,11 +114,13 @@ The partition's timing views give the latency of ``clk_core`` inside it as
 the minimum and maximum clock tree path at the pin. The top's clock stage
 takes their mean, 233.2 ps at SS and 150.5 ps at FF (run T2, on the views of
 run E's routed, extracted block), and clocks its own registers that much
-after the partition pins. On run T17 the four pins receive the clock at 240.1
-to 242.4 ps at SS and 153.5 to 155.4 ps at FF (2.2 and 1.8 ps apart, against
+after the partition pins. On run T19 the four pins receive the clock at
+235.7 to 238.3 ps at SS and 150.8 to 155.7 ps at FF (2.5 and 4.9 ps apart, against
 the 10 ps of the requirements), and the top's ``clk_core`` registers have a
-mean insertion of 522.0 ps at SS, with arrivals from -35.1 to +31.9 ps
-around it at SS and -13.5 to +42.3 ps at FF, inside the 55.6 ps window. The partition trunk and branch nets are routed at twice the
+mean insertion of 510.0 ps at SS, with arrivals from -19.8 to +34.5 ps
+around it at SS and -16.1 to +30.3 ps at FF, inside the 55.6 ps window. The
+log macros are clocked -31.1 and -27.6 ps from that mean at SS and -16.8 and -16.5 ps
+at FF, ahead of it for their 55 ps of input hold. The partition trunk and branch nets are routed at twice the
 layers' spacing. The views are written with ``scan_en`` and
 ``test_mode`` free, so they also carry a falling-edge arc from ``clk_core`` to
 each ``scan_out`` (350 ps at SS, 190 ps at FF, run T5's views).
@@ -161,7 +162,7 @@ The partition has M1 and M2 rails, M5 straps at a 2.16 um pitch and
 horizontal M6 straps, 0.576 um wide at a 4.32 um pitch. The top joins the M6
 straps only where its own M7 straps cross them, through V6 arrays, so the
 abstract gives each supply pin as those crossings alone: 270 VDD and 304 VSS
-shapes, each the width of an M7 strap on an M6 strap (run J's views; the
+shapes, each the width of an M7 strap on an M6 strap (run M's views; the
 M6 strap pair nearest the north edge holds VSS alone, since a 0.576 um VDD
 strap there would leave the core). Sign-off draws a hardened block's current at the middle of each pin
 shape, and with the whole straps as pins run T4's top read 4.43% on VDD
@@ -385,10 +386,10 @@ top of its Liberty power.
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 level                 scenario        power (mW)  VDD    VSS    limit  run
 ====================  ==============  ==========  =====  =====  =====  ====================================================
-``tcc_port``          traffic         66.5        0.28%  0.25%  0.5%   sign-off of run J, fed at the M7 crossings
-``tcc_port``          parallel MBIST  73.7        0.35%  0.34%  0.5%   MBIST sign-off of run J, fed at the M7 crossings
-``tcc_top``           traffic         296.6       0.64%  0.96%  1.9%   sign-off of run T17, fed at the bumps
-``tcc_top``           parallel MBIST  317.6       0.63%  0.88%  1.9%   ``--only power,ir`` on run T17's final views     
+``tcc_port``          traffic         66.6        0.29%  0.28%  0.5%   sign-off of run M, fed at the M7 crossings
+``tcc_port``          parallel MBIST  74.0        0.35%  0.37%  0.5%   MBIST sign-off of run M, fed at the M7 crossings
+``tcc_top``           traffic         296.2       0.63%  0.96%  1.9%   sign-off of run T19, fed at the bumps
+``tcc_top``           parallel MBIST  317.8       0.64%  0.88%  1.9%   ``--only power,ir`` on run T19's final views
 ``tcc_top`` estimate  traffic         292.3       0.61%  1.00%  1.9%   the flow's estimate on run T7's placement
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 
@@ -403,34 +404,19 @@ Known limitations
 
 As of the committed records:
 
-* The RTL of this tree carries the MBIST stop mend of release 1.2 at both
-  levels, where a clear of MODE in the last cycles of a run raised DONE
-  without the run's last compares. The partition is laid out on it (run M)
-  and signs off in both configurations; the top has not been laid out on
-  it, and the top that has been laid out and signed off is release 1.1's
-  (run T17).
-* The top of release 1.1 (run T17, clock stage at ``86f3461``, swap stage
-  and sign-off at ``9f03bb6``) signs off with setup +3.2 ps at SS and hold
-  +2.1 ps at FF. Its setup margin comes from SLVT twins on one log macro
-  input's path, and its clock tree holds the registers within the window
-  by delay buffers ahead of leaves and gates and by 17 buffers that clock
-  all but the latest subtrees one stage later.
-* The ECO stage, which could buffer on the routed top, did not finish its
-  routing on runs T7 and T8. The top's final views come from the swap stage,
-  which balances the partition clock pins and mends hold by
-  threshold-voltage swaps without routing.
+* The top's ECO stage, which could buffer on the routed top, did not finish
+  its routing on runs T7 and T8 and is outside the build. The top's final
+  views come from the swap stage, which balances the partition clock pins
+  and mends hold by threshold-voltage swaps without routing.
 * ``signoff/pending`` holds the project's own misses: scan-only routed wire
-  is 3.68% of the partition's signal wire (run J) and 10.03% of the top's
-  (run T17) against 3%; the partition's utilization at synthesis is 54.32%
-  against 53%; the top's hold buffers are 14.60% of its cell area against
-  10% (run T17).
-* Margins are thin: partition setup +1.3 ps at SS, hold +0.07 ps at FF and
-  clock slew 59.8 ps against 60 ps at TT (run J); at the top setup +3.2 ps
-  at SS, hold +2.1 ps after the swaps, and +0.1 ps at FF in flat timing
-  across both levels (run T17). The top's hold buffers are 14.60% of cell
-  area against 10% (15,330 cells, run T17), 15,281 of them the kit's
-  delay cells ``HB1xp67`` to ``HB4xp67``, which the platform's dont_use list
-  otherwise bars.
+  is 3.86% of the partition's signal wire (run M) and 10.22% of the
+  top's (run T19) against 3%; the partition's utilization at synthesis is
+  54.33% against 53%.
+* Margins are thin: partition hold +0.6 ps at TT and setup +6.6 ps at SS
+  (run M); at the top setup +15.6 ps at SS and hold +5.3 ps at FF, +1.1 ps at FF in flat timing across both levels (run T19).
+  Hold buffers are 7.27% of the partition's cell area and 6.86%
+  of the top's, most of them the kit's delay cells ``HB1xp67`` to
+  ``HB4xp67``, which the platform's dont_use list otherwise bars.
 * The SRAM macros (``fakeregfile_128x64``, ``fakeram7_256x256``) have a LEF
   and a typical-only Liberty view and no layout. The GDS holds them as empty
   cells, so DRC and LVS do not see inside them. Timing uses the typical view

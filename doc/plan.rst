@@ -1312,9 +1312,9 @@ partition counts with the power of a whole run of its MBIST configuration.
 The partition is fed at the crossings of the top's M7 straps with its M6
 straps (``power.sources`` in ``signoff/tcc_port.common.toml``, written by
 ``scripts/flow/crossing_sources.py``), where the chip feeds it. Its M6
-straps are 0.576 um wide at a 4.32 um pitch. It draws 66.5 mW in traffic
-and 73.7 mW in MBIST, with a drop of 0.28% and 0.35% on VDD (sign-off of
-run J at commit ``8d97a94``, ``runs/signoff.csv``).
+straps are 0.576 um wide at a 4.32 um pitch. It draws 66.6 mW in traffic
+and 74.0 mW in MBIST, with a drop of 0.29% and 0.35% on VDD (sign-off of
+run M, layout of ``da4367a``, ``runs/signoff.csv``).
 
 RTL freeze
 ----------

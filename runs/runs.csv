@@ -92,3 +92,8 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-27,tcc_port,run M,da4367a,eco,0.0096,0,0.0011,,0,4107.0,,,"first ECO stopped on DRT-1231 at u_queue.entry_q[302] SI (retry did not converge); with that pin routed afresh: 0 violations, 67 cells added, 1,080 nets rerouted, hold buffers 7.27%; before its repairs hold -26.9 ps FF; swap stage: no swap"
 2026-12-27,tcc_port,run M,da4367a,final,0.0066,0,0.0006,,0,4107.0,24700,60.04,"signoff run signoff/tcc_port.toml and tcc_port_mbist.toml --record -j 6: SIGNOFF PASS, 28 passed each; hold +2.6 SS/+0.6 TT/+1.1 FF ps; clock slew 38.4 ps TT; port_skew capture 41.6/33.9/40.7 ps; drop 0.286/0.279% (66.6 mW), MBIST 0.347/0.367% (74.0 mW)"
 2026-12-27,tcc_top,run T18 front end,5d6ff9e,global_route,0.0046,0,0.0016,0,,5993.3,,,"top on release 1.2 RTL and run M views, up to the second global route (6_slew.odb), not routed; hold buffers 6.47% after the first, 6.63% after the second global route; clk_core registers -20.1/+38.2 ps SS, -16.1/+32.2 ps FF; log macros -63.4/-84.3 ps SS from the mean"
+2026-12-27,tcc_top,run T18,e2a933c,route,0.0008,0,-0.0028,0,0,,,,"detailed route 4,765 s at 14 threads, passes 9565 2009 1353 47 5 5 0; extraction setup +0.8 ps SS, hold -2.8 ps FF (flow SDC)"
+2026-12-27,tcc_top,run T18,e2a933c,final,0.0156,0,0.0025,0,0,5993.4,25098,58.20,"make signoff: SIGNOFF PASS (29 checks), port_skew clk_core capture 38.7/32.8/31.6 ps, IR 0.63/0.96% at 296.2 mW, MBIST 0.64/0.88% at 317.8 mW; make check_targets FAILED: log macro clock pins -77.5 to -56.0 ps SS from the mean against 55.6 ps; hold buffers 6.63%"
+2026-12-27,tcc_top,run T19,a552302,global_route,0.0308,0,-0.0022,0,,6008.3,,,"log macros 1 and 2 delay buffers at the first global route; second global route: macros -36.8/-32.0 ps SS, -20.8/-19.9 ps FF from the mean; hold repair 441 cells; hold buffers 6.86%"
+2026-12-27,tcc_top,run T19,a552302,route,0.0156,0,-0.0009,0,0,,,,"detailed route 5,121 s at 14 threads (beside a CI run for 45 min), passes 9796 1997 1523 44 17 17 0; extraction setup +15.6 ps SS, hold -0.9 ps FF (flow SDC)"
+2026-12-27,tcc_top,run T19,0e8d42f,final,0.0156,0,0.0053,0,0,6008.3,25098,58.27,"make signoff at a552302: partition PASS twice, top SIGNOFF FAIL (grid, ir: 3 delay buffers unpowered); after the final stage's supply tie: signoff run signoff/tcc_top.toml --record: SIGNOFF PASS (29 checks), port_skew 34.5/28.4/30.3 ps, IR 0.63/0.96% at 296.2 mW, MBIST 0.64/0.88% at 317.8 mW; check_targets PASSED (hold buffers 6.86%, log macros -31.1 to -27.6 ps SS); check_reset_x_sim_netlist FAILED"

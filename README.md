@@ -9,7 +9,7 @@ error summary by rule and port, a 256-entry context log in two RAMs, and
 production test: full scan, memory BIST on all 50 macros and an IEEE 1149.1
 TAP. It is built in ASAP7 at a 900 MHz core clock.
 
-<img src="doc/images/tcc_top_route.png" alt="tcc_top after detailed routing, run T17 (release 1.1)" width="160">
+<img src="doc/images/tcc_top_route.png" alt="tcc_top after detailed routing, run T19 (release 1.2)" width="160">
 
 `doc/plan.rst` is the specification, with its floorplan, budgets and the
 model-checking results. `doc/interface.rst` gives every port and register,
@@ -19,197 +19,128 @@ notes for chip integration.
 ## Targets
 
 Every target of the requirements against its measured figure, with the run
-and commit that gave it. The partition is run J and the top run T17, both
-built from release 1.1's RTL ("Release 1.1"); of release 1.2's RTL in this
-tree the partition is signed off (run M) and the top is not built yet
-("Status").
+that gave it. Both levels are release 1.2: the partition is run M (layout
+of `da4367a`) and the top run T19 (layout of `a552302`, on run M's views).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | at least 596 Mpps | 900 Mpps at both levels | sign-off bench, partition run J (`2f84c01`) and top run T17 (`9f03bb6`) |
+| throughput | at least 596 Mpps | 900 Mpps at both levels | sign-off bench, runs M and T19 |
 | latency | at most 10 cycles | 5 at both levels | as above |
-| March C- on every macro | at most 4,000 cycles | 1,282 (partition), 2,673 for all 50 through the TAP (top bench, `9f03bb6`) | as above |
-| partition setup, every mode, SS | at least 0 | +1.3 ps | partition sign-off of run J, commit `8d97a94`, `runs/signoff.csv` |
-| partition hold, every mode, FF | at least 0 | +0.07 ps | as above |
-| partition clock slew, TT | at most 60 ps | 59.8 ps (`prev_desc_q[3]`) | as above |
-| partition IR drop, fed at the top's M7 crossings | at most 0.5% | traffic 0.279% VDD, 0.254% VSS (66.5 mW); parallel MBIST 0.347% VDD, 0.338% VSS (73.7 mW) | `signoff/tcc_port.toml` and `signoff/tcc_port_mbist.toml` on run J |
-| top setup, every mode, SS | at least 0 | +3.2 ps | sign-off of run T17, `9f03bb6` (SIGNOFF PASS), `runs/signoff.csv` |
-| top hold, every mode | at least 0 | +2.1 ps (FF) | as above |
-| top slew at every pin, SS | at most 320 ps | 277.8 ps (`u_tap.instruction_q[3]` RESETN) | as above |
-| top clock slew, TT | at most 60 ps | 50.9 ps (`u_tap.u_sync_done.meta_q`) | as above |
-| top IR drop, traffic | at most 1.9% | 0.64% VDD, 0.96% VSS (296.6 mW) | as above |
-| top IR drop, parallel MBIST | at most 1.9% | 0.63% VDD, 0.88% VSS (317.6 mW) | `signoff run signoff/tcc_top_mbist.toml --only power,ir` on run T17 |
-| top power, traffic | | 296.6 mW | sign-off of run T17, `9f03bb6` (SIGNOFF PASS), `runs/signoff.csv` |
-| utilization at synthesis | 53% partition, 52% top strip | 54.32% partition (pending row `tcc_port.utilization`); 51.63% top strip | `make check_targets`, run J and run T17 |
-| SLVT share | at most 32% | 16.12% partition; 7.33% top | as above |
-| hold buffers | under 8% partition, 10% top | 6.28% partition; 14.60% top, **missed** (pending row `tcc_top.hold_buffer_share`) | as above |
+| March C- on every macro | at most 4,000 cycles | 1,282 (partition), 2,673 for all 50 through the TAP (top) | as above |
+| partition setup, every mode, SS | at least 0 | +6.6 ps | sign-off of run M |
+| partition hold, every mode | at least 0 | +0.6 ps (TT), +1.1 ps (FF), +2.6 ps (SS) | as above |
+| partition clock slew, TT | at most 60 ps | 38.4 ps (`u_queue.entry_q[779]`) | as above |
+| partition IR drop, fed at the top's M7 crossings | at most 0.5% | traffic 0.286% VDD, 0.279% VSS (66.6 mW); parallel MBIST 0.347% VDD, 0.367% VSS (74.0 mW) | `signoff/tcc_port.toml` and `signoff/tcc_port_mbist.toml` on run M |
+| top setup, every mode, SS | at least 0 | +15.6 ps | sign-off of run T19 |
+| top hold, every mode | at least 0 | +5.3 ps (FF), +8.6 ps (SS), +13.1 ps (TT) | as above |
+| top slew at every pin, SS | at most 320 ps | 311.5 ps (`place6619/A`) | as above |
+| top clock slew, TT | at most 60 ps | 41.9 ps (`u_tap.state_q[1]`) | as above |
+| top IR drop, traffic | at most 1.9% | 0.63% VDD, 0.96% VSS (296.2 mW) | as above |
+| top IR drop, parallel MBIST | at most 1.9% | 0.64% VDD, 0.88% VSS (317.8 mW) | `signoff run signoff/tcc_top_mbist.toml --only power,ir` on run T19 |
+| top power, traffic | | 296.2 mW | sign-off of run T19 |
+| utilization at synthesis | 53% partition, 52% top strip | 54.33% partition (**missed**, pending row `tcc_port.utilization`); 51.98% top strip | `make check_targets` on runs M and T19 |
+| SLVT share | at most 32% | 13.51% partition; 6.97% top | as above |
+| hold buffers | under 8% partition, 10% top | 7.27% partition; 6.86% top | as above |
 | scan chains | 8 per level, within 2% | 571 to 572 flops, 0.18% (partition); 1,099 each, 0.00% (top) | as above |
-| scan share of signal wirelength | under 3% | scan-only routed wire 3.68% partition, 10.03% top (both pending) | as above; attempts in `runs/2026-12-24-scan-ends-study.rst` and `runs/2026-12-24-top-scan-order-study.rst` |
-| clock arrivals at registers | within 5% of the period of the mean | partition -29.7 to +40.6 ps SS, -27.1 to +42.3 ps FF; top `clk_core` -35.1 to +31.9 ps SS, -13.5 to +42.3 ps FF (sign-off `port_skew` in `capture` 35.1 ps SS, 30.4 ps TT, 42.3 ps FF), log macros' clock pins -14.5 to +5.7 ps | as above, extracted |
-| partition clock pins at the top | within 10 ps | 2.2 ps apart at SS, 1.8 ps at FF | as above |
-| top detailed routing time | about one hour | 1 h 12 min 10 s at 14 threads, 0 violations | run T17 |
-| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage on `2f84c01` (partition) and `9f03bb6` (top, run T17) |
+| scan share of signal wirelength | under 3% | scan-only routed wire 3.86% partition, 10.22% top (**missed**, pending row `scan_wirelength_share`) | as above; attempts in `runs/2026-12-24-scan-ends-study.rst` and `runs/2026-12-24-top-scan-order-study.rst` |
+| clock arrivals at registers | within 5% of the period of the mean | partition -41.6 to +31.2 ps SS, -34.3 to +40.7 ps FF; top `clk_core` -19.8 to +34.5 ps SS, -16.1 to +30.3 ps FF (sign-off `port_skew` in `capture` 34.5 ps SS, 28.4 ps TT, 30.3 ps FF); log macros' clock pins -31.1 to -27.6 ps SS, -16.8 to -16.5 ps FF | as above, extracted |
+| partition clock pins at the top | within 10 ps | 2.5 ps apart at SS, 4.9 ps at FF | as above |
+| top detailed routing time | about one hour | 1 h 25 min 21 s at 14 threads, 0 violations (part of it beside a CI run); run T18 took 1 h 19 min 25 s | run T19 |
+| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off of runs M and T19 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at both levels | as above |
 
 The sign-off figures of both levels (power, slack, areas) are in
-`runs/signoff.csv`.
+`runs/signoff.csv`, written by the sign-off runs named in "Status".
 
 ## Status
 
-Release 1.1 is the last build signed off at both levels, and the targets
-table gives its figures. The partition is run J: `signoff run
-signoff/tcc_port.toml --record -j 4` and `signoff run
-signoff/tcc_port_mbist.toml --record -j 4` both gave SIGNOFF PASS, 28
-checks each (layout of `8d97a94`, sign-off configuration of `2f84c01`). The
-top is run T17 on run J's views (clock stage of `86f3461`, swap stage of
-`9f03bb6`): `signoff run signoff/tcc_top.toml --record -j 12` at `9f03bb6`
-gave SIGNOFF PASS, 29 checks. Records: `runs/2026-12-25-mend-build.rst`
-(partition), `runs/2026-12-26-top-run-t17.rst` (top), `runs/runs.csv`,
-`runs/signoff.csv`.
-
-Release 1.2 is in progress. Its RTL (the MBIST stop mend, `0ad50d9`) is
-in this tree at both levels, so `make` no longer rebuilds release 1.1.
-The partition is laid out on it as run M (layout of `da4367a`):
-`signoff run signoff/tcc_port.toml --record -j 6` and `signoff run
-signoff/tcc_port_mbist.toml --record -j 6` both give SIGNOFF PASS, 28
-checks each. The top has not been rebuilt on it yet (run T18), so `make
-signoff` has not been run to its end on release 1.2. Record:
-`runs/2026-12-27-partition-run-m.rst` (run M), `runs/2026-12-26-mbist-stop-mend.rst`
-(the RTL mend and its tests).
+Release 1.2 is signed off at both levels: the partition as run M and the
+top as run T19, on the build folder of this tree. At `a552302`, `make
+signoff` ran to its end: `signoff/tcc_port.toml` and
+`signoff/tcc_port_mbist.toml` gave SIGNOFF PASS (28 checks each), and
+`signoff/tcc_top.toml` gave SIGNOFF FAIL on grid and ir, since three delay
+buffers of the log macros' clocks had their supply pins on no net. After
+the final stage's mend (`0e8d42f`), `signoff run signoff/tcc_top.toml
+--record` gave SIGNOFF PASS (29 checks) and `signoff run signoff/tcc_top_mbist.toml
+--only power,ir` passed its drop. Run T18 (the same top without the log
+macro mend) had given SIGNOFF PASS for all four steps of `make signoff` at
+`e2a933c`. The build folder was filled stage by stage by `make` over two
+sessions, each stage from the committed files whose content its stamp
+records; one uninterrupted `make signoff` from an empty build folder has
+not been run or timed. Records: `runs/2026-12-27-partition-run-m.rst`
+(partition), `runs/2026-12-27-top-run-t19.rst` (top, runs T18 and T19),
+`runs/2026-12-26-mbist-stop-mend.rst` (the RTL mend and its tests),
+`runs/runs.csv`, `runs/signoff.csv`.
 
 <img src="doc/images/tcc_port_route.png" alt="tcc_port after routing, run M (release 1.2)" width="480">
 
-Closed in release 1.2 so far:
+Own checks on the final netlists of runs M and T19:
 
-- `tcc_port`, run M: SIGNOFF PASS in traffic and in parallel MBIST. Setup
-  +6.6 ps at SS, hold +2.6 ps at SS, +0.6 ps at TT and +1.1 ps at FF in
-  every mode, clock slew 38.4 ps at TT, registers within 41.6 ps (SS), 33.9
-  ps (TT) and 40.7 ps (FF) of the mean against 55.6 ps, drop 0.286% VDD and
-  0.279% VSS at 66.6 mW in traffic and 0.347% and 0.367% at 74.0 mW in
-  parallel MBIST, against 0.5%. Hold buffers 7.27% of cell area (ECO stage).
-- The stages after the clock tree read the estimate or the extraction before
-  the SDC, so the port budgets count from a register picked on the wires
-  that the stage times (`f261634`); each logs that register and its
-  distance from the mean (run M's ECO: 0.3 ps at SS, 0.2 ps at FF).
-- The partition's global-route stage ends by giving each register whose
-  clock pin reads over 55 ps at SS on its last routes a leaf of its own,
-  driven from its leaf's input net and placed at those registers
-  (`cdc0cb6`). The register files block M1 to M4, and a leaf net that
-  reaches registers on a macro's far side goes round its end on M2 and M3.
-  Run M: 2 leaves, 9 registers.
-- MBIST stop. A clear of `bist_mode` (partition) or MODE (top) in the last
-  cycles of a run raised DONE without the run's last compares. The engines
-  no longer compare a read issued while the mode is 0, and the top loads the
-  results from a start until DONE rises (`0ad50d9`). Tests, each failing on
-  release 1.1 and passing on the mend: the partition bench's `mbist` run
-  holds `bist_mode` 1,270 to 1,295 cycles after a start (`88a64b2`); the
-  top bench's `tap` run carries a log macro coupling fault that only March
-  C-'s last read finds and clears MODE at each core-cycle offset across the
-  end of the run (`cb34aca`). Coverage 100% of lines and branches and
-  mutants 30 of 30 and 20 of 20 at both levels.
-- Cause of run T17's hold buffers (14.60% against 10%): its clock stage hung
-  the log macros on its own new leaf delay buffers, and the first global
-  route put them 37 ps after the registers' mean at FF, so 6,575 hold
-  chains went into the write-data muxes of the macros' `wd_in` pins (about
-  700 on run T16). Mend: the macros hang on a tree builder buffer through a
-  repeater of their own, with delay buffers to their lead (`1381c47`), and
-  the global-route setup repair takes out no buffer, which had stopped a
-  session on RSZ-0074 (`3c4c30f`). Scratch runs through the second global
-  route on the mended RTL's placement read 7.34%; the routed figure waits
-  for run T18.
-- The partition's clock stage judges its tree on a global route and keeps
-  late leaves' paths while the rest of the tree waits (`32e5dc3`).
-- CI: `.ci/run` on a clean clone of `cdc0cb6` with an empty HOME gave `ci:
-  6 passed, 0 failed`; the commits after it change the ECO stage's pin list
-  and the records.
-
-Release 1.1, closed:
-
-- `tcc_port`, run J: SIGNOFF PASS in traffic and in parallel MBIST, setup
-  +1.3 ps at SS, hold +0.07 ps at FF, clock slew 59.8 ps at TT, drop fed at
-  the top's M7 crossings 0.279% VDD and 0.254% VSS (66.5 mW) in traffic and
-  0.347% and 0.338% (73.7 mW) in parallel MBIST, against 0.5%.
-- `tcc_top`, run T17: SIGNOFF PASS. `clk_core` at the registers in
-  `capture` within 35.1 ps of the mean at SS, 30.4 ps at TT and 42.3 ps at
-  FF (55.6 ps allowed; run T16 read 125.9 ps), slack 90 of 90 with setup
-  +3.2 ps at SS and hold +2.1 ps at FF, clock slew 50.9 ps at TT, IR 0.64%
-  VDD and 0.96% VSS at 296.6 mW, DRC, LVS, gate-level simulation of the
-  synthesized and final netlists, bench, coverage, mutants, crossings,
-  equivalence. Parallel MBIST drop on the same views: 0.63% VDD, 0.88%
-  VSS at 317.6 mW. Detailed routing: 0 violations in 1 h 12 min 10 s at 14 threads, from
-  global routes with no overflow.
-- The top's clock stage now balances leaves within each branch and against
-  the registers' mean at both corners, keeps the paths of late leaves while
-  the rest of the tree waits one buffer, and stops when a register lies
-  outside the window on its estimate (`88b2ed0`, `86f3461`). The swap stage
-  mends setup with SLVT twins before its hold swaps (`9f03bb6`).
-- Own checks on run T17's final netlists: `make check_flat` (every mode,
-  setup +3.2 ps at SS, hold +0.1 ps at FF), `make check_sim` (scan
-  through every chain at both levels, three captures, MBIST through the TAP
-  in 2,664 cycles from three start phases, reset X on RTL and netlist),
-  `make check_chains`, `make check_rdc` (97 flops read one flop that `hresetn` resets, none
-  two), `make check_scan_enable` (both levels, shift and capture, every
-  load timed; the top's capture setup +4,876 ps), and `make check_targets`
-  (three misses, all in `signoff/pending`, listed below).
-- Hand-off: `make handoff check_handoff_sdc` for the top (run T17) and for
-  the partition (run J): every mode and corner of the hand-off SDCs within
-  0.1 ps of the flow's SDCs (the top's within 0.0005 ps; its LEF and
-  Liberty read back). `make check_scan_sim_port` on run J's hand-off chain
+- `make check_targets`: both levels pass, with the two misses of
+  `signoff/pending` (below). The top's hold buffers are 6.86% of its cell
+  area (6,945 cells, 412.2 um2), so the row `tcc_top.hold_buffer_share`
+  is gone; `clk_core` registers -19.8 to +34.5 ps from the mean at SS and
+  -16.1 to +30.3 ps at FF, log macros' clock pins -31.1 to -27.6 ps at SS
+  and -16.8 to -16.5 ps at FF, partition clock pins 2.5 ps apart at SS and
+  4.9 ps at FF.
+- `make check_flat` (every mode at SS and FF across both levels): setup
+  +14.8 ps at SS, hold +2.7 ps at SS and +1.1 ps at FF.
+- `make check_sim`: scan through every chain of both levels with three
+  captures (13,644 shift cycles at the top), MBIST through the TAP in 2,664
+  cycles from three start phases, and the four-state reset check on the
+  RTL pass. The four-state reset check on the netlists
+  (`check_reset_x_sim_netlist`) **fails**: `ahb_hreadyout` and `ahb_hresp`
+  read X from 156 ns, after the bench's first read of a core register
+  (`PORT_CFG[0]`), and the run ends at its 20 us watchdog. It fails the
+  same way on release 1.2's synthesis netlists and on run T18's, and it
+  passed on release 1.1's run T17; the cause is not traced.
+- `make check_chains`, `make check_rdc` (96 flops read one flop that
+  `hresetn` resets, none two) and `make check_scan_enable` (every load of
+  both levels timed for setup in shift and capture; in capture the top's
+  552 loads at `hclk` and `tck` registers have no hold check, since those
+  clocks do not pulse there) pass.
+- Hand-off: `make handoff check_handoff_sdc` for the partition (run M) and
+  the top (run T19): every mode and corner of the hand-off SDCs within 0.1
+  ps of the flow's SDCs (the top's within 0.0005 ps), LEF, Liberty and GDS
+  read back. `make check_scan_sim_port` passes on run M's hand-off chain
   definitions.
-- The top bench's two surviving control mutants (the log's clear window,
-  the slave's write-data hold) are caught (`055d0f6`): 30 of 30 and 20 of
-  20 at both levels.
 
 Open:
 
-- Release 1.2: the top on the mended RTL and run M's partition views (run
-  T18) is not built, so the top of release 1.2 is not signed off, `make
-  signoff` has not reached its end on it, and no own check, hand-off or
-  parallel MBIST drop exists for it. Next: `make tcc_top_back` from the
-  top's floorplan, then the top's sign-off, the own checks, and the
-  README's targets, status and release notes brought to the new build.
-- The top's hold buffers stay at release 1.1's 14.60% of cell area against
-  10% (pending row `tcc_top.hold_buffer_share`) until run T18 measures the
-  mend. Run T18's front end on run M's views (commit `5d6ff9e`, up to
-  its second global route, not routed) reads 6.47% after the first and
-  6.63% after the second global route, with setup +4.6 ps at SS and hold
-  +1.6 ps at FF there; the log macros stand 63 and 84 ps ahead of the mean
-  at SS.
+- The four-state reset check on the netlists fails on release 1.2 (see
+  the own checks above); its cause is not traced.
+- The first global-route session makes the log macros' delay buffers
+  dont_touch before its `global_connect`, so their supply pins stay on no
+  net until the final stage ties them (`0e8d42f`). Tying them where they
+  are added changes that session and needs the top laid out again from
+  its first global route, which has not been done.
+- `signoff/pending` holds two misses of the project's own targets: the
+  partition's utilization at synthesis is 54.33% against 53% within 1
+  point, since the mend of release 1.1 added logic and the outline is
+  frozen; scan-only routed wire is 3.86% of the partition's signal wire
+  and 10.22% of the top's against 3%.
+- Margins are thin: the partition's hold is +0.6 ps at TT, and sign-off
+  read its setup 3.0 ps worse than the swap stage (+6.6 against +9.6 ps at
+  SS). `sta` on the hand-off SDCs reads the partition's `mbist` setup at SS
+  as +3.6 ps where sign-off reads +6.6 ps; the difference was not traced.
 - The partition's ECO stage routes its changes in one session and retries
   there after DRT-1231, which has not converged on any run; each pin that
-  stopped it is routed afresh from the start (seven pins so far; run M's
-  ECO met one, its scratch run another). A change of the ECO's inputs can
-  meet a new one, which costs a run of the stage.
+  stopped it is routed afresh from the start (seven pins). A change of the
+  ECO's inputs can meet a new one, which costs a run of the stage.
 - The partition's final stage reads the functional SDC before its own
   extraction, so the hold line of its report counts from a register picked
   without wires: run M's report reads -6.4 ps at FF where sign-off reads
   +1.1 ps. The stage's databases and views do not depend on it.
+- The top's ECO stage (`flow/tcc_top/eco.tcl`) is outside the build, since
+  its routing did not finish in a session on runs T7 and T8 (`80cef44`,
+  `c6f1fa9`); the top's final views come from the swap stage. It has not
+  been run on release 1.1 or 1.2.
 - The MBIST stop test at the top fails on `tcc_test_ctrl.sv` of release 1.1
   but not on `tcc_log_bist.sv` alone, whose early DONE then carries the last
   compare's result, which the top allows. No test fails on that engine's
   half of the mend alone.
-- Margins are thin: run M's hold at TT is +0.6 ps, and sign-off read its
-  setup 3.0 ps worse than the swap stage (+6.6 against +9.6 ps at SS). In
-  release 1.1, the top's setup is +3.2 ps at SS after three SLVT
-  swaps on one log macro input, and hold +0.1 ps at FF in flat timing
-  across both levels; the partition's setup +1.3 ps at SS, hold +0.07 ps at
-  FF, clock slew 59.8 ps against 60 ps. Sign-off read run J's setup 5.1 ps
-  worse than the swap stage's own timing, and `sta` on the hand-off SDCs
-  reads -0.16 ps at SS in `mbist`; neither difference was traced.
-- The `_37766_` branch (MBIST result registers across three channels and
-  the strip) still extracts about 30 ps earlier than the clock stage's
-  estimate at SS, now inside the window (-35.1 ps, run T17). On run T17
-  the log macros' clock pins stand within 15 ps of the mean, not the 50 ps
-  ahead that the clock stage aims for; `1381c47` changes how they are
-  clocked, and the scratch runs put them 34 to 38 ps ahead at FF on the
-  global routes.
-- `signoff/pending`: the partition's utilization at synthesis is 54.32%
-  against 53% within 1 point, since the mend added logic and the outline is
-  frozen; scan-only routed wire is 3.68% of the partition's signal wire
-  (run J) and 10.03% of the top's (run T17) against 3%.
-- The ECO stage of the top still does not finish its routing; `make
-  signoff` from an empty build folder has not been timed to a pass; builds
-  do not repeat exactly (`optimize_mirroring`, global routing).
+- Builds do not repeat exactly (`optimize_mirroring`, global routing), so a
+  rebuild from empty may give other figures.
 - The other weaknesses of release 1.0 stand: the flow's own SDCs source
   `/opt/signoff/sdc.tcl`; capture pulses only `clk_core`; the `trst_n` case
   does not prove the instruction register's asynchronous reset; one SPEF
@@ -221,16 +152,59 @@ Open:
   (it happened once, and LVS failed on a swapped cell until the GDS was
   streamed again).
 
+## Release 1.2
+
+Release 1.2 mends the MBIST stop of release 1.1 and lays out both levels
+again. Change of the RTL, with its tests, each failing on release 1.1 and
+passing on 1.2:
+
+- MBIST stop. A clear of `bist_mode` (partition) or MODE (top) in the last
+  cycles of a run raised DONE without the run's last compares. The engines
+  no longer compare a read issued while the mode is 0, and the top loads the
+  results from a start until DONE rises (`0ad50d9`). Tests: the partition
+  bench's `mbist` run holds `bist_mode` 1,270 to 1,295 cycles after a start
+  (`88a64b2`); the top bench's `tap` run carries a log macro coupling fault
+  that only March C-'s last read finds and clears MODE at each core-cycle
+  offset across the end of the run (`cb34aca`).
+
+Changes of the flow, each with the check that failed before it:
+
+- The stages after the clock tree read the estimate or the extraction
+  before the SDC, so that the port budgets count from a register picked on
+  the wires that the stage times, and each logs that register (`f261634`;
+  sign-off's hold at `scan_in[3]` on partition run L).
+- The partition's global-route stage gives each register whose clock pin
+  reads over 55 ps at SS on its last routes a leaf of its own, driven from
+  its leaf's input net and placed at those registers (`cdc0cb6`; sign-off's
+  clock slew at `prev_desc_q[72]` on run L). The partition's clock stage
+  judges its tree on a global route of its own and keeps late leaves' paths
+  while the rest of the tree waits (`32e5dc3`; sign-off's port skew on run
+  K). The ECO stage routes four more pins afresh (`7dae862`, `9ede711`,
+  `da4367a`).
+- The top's clock stage hangs the log macros on a tree builder buffer
+  through a repeater of their own, with delay buffers up to a lead over the
+  registers' mean, and the global-route repair takes out no buffer
+  (`1381c47`, `3c4c30f`; release 1.1's top had 14.60% hold buffers, `make
+  check_targets`). The first global-route session then puts delay buffers
+  ahead of each log macro's clock buffer so that the macro stands 40 ps
+  ahead of the mean at SS on its routes (`a552302`; run T18 had the macros
+  at -56.0 and -77.5 ps at SS, outside the 55.6 ps window, `make
+  check_targets`). The top's final stage ties every cell whose supply pin
+  is on no net, since `global_connect` skips dont_touch cells such as
+  those buffers (`0e8d42f`; sign-off's grid and ir failed on run T19
+  before it).
+
+No ECO or metal-change script is applied to either layout. The top's ECO
+stage stays in the tree outside the build ("Status").
+
 ## Release 1.1
 
 Release 1.1 is the mend of release 1.0 that the defects below called for,
-laid out once at both levels: the partition as run J and the top as run T17
-(`runs/2026-12-25-mend-build.rst`, `runs/2026-12-26-top-run-t17.rst`).
-The partition gives SIGNOFF PASS in both configurations and the top SIGNOFF
-PASS.
-
-Changes from release 1.0, each with a test in the project's own benches
-that fails on release 1.0 and passes on 1.1:
+laid out once at both levels as partition run J and top run T17, both
+signed off (`runs/2026-12-25-mend-build.rst`,
+`runs/2026-12-26-top-run-t17.rst`). Changes from release 1.0, each with a
+test in the project's own benches that fails on release 1.0 and passes on
+1.1:
 
 - Observer rules (RFC 7323, section 2.2; RFC 9293, section 3.10.7.4). A
   retransmitted SYN-ACK keeps the unscaled window of side 1, and a segment
@@ -314,7 +288,7 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: function checks, coverage and mutants of both levels, the flow through placement of `tcc_port` and the top's synthesis, the early constraint checks and the partition's floorplan check |
 | `make` | both levels from the RTL to their routed databases and GDS, with the partition's views |
-| `make signoff` | both levels built, then `signoff run --record` on the partition, its parallel MBIST configuration and the top, and the top's drop in the parallel MBIST scenario (`SIGNOFF_CORES`, default 12); from empty, building took 2 h 47 min at `cda5dfc`, and that run stopped at the partition's sign-off; not run to its end on release 1.1 or 1.2 |
+| `make signoff` | both levels built, then `signoff run --record` on the partition, its parallel MBIST configuration and the top, and the top's drop in the parallel MBIST scenario (`SIGNOFF_CORES`, default 12); run to its end at `e2a933c` (run T18) and at `a552302` (run T19, before the final stage's supply mend); not timed from an empty build folder on release 1.2 |
 | `make build/tcc_top/6_slew.odb` | the top's second global route: hold, then slew and setup, repaired again on the routes that detailed routing follows (the first, `6_global.odb`, repairs after the clock tree; the detail step, `6_route.odb`, routes globally a third time) |
 | `make build/tcc_top/7_final.gds` | the top's final views and GDS from the swap stage (`build/tcc_top/6_swap.odb`), which balances the partition clock pins and mends the last hold misses of the routed top by threshold-voltage swaps, without routing; `TOP_FINAL_FROM=6_eco` takes the ECO stage instead, whose routing does not finish in a session, and `TOP_FINAL_FROM=6_route` the routed database as it is |
 | `make rc_correlation` | the per-layer wire resistance and capacitance that the top's global-route estimates use (`flow/tcc_top/layer_rc.tcl`), from the routed top's DEF and extraction (`RC_NOTE` names the run) |
@@ -339,6 +313,7 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 A stage is redone when the content of its inputs changes, not their dates.
 Every OpenROAD stage runs through `scripts/flow/openroad.sh`, which sources
 its script, so that a script edited while a stage runs cannot change that
-run. A clean clone of `66a2808` with an empty HOME ran `.ci/run` to `ci: 6
-passed, 0 failed` in about 21 minutes. Later commits change the README and
-the integration notes only.
+run. A clean clone of `a552302` with an empty HOME ran `.ci/run` to `ci: 6
+passed, 0 failed` in 45 minutes, beside a detailed route. The later
+commits change the top's final stage, which CI does not run, and the
+documents and records.
