@@ -34,12 +34,13 @@ TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_
 .PHONY: check_scan_sim_port check_scan_sim_top check_mbist_sim check_reset_x_sim check_reset_x_sim_netlist
 .PHONY: check_scan_sim_fault check_scan_sim_reset_fault check_scan_sim_chains_fault check_scan_sim_enable_fault
 .PHONY: check_mbist_sim_fault
-.PHONY: check_reset_x_sim_fault
+.PHONY: check_reset_x_sim_fault check_reset_x_sim_netlist_fault check_reset_x_resolve_fault
 .NOTPARALLEL: check_sim check_sim_faults
 
 check_sim: check_scan_sim_port check_scan_sim_top check_mbist_sim check_reset_x_sim check_reset_x_sim_netlist
 check_sim_faults: check_scan_sim_fault check_scan_sim_reset_fault check_scan_sim_chains_fault \
-  check_scan_sim_enable_fault check_mbist_sim_fault check_reset_x_sim_fault
+  check_scan_sim_enable_fault check_mbist_sim_fault check_reset_x_sim_fault \
+  check_reset_x_sim_netlist_fault check_reset_x_resolve_fault
 
 # CELL MODELS
 $(SIM)/cells.stamp: FORCE
@@ -239,13 +240,21 @@ check_reset_x_sim: $(SIM)/reset_x/sim.vvp
 	vvp -n $< 2>&1 | tee $(SIM)/reset_x.log
 	grep -q '^RESET X CHECK PASSED' $(SIM)/reset_x.log
 
+# The netlist run takes the reset of each register in tb/gate/reset_x_resolve.txt
+# from a proof on the top's netlist, where four-state simulation reads X for a
+# value that the gates define; the list file gives each reason.
 $(SIM)/reset_x_netlist.stamp: $(SIM_CELLS) $(PORT_SIM_NETLIST) $(TOP_SIM_NETLIST) FORCE
 	@$(STAMP) $@ $(SIM_CELLS) $(SIM_MACROS) $(PORT_SIM_NETLIST) $(TOP_SIM_NETLIST) tb/gate/reset_x_tb.sv \
-	  flow/checks_sim.mk $(IVERILOG_VERSION)
+	  tb/gate/reset_x_resolve.txt scripts/check/sim/reset_resolve.tcl flow/checks_sim.mk $(IVERILOG_VERSION) \
+	  $(YOSYS_VERSION)
 $(SIM)/reset_x_netlist/sim.vvp: $(SIM)/reset_x_netlist.stamp
 	@mkdir -p $(@D)
-	$(IVERILOG) -o $@ -s reset_x_tb $(SIM_CELLS) $(SIM_MACROS) $(PORT_SIM_NETLIST) $(TOP_SIM_NETLIST) \
-	  tb/gate/reset_x_tb.sv > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; false; }
+	tclsh scripts/check/sim/reset_resolve.tcl tb/gate/reset_x_resolve.txt $(TOP_SIM_NETLIST) $(SIM_CELLS) \
+	  $(@D)/proof.tcl $(@D)/resolve.sv
+	$(YOSYS) -l $(@D)/proof.log -c $(@D)/proof.tcl > $(@D)/proof.out 2>&1 || { grep -v '^Warning' $(@D)/proof.out | tail -5; false; }
+	grep '^RESET PROOFS PASSED: ' $(@D)/proof.out
+	$(IVERILOG) -o $@ -s reset_x_tb -s reset_x_resolve $(SIM_CELLS) $(SIM_MACROS) $(PORT_SIM_NETLIST) $(TOP_SIM_NETLIST) \
+	  tb/gate/reset_x_tb.sv $(@D)/resolve.sv > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; false; }
 
 check_reset_x_sim_netlist: $(SIM)/reset_x_netlist/sim.vvp
 	vvp -n $< 2>&1 | tee $(SIM)/reset_x_netlist.log
@@ -265,3 +274,29 @@ check_reset_x_sim_fault:
 	grep -q '^FAIL .*ahb_hreadyout is x' $(SIM)/reset_x_fault.log
 	grep -q '^RESET X CHECK FAILED' $(SIM)/reset_x_fault.log
 	@echo "reset X check fails on the broken RTL, as it must"
+
+# The netlist run, with its proven resets, fails when the flop of ahb_hreadyout
+# in the top's netlist holds its unknown start instead of taking its reset
+$(SIM)/reset_x_netlist_fault/tcc_top.v: $(TOP_SIM_NETLIST) scripts/check/sim/netlist_fault.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/check/sim/netlist_fault.tcl $(TOP_SIM_NETLIST) $@ hold 'ahb_hreadyout$$_SDFFCE_PN1P_'
+check_reset_x_sim_netlist_fault: $(SIM)/reset_x_netlist/sim.vvp $(SIM)/reset_x_netlist_fault/tcc_top.v
+	$(IVERILOG) -o $(SIM)/reset_x_netlist_fault/sim.vvp -s reset_x_tb -s reset_x_resolve $(SIM_CELLS) $(SIM_MACROS) \
+	  $(PORT_SIM_NETLIST) $(SIM)/reset_x_netlist_fault/tcc_top.v tb/gate/reset_x_tb.sv $(SIM)/reset_x_netlist/resolve.sv \
+	  > $(SIM)/reset_x_netlist_fault/build.log 2>&1 || { cat $(SIM)/reset_x_netlist_fault/build.log; false; }
+	! vvp -n $(SIM)/reset_x_netlist_fault/sim.vvp > $(SIM)/reset_x_netlist_fault.log 2>&1
+	grep -m 5 '^FAIL' $(SIM)/reset_x_netlist_fault.log
+	grep -q '^FAIL .*ahb_hreadyout is x' $(SIM)/reset_x_netlist_fault.log
+	grep -q '^RESET X CHECK FAILED' $(SIM)/reset_x_netlist_fault.log
+	@echo "reset X check fails on the broken netlist, as it must"
+
+# Each reset proof of the netlist run fails when it asks for the opposite value
+check_reset_x_resolve_fault: $(SIM_CELLS)
+	@mkdir -p $(SIM)/reset_x_resolve_fault
+	tclsh scripts/check/sim/reset_resolve.tcl tb/gate/reset_x_resolve.txt $(TOP_SIM_NETLIST) $(SIM_CELLS) \
+	  $(SIM)/reset_x_resolve_fault/proof.tcl $(SIM)/reset_x_resolve_fault/resolve.sv invert
+	! $(YOSYS) -l $(SIM)/reset_x_resolve_fault/proof.log -c $(SIM)/reset_x_resolve_fault/proof.tcl \
+	  > $(SIM)/reset_x_resolve_fault/proof.out 2>&1
+	grep -q 'proof did fail' $(SIM)/reset_x_resolve_fault/proof.out
+	! grep -q '^RESET PROOFS PASSED' $(SIM)/reset_x_resolve_fault/proof.out
+	@echo "reset proof fails on the opposite value, as it must"

@@ -54,8 +54,16 @@ switch $fault {
     set text [string replace $text $first $last $value]
     puts "$instance: $pin tied to $value instead of $old"
   }
+  hold {
+    # One flop's D takes the flop's own QN, so it never leaves its start value
+    lassign [lrange $argv 3 end] instance
+    lassign [connection $text $instance QN] - - output
+    lassign [connection $text $instance D] first last old
+    set text [string replace $text $first $last $output]
+    puts "$instance: D takes its own QN $output instead of $old"
+  }
   default {
-    error "unknown fault '$fault', expected bypass or tie"
+    error "unknown fault '$fault', expected bypass, tie or hold"
   }
 }
 

@@ -88,12 +88,15 @@ Own checks on the final netlists of runs M and T19:
 - `make check_sim`: scan through every chain of both levels with three
   captures (13,644 shift cycles at the top), MBIST through the TAP in 2,664
   cycles from three start phases, and the four-state reset check on the
-  RTL pass. The four-state reset check on the netlists
-  (`check_reset_x_sim_netlist`) **fails**: `ahb_hreadyout` and `ahb_hresp`
-  read X from 156 ns, after the bench's first read of a core register
-  (`PORT_CFG[0]`), and the run ends at its 20 us watchdog. It fails the
-  same way on release 1.2's synthesis netlists and on run T18's, and it
-  passed on release 1.1's run T17; the cause is not traced.
+  RTL and on the netlists pass. In the netlist run the reset of one
+  register, `u_ahb_slave.start_q`, is taken from a proof: synthesis folds
+  `hresetn` into its hold mux, and its D input reads the flop's own output
+  twice, so it is 0 under reset for either value while four-state
+  simulation reads X, and without the proof `ahb_hreadyout` and `ahb_hresp`
+  read X after the bench's first core-register read. Yosys's `sat` proves
+  on the top's netlist that D is 0 whenever `hresetn` is low, for every
+  value of every flop, latch, memory and partition output, before the
+  bench drives it (`tb/gate/reset_x_resolve.txt` gives the reason).
 - `make check_chains`, `make check_rdc` (96 flops read one flop that
   `hresetn` resets, none two) and `make check_scan_enable` (every load of
   both levels timed for setup in shift and capture; in capture the top's
@@ -107,8 +110,6 @@ Own checks on the final netlists of runs M and T19:
 
 Open:
 
-- The four-state reset check on the netlists fails on release 1.2 (see
-  the own checks above); its cause is not traced.
 - The first global-route session makes the log macros' delay buffers
   dont_touch before its `global_connect`, so their supply pins stay on no
   net until the final stage ties them (`0e8d42f`). Tying them where they
@@ -135,6 +136,10 @@ Open:
   its routing did not finish in a session on runs T7 and T8 (`80cef44`,
   `c6f1fa9`); the top's final views come from the swap stage. It has not
   been run on release 1.1 or 1.2.
+- The four-state netlist reset check takes the resets it lists in
+  `tb/gate/reset_x_resolve.txt` from proofs. Another synthesis can give
+  the same pessimism at another register; the check then reads X and fails
+  until that register is traced and listed with its proof.
 - The MBIST stop test at the top fails on `tcc_test_ctrl.sv` of release 1.1
   but not on `tcc_log_bist.sv` alone, whose early DONE then carries the last
   compare's result, which the top allows. No test fails on that engine's
@@ -296,7 +301,7 @@ with OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make and
 | `make abstract` | the partition's abstract LEF and its slow, typical and fast timing views, one corner a session, from the routed block (`PORT_VIEW_STAGE=3_place` takes the placement instead) |
 | `make tcc_port`, `make tcc_top` | synthesis, floorplan with its power grid, placement and a static IR estimate |
 | `make scan`, `make check_scan` | the partition's eight scan chains and the chain file (`build/tcc_port/scan_chains.txt`), with its check |
-| `make check_sim`, `make check_sim_faults` | scan shift through every chain of the final netlists and, at the top, three captures by the test procedure with `rst_core_n` asserted steady at every partition pin; MBIST through the TAP on the top's netlist; the Icarus four-state reset check. The scan runs also hold every clock rise to the `scan_en` gap of the chain definitions. The fault targets show each failing on a broken copy, a moved reset or a clock rise inside the gap |
+| `make check_sim`, `make check_sim_faults` | scan shift through every chain of the final netlists and, at the top, three captures by the test procedure with `rst_core_n` asserted steady at every partition pin; MBIST through the TAP on the top's netlist; the Icarus four-state reset check on the RTL and the netlists, the netlist run with the resets of `tb/gate/reset_x_resolve.txt` proven by Yosys's `sat`. The scan runs also hold every clock rise to the `scan_en` gap of the chain definitions. The fault targets show each failing on a broken copy, a moved reset, a clock rise inside the gap, a netlist flop that holds its start value, or a reset proof that asks for the opposite value |
 | `make check_flat`, `make check_flat_fault` | flat timing in `sta` of both levels' final netlists and SPEF, every mode at the slow and fast corners |
 | `make check_targets`, `make check_targets_fault` | the targets that `signoff` does not measure, against `signoff/pending` |
 | `make handoff`, `make check_handoff_sdc`, `make check_handoff_sdc_fault` | each level's hand-off folder (`build/handoff/LEVEL`: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, one stand-alone SDC per mode and corner, chain file), read back; the SDC check compares worst slack per mode and corner in `sta` with the flow's SDCs (`HANDOFF_LEVELS=tcc_port` for the partition alone) |
