@@ -20,36 +20,20 @@ file delete $report
 rename_nets_named_as_cells $report
 
 # SUPPLY PINS
-# global_connect skips dont_touch cells, and the global route makes the log
-# macros' delay buffers dont_touch as it adds them, so every cell with a
-# supply pin on no net is tied here with dont_touch lifted for the call.
-set block [ord::get_db_block]
+# global_connect skips dont_touch cells, so each stage that marks new cells
+# joins their supply pins first. Every supply pin must be on a net here.
 set untied {}
-foreach inst [$block getInsts] {
+foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend untied $inst
-      break
+      lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
 }
-foreach inst $untied {
-  $inst setDoNotTouch 0
+if {[llength $untied] > 0} {
+  error "[llength $untied] supply pins on no net: [join [lrange $untied 0 9] {, }]"
 }
-global_connect
-set still 0
-foreach inst $untied {
-  $inst setDoNotTouch 1
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr still
-    }
-  }
-}
-append_report $report "supply pins tied late: [llength $untied] cells[join [lmap inst $untied {string cat " " [$inst getName]}] ,]"
-if {$still > 0} {
-  error "$still supply pins are still on no net"
-}
+append_report $report "supply pins on no net: 0"
 
 # DATABASE AND NETLIST
 # The partitions stay instances in the netlist

@@ -192,6 +192,9 @@ if {$step eq "global"} {
           BUFx4_ASAP7_75t_L $count] {
         lappend held $buffer [output_net $buffer]
       }
+      # global_connect skips cells marked dont_touch, so the new buffers'
+      # supply pins are joined first
+      global_connect
       foreach object $held {
         $object setDoNotTouch 1
       }
