@@ -57,7 +57,7 @@ sides.
 Both levels have been taken to routed, extracted layouts and GDS, first
 for release 1.0 (partition run E, top run T13), for release 1.1 from the
 mended RTL (partition run J, top run T17) and for release 1.2 (partition
-run M, top run T19). The runs, the checks
+run M, top run T20). The runs, the checks
 that pass or fail and the figures behind each row below are in the README
 and in the run records of ``runs/``, which name the release that each
 figure is from.

@@ -18,7 +18,7 @@ are frozen with the RTL at commit ``24cdf9b``: the partition is
 section "RTL freeze"). Sign-off counts 23,263 cells in each partition after
 synthesis (run E) and 25,076 in the top's own logic (run T4).
 
-Release 1.2 is partition run M and top run T19, both finished through
+Release 1.2 is partition run M and top run T20, both finished through
 their swap stages, and both sign off. Figures
 below name their runs. Those of runs E and T13 are of release 1.0 and were
 not measured again on later releases. Formats, rules and the derivation of every
@@ -69,7 +69,7 @@ the worst setup and hold slack over all paths, from inputs and to outputs,
 to agree within 0.1 ps, with the same count of unconstrained endpoints.
 
 For release 1.2 the partition's folder was built from run M's final views
-and the top's from run T19's, and checked: their SDCs gave the flow SDCs'
+and the top's from run T20's, and checked: their SDCs gave the flow SDCs'
 worst slack within 0.1 ps in every mode and corner (the top's within 0.0005 ps),
 and their LEF and Liberty read back (``make handoff check_handoff_sdc``). The TAP instruction
 table is in "Production test", section "TAP instructions (``tcc_top``)".
@@ -114,12 +114,12 @@ The partition's timing views give the latency of ``clk_core`` inside it as
 the minimum and maximum clock tree path at the pin. The top's clock stage
 takes their mean, 233.2 ps at SS and 150.5 ps at FF (run T2, on the views of
 run E's routed, extracted block), and clocks its own registers that much
-after the partition pins. On run T19 the four pins receive the clock at
-235.7 to 238.3 ps at SS and 150.8 to 155.7 ps at FF (2.5 and 4.9 ps apart, against
+after the partition pins. On run T20 the four pins receive the clock at
+236.0 to 238.4 ps at SS and 150.9 to 155.9 ps at FF (2.4 and 5.0 ps apart, against
 the 10 ps of the requirements), and the top's ``clk_core`` registers have a
-mean insertion of 510.0 ps at SS, with arrivals from -19.8 to +34.5 ps
-around it at SS and -16.1 to +30.3 ps at FF, inside the 55.6 ps window. The
-log macros are clocked -31.1 and -27.6 ps from that mean at SS and -16.8 and -16.5 ps
+mean insertion of 510.0 ps at SS, with arrivals from -19.9 to +33.7 ps
+around it at SS and -16.2 to +30.2 ps at FF, inside the 55.6 ps window. The
+log macros are clocked -30.5 and -27.5 ps from that mean at SS and -16.5 and -16.4 ps
 at FF, ahead of it for their 55 ps of input hold. The partition trunk and branch nets are routed at twice the
 layers' spacing. The views are written with ``scan_en`` and
 ``test_mode`` free, so they also carry a falling-edge arc from ``clk_core`` to
@@ -388,8 +388,8 @@ level                 scenario        power (mW)  VDD    VSS    limit  run
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 ``tcc_port``          traffic         66.6        0.29%  0.28%  0.5%   sign-off of run M, fed at the M7 crossings
 ``tcc_port``          parallel MBIST  74.0        0.35%  0.37%  0.5%   MBIST sign-off of run M, fed at the M7 crossings
-``tcc_top``           traffic         296.2       0.63%  0.96%  1.9%   sign-off of run T19, fed at the bumps
-``tcc_top``           parallel MBIST  317.8       0.64%  0.88%  1.9%   ``--only power,ir`` on run T19's final views
+``tcc_top``           traffic         296.2       0.63%  0.96%  1.9%   sign-off of run T20, fed at the bumps
+``tcc_top``           parallel MBIST  317.9       0.64%  0.88%  1.9%   ``--only power,ir`` on run T20's final views
 ``tcc_top`` estimate  traffic         292.3       0.61%  1.00%  1.9%   the flow's estimate on run T7's placement
 ====================  ==============  ==========  =====  =====  =====  ====================================================
 
@@ -409,11 +409,11 @@ As of the committed records:
   views come from the swap stage, which balances the partition clock pins
   and mends hold by threshold-voltage swaps without routing.
 * ``signoff/pending`` holds the project's own misses: scan-only routed wire
-  is 3.86% of the partition's signal wire (run M) and 10.22% of the
-  top's (run T19) against 3%; the partition's utilization at synthesis is
+  is 3.86% of the partition's signal wire (run M) and 10.21% of the
+  top's (run T20) against 3%; the partition's utilization at synthesis is
   54.33% against 53%.
 * Margins are thin: partition hold +0.6 ps at TT and setup +6.6 ps at SS
-  (run M); at the top setup +15.6 ps at SS and hold +5.3 ps at FF, +1.1 ps at FF in flat timing across both levels (run T19).
+  (run M); at the top setup +15.6 ps at SS and hold +5.9 ps at FF, +1.1 ps at FF in flat timing across both levels (run T20).
   Hold buffers are 7.27% of the partition's cell area and 6.86%
   of the top's, most of them the kit's delay cells ``HB1xp67`` to
   ``HB4xp67``, which the platform's dont_use list otherwise bars.

@@ -97,3 +97,7 @@ date,level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 2026-12-27,tcc_top,run T19,a552302,global_route,0.0308,0,-0.0022,0,,6008.3,,,"log macros 1 and 2 delay buffers at the first global route; second global route: macros -36.8/-32.0 ps SS, -20.8/-19.9 ps FF from the mean; hold repair 441 cells; hold buffers 6.86%"
 2026-12-27,tcc_top,run T19,a552302,route,0.0156,0,-0.0009,0,0,,,,"detailed route 5,121 s at 14 threads (beside a CI run for 45 min), passes 9796 1997 1523 44 17 17 0; extraction setup +15.6 ps SS, hold -0.9 ps FF (flow SDC)"
 2026-12-27,tcc_top,run T19,0e8d42f,final,0.0156,0,0.0053,0,0,6008.3,25098,58.27,"make signoff at a552302: partition PASS twice, top SIGNOFF FAIL (grid, ir: 3 delay buffers unpowered); after the final stage's supply tie: signoff run signoff/tcc_top.toml --record: SIGNOFF PASS (29 checks), port_skew 34.5/28.4/30.3 ps, IR 0.63/0.96% at 296.2 mW, MBIST 0.64/0.88% at 317.8 mW; check_targets PASSED (hold buffers 6.86%, log macros -31.1 to -27.6 ps SS); check_reset_x_sim_netlist FAILED"
+2026-12-27,tcc_port,run M rebuilt,a950e1f,final,0.0066,0,0.0006,,0,4107.0,24700,60.04,"make -j 3 signoff from an empty build folder (clone of db15b45, moved to a950e1f as the partition's detailed routing began): every stage repeated run M; final netlist, DEF, LEF and timing views byte-identical, SPEFs identical but for the date line; SIGNOFF PASS both configurations, 27 checks each (lock not applicable outside the project folder), the same figures as run M"
+2026-12-27,tcc_top,run T20,a950e1f,global_route,0.0308,0,-0.0022,0,,6008.4,,,"same make signoff from empty; placement database differs in bytes from T19's (report the same), scan HPWL 360549.0 against 360548.1 um; hold repair 4992 then 444 cells; hold buffers 6.86%; log macros -36.8/-32.0 ps SS, -20.8/-19.9 ps FF at the second global route; delay buffers' supply pins tied in this session"
+2026-12-27,tcc_top,run T20,a950e1f,route,0.0156,0,-0.0032,0,0,,,,"detailed route 3,645 s at 14 threads, passes 9609 1998 1417 46 13 13 0; extraction setup +15.6 ps SS, hold -3.2 ps FF (flow SDC); swap stage 1 swap, hold +5.9 ps FF"
+2026-12-27,tcc_top,run T20,a950e1f,final,0.0156,0,0.0059,0,0,6008.4,25098,,"make signoff from empty reached its end at 17:52 (3 h 07 min): SIGNOFF PASS, 28 checks (lock not applicable outside the project folder); hold +5.9 FF/+10.6 SS/+15.4 TT ps, port_skew 33.7/27.8/30.2 ps, clock slew 41.8 ps TT, pin slew 312.1 ps SS, IR 0.63/0.96% at 296.2 mW, MBIST 0.64/0.88% at 317.85 mW; check_targets PASSED (hold buffers 6.86%, macros -30.5 to -27.5 ps SS), check_flat, check_chains, check_rdc, check_scan_enable, check_sim, hand-off of both levels pass; make signoff again in the project checkout: stages up to date, SIGNOFF PASS 28/28/29 with lock"

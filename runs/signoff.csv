@@ -43,17 +43,17 @@ tcc_top,bench_mbist_start_ns,1305
 tcc_top,bench_mpps,900
 tcc_top,bench_workload_end_ns,2368
 tcc_top,bench_workload_start_ns,72
-tcc_top,cell_area_um2,6008.3
+tcc_top,cell_area_um2,6008.36
 tcc_top,core_area_um2,83083.7
 tcc_top,die_area_um2,84501
 tcc_top,excepted_endpoints,33989
 tcc_top,exceptions,39
-tcc_top,hold_slack_ns,0.005289
+tcc_top,hold_slack_ns,0.005856
 tcc_top,max_delays_ns,34.443
 tcc_top,multicycles,21
 tcc_top,period_ns,1.111
-tcc_top,power_mw,296.204
-tcc_top,setup_slack_ns,0.015554
+tcc_top,power_mw,296.2
+tcc_top,setup_slack_ns,0.015624
 tcc_top,synth_cells,25098
 tcc_top,timed_endpoints,116401
-tcc_top,wire_length_um,427480
+tcc_top,wire_length_um,427445

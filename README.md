@@ -9,7 +9,7 @@ error summary by rule and port, a 256-entry context log in two RAMs, and
 production test: full scan, memory BIST on all 50 macros and an IEEE 1149.1
 TAP. It is built in ASAP7 at a 900 MHz core clock.
 
-<img src="doc/images/tcc_top_route.png" alt="tcc_top after detailed routing, run T19 (release 1.2)" width="160">
+<img src="doc/images/tcc_top_route.png" alt="tcc_top after detailed routing, run T20 (release 1.2)" width="160">
 
 `doc/plan.rst` is the specification, with its floorplan, budgets and the
 model-checking results. `doc/interface.rst` gives every port and register,
@@ -19,34 +19,36 @@ notes for chip integration.
 ## Targets
 
 Every target of the requirements against its measured figure, with the run
-that gave it. Both levels are release 1.2: the partition is run M (layout
-of `da4367a`) and the top run T19 (layout of `a552302`, on run M's views).
+that gave it. Both levels are release 1.2, as `make signoff` built them
+from an empty build folder at `a950e1f`: the partition is run M (its
+layout of `da4367a`, repeated byte for byte) and the top run T20 (on run
+M's views).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | at least 596 Mpps | 900 Mpps at both levels | sign-off bench, runs M and T19 |
+| throughput | at least 596 Mpps | 900 Mpps at both levels | sign-off bench, runs M and T20 |
 | latency | at most 10 cycles | 5 at both levels | as above |
 | March C- on every macro | at most 4,000 cycles | 1,282 (partition), 2,673 for all 50 through the TAP (top) | as above |
 | partition setup, every mode, SS | at least 0 | +6.6 ps | sign-off of run M |
 | partition hold, every mode | at least 0 | +0.6 ps (TT), +1.1 ps (FF), +2.6 ps (SS) | as above |
 | partition clock slew, TT | at most 60 ps | 38.4 ps (`u_queue.entry_q[779]`) | as above |
 | partition IR drop, fed at the top's M7 crossings | at most 0.5% | traffic 0.286% VDD, 0.279% VSS (66.6 mW); parallel MBIST 0.347% VDD, 0.367% VSS (74.0 mW) | `signoff/tcc_port.toml` and `signoff/tcc_port_mbist.toml` on run M |
-| top setup, every mode, SS | at least 0 | +15.6 ps | sign-off of run T19 |
-| top hold, every mode | at least 0 | +5.3 ps (FF), +8.6 ps (SS), +13.1 ps (TT) | as above |
-| top slew at every pin, SS | at most 320 ps | 311.5 ps (`place6619/A`) | as above |
-| top clock slew, TT | at most 60 ps | 41.9 ps (`u_tap.state_q[1]`) | as above |
+| top setup, every mode, SS | at least 0 | +15.6 ps | sign-off of run T20 |
+| top hold, every mode | at least 0 | +5.9 ps (FF), +10.6 ps (SS), +15.4 ps (TT) | as above |
+| top slew at every pin, SS | at most 320 ps | 312.1 ps (`place6619/A`) | as above |
+| top clock slew, TT | at most 60 ps | 41.8 ps (`u_tap.state_q[1]`) | as above |
 | top IR drop, traffic | at most 1.9% | 0.63% VDD, 0.96% VSS (296.2 mW) | as above |
-| top IR drop, parallel MBIST | at most 1.9% | 0.64% VDD, 0.88% VSS (317.8 mW) | `signoff run signoff/tcc_top_mbist.toml --only power,ir` on run T19 |
-| top power, traffic | | 296.2 mW | sign-off of run T19 |
-| utilization at synthesis | 53% partition, 52% top strip | 54.33% partition (**missed**, pending row `tcc_port.utilization`); 51.98% top strip | `make check_targets` on runs M and T19 |
+| top IR drop, parallel MBIST | at most 1.9% | 0.64% VDD, 0.88% VSS (317.9 mW) | `signoff run signoff/tcc_top_mbist.toml --only power,ir` on run T20 |
+| top power, traffic | | 296.2 mW | sign-off of run T20 |
+| utilization at synthesis | 53% partition, 52% top strip | 54.33% partition (**missed**, pending row `tcc_port.utilization`); 51.98% top strip | `make check_targets` on runs M and T20 |
 | SLVT share | at most 32% | 13.51% partition; 6.97% top | as above |
 | hold buffers | under 8% partition, 10% top | 7.27% partition; 6.86% top | as above |
 | scan chains | 8 per level, within 2% | 571 to 572 flops, 0.18% (partition); 1,099 each, 0.00% (top) | as above |
-| scan share of signal wirelength | under 3% | scan-only routed wire 3.86% partition, 10.22% top (**missed**, pending row `scan_wirelength_share`) | as above; attempts in `runs/2026-12-24-scan-ends-study.rst` and `runs/2026-12-24-top-scan-order-study.rst` |
-| clock arrivals at registers | within 5% of the period of the mean | partition -41.6 to +31.2 ps SS, -34.3 to +40.7 ps FF; top `clk_core` -19.8 to +34.5 ps SS, -16.1 to +30.3 ps FF (sign-off `port_skew` in `capture` 34.5 ps SS, 28.4 ps TT, 30.3 ps FF); log macros' clock pins -31.1 to -27.6 ps SS, -16.8 to -16.5 ps FF | as above, extracted |
-| partition clock pins at the top | within 10 ps | 2.5 ps apart at SS, 4.9 ps at FF | as above |
-| top detailed routing time | about one hour | 1 h 25 min 21 s at 14 threads, 0 violations (part of it beside a CI run); run T18 took 1 h 19 min 25 s | run T19 |
-| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off of runs M and T19 |
+| scan share of signal wirelength | under 3% | scan-only routed wire 3.86% partition, 10.21% top (**missed**, pending row `scan_wirelength_share`) | as above; attempts in `runs/2026-12-24-scan-ends-study.rst` and `runs/2026-12-24-top-scan-order-study.rst` |
+| clock arrivals at registers | within 5% of the period of the mean | partition -41.6 to +31.2 ps SS, -34.3 to +40.7 ps FF; top `clk_core` -19.9 to +33.7 ps SS, -16.2 to +30.2 ps FF (sign-off `port_skew` in `capture` 33.7 ps SS, 27.8 ps TT, 30.2 ps FF); log macros' clock pins -30.5 to -27.5 ps SS, -16.5 to -16.4 ps FF | as above, extracted |
+| partition clock pins at the top | within 10 ps | 2.4 ps apart at SS, 5.0 ps at FF | as above |
+| top detailed routing time | about one hour | 1 h 0 min 45 s at 14 threads, 0 violations (runs T18 and T19, beside other work: 1 h 19 min 25 s and 1 h 25 min 21 s) | run T20 |
+| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off of runs M and T20 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at both levels | as above |
 
 The sign-off figures of both levels (power, slack, areas) are in
@@ -55,34 +57,41 @@ The sign-off figures of both levels (power, slack, areas) are in
 ## Status
 
 Release 1.2 is signed off at both levels: the partition as run M and the
-top as run T19, on the build folder of this tree. At `a552302`, `make
-signoff` ran to its end: `signoff/tcc_port.toml` and
-`signoff/tcc_port_mbist.toml` gave SIGNOFF PASS (28 checks each), and
-`signoff/tcc_top.toml` gave SIGNOFF FAIL on grid and ir, since three delay
-buffers of the log macros' clocks had their supply pins on no net. After
-the final stage's mend (`0e8d42f`), `signoff run signoff/tcc_top.toml
---record` gave SIGNOFF PASS (29 checks) and `signoff run signoff/tcc_top_mbist.toml
---only power,ir` passed its drop. Run T18 (the same top without the log
-macro mend) had given SIGNOFF PASS for all four steps of `make signoff` at
-`e2a933c`. The build folder was filled stage by stage by `make` over two
-sessions, each stage from the committed files whose content its stamp
-records; one uninterrupted `make signoff` from an empty build folder has
-not been run or timed. Records: `runs/2026-12-27-partition-run-m.rst`
+top as run T20. `make -j 3 signoff` ran from an empty build folder to its
+end in 3 h 07 min, in a clone of this repository outside the project's
+folder whose checkout was moved from `db15b45` to `a950e1f` as the
+partition's detailed routing began (the commits between change only the
+netlist reset check and the top's global-route and final stages, which had
+not started). All four steps passed: `signoff/tcc_port.toml` and
+`signoff/tcc_port_mbist.toml` SIGNOFF PASS with 27 checks each,
+`signoff/tcc_top.toml` SIGNOFF PASS with 28, and the top's drop in the
+parallel MBIST scenario (`--only power,ir`). The one check fewer than in
+the project's folder is `lock`, which finds no lock from that folder;
+`signoff lock` in the project's folder gives LOCK PASS on the same
+committed limits. The partition's final views repeated run M's byte for
+byte (netlist, DEF, LEF, timing views; SPEFs but for their date line); the top differs
+from run T19 in a few cells (its placement database differs in bytes).
+That folder then became the project checkout's build folder, where
+`make signoff` at `a950e1f` found every stage up to date and ran the four
+steps again with `lock`: SIGNOFF PASS with 28, 28 and 29 checks and the
+MBIST drop passed, with the same figures. Records:
+`runs/2026-12-27-release-1.2-rebuild.rst` (the rebuild, run T20, and the
+two mends that came with it), `runs/2026-12-27-partition-run-m.rst`
 (partition), `runs/2026-12-27-top-run-t19.rst` (top, runs T18 and T19),
 `runs/2026-12-26-mbist-stop-mend.rst` (the RTL mend and its tests),
 `runs/runs.csv`, `runs/signoff.csv`.
 
 <img src="doc/images/tcc_port_route.png" alt="tcc_port after routing, run M (release 1.2)" width="480">
 
-Own checks on the final netlists of runs M and T19:
+Own checks on the final netlists of runs M and T20, in the rebuilt build folder:
 
 - `make check_targets`: both levels pass, with the two misses of
   `signoff/pending` (below). The top's hold buffers are 6.86% of its cell
-  area (6,945 cells, 412.2 um2), so the row `tcc_top.hold_buffer_share`
-  is gone; `clk_core` registers -19.8 to +34.5 ps from the mean at SS and
-  -16.1 to +30.3 ps at FF, log macros' clock pins -31.1 to -27.6 ps at SS
-  and -16.8 to -16.5 ps at FF, partition clock pins 2.5 ps apart at SS and
-  4.9 ps at FF.
+  area (6,946 cells, 412.2 um2), so the row `tcc_top.hold_buffer_share`
+  is gone; `clk_core` registers -19.9 to +33.7 ps from the mean at SS and
+  -16.2 to +30.2 ps at FF, log macros' clock pins -30.5 to -27.5 ps at SS
+  and -16.5 to -16.4 ps at FF, partition clock pins 2.4 ps apart at SS and
+  5.0 ps at FF.
 - `make check_flat` (every mode at SS and FF across both levels): setup
   +14.8 ps at SS, hold +2.7 ps at SS and +1.1 ps at FF.
 - `make check_sim`: scan through every chain of both levels with three
@@ -103,23 +112,18 @@ Own checks on the final netlists of runs M and T19:
   552 loads at `hclk` and `tck` registers have no hold check, since those
   clocks do not pulse there) pass.
 - Hand-off: `make handoff check_handoff_sdc` for the partition (run M) and
-  the top (run T19): every mode and corner of the hand-off SDCs within 0.1
+  the top (run T20): every mode and corner of the hand-off SDCs within 0.1
   ps of the flow's SDCs (the top's within 0.0005 ps), LEF, Liberty and GDS
   read back. `make check_scan_sim_port` passes on run M's hand-off chain
   definitions.
 
 Open:
 
-- The first global-route session makes the log macros' delay buffers
-  dont_touch before its `global_connect`, so their supply pins stay on no
-  net until the final stage ties them (`0e8d42f`). Tying them where they
-  are added changes that session and needs the top laid out again from
-  its first global route, which has not been done.
 - `signoff/pending` holds two misses of the project's own targets: the
   partition's utilization at synthesis is 54.33% against 53% within 1
   point, since the mend of release 1.1 added logic and the outline is
   frozen; scan-only routed wire is 3.86% of the partition's signal wire
-  and 10.22% of the top's against 3%.
+  and 10.21% of the top's against 3%.
 - Margins are thin: the partition's hold is +0.6 ps at TT, and sign-off
   read its setup 3.0 ps worse than the swap stage (+6.6 against +9.6 ps at
   SS). `sta` on the hand-off SDCs reads the partition's `mbist` setup at SS
@@ -144,8 +148,12 @@ Open:
   but not on `tcc_log_bist.sv` alone, whose early DONE then carries the last
   compare's result, which the top allows. No test fails on that engine's
   half of the mend alone.
-- Builds do not repeat exactly (`optimize_mirroring`, global routing), so a
-  rebuild from empty may give other figures.
+- Builds do not repeat exactly at the top. From an empty build folder the
+  partition's final views repeated run M's byte for byte, but the top's placement database
+  differed from run T19's in its bytes, and the layout that followed (run
+  T20) differs in a few cells: hold repair 4,992 and 444 cells against
+  4,994 and 441, setup the same, hold +5.9 against +5.3 ps at FF. The
+  cause was not traced.
 - The other weaknesses of release 1.0 stand: the flow's own SDCs source
   `/opt/signoff/sdc.tcl`; capture pulses only `clk_core`; the `trst_n` case
   does not prove the instruction register's asynchronous reset; one SPEF
@@ -194,10 +202,14 @@ Changes of the flow, each with the check that failed before it:
   ahead of each log macro's clock buffer so that the macro stands 40 ps
   ahead of the mean at SS on its routes (`a552302`; run T18 had the macros
   at -56.0 and -77.5 ps at SS, outside the 55.6 ps window, `make
-  check_targets`). The top's final stage ties every cell whose supply pin
-  is on no net, since `global_connect` skips dont_touch cells such as
-  those buffers (`0e8d42f`; sign-off's grid and ir failed on run T19
-  before it).
+  check_targets`). That session joins the new buffers' supply pins before
+  it marks them dont_touch, since `global_connect` skips dont_touch cells,
+  and the final stage stops if any supply pin is on no net (`a950e1f`;
+  sign-off's grid and ir failed on run T19's final views before `0e8d42f`,
+  which tied them in the final stage).
+- The four-state reset check on the netlists takes the reset of
+  `u_ahb_slave.start_q` from a proof (`7dd1082`; the check failed on
+  release 1.2's netlists before it).
 
 No ECO or metal-change script is applied to either layout. The top's ECO
 stage stays in the tree outside the build ("Status").
